@@ -144,27 +144,95 @@ if {$soft < 5} {
   miss channel "$soft soft blockages, not one over each of the 5 pin channels"
 }
 
-# pins by edge, clocks at the middle of the south edge
+# pins by edge, in the order of the settings, clocks at the middle of the south edge
+set buses [dict create]
 foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
+  set name [$bterm getName]
+  set bit 0
+  if {![regexp {^(.*)\[(\d+)\]$} $name -> base bit]} {
+    set base $name
+  }
+  dict lappend buses $base [list $bit $name]
+}
+proc order_of {buses groups} {
+  set names {}
+  foreach base [concat {*}$groups] {
+    if {![dict exists $buses $base]} {
+      miss pins "the pin order names $base, which is no port"
+      continue
+    }
+    foreach pair [lsort -integer -index 0 [dict get $buses $base]] {
+      lappend names [lindex $pair 1]
+    }
+  }
+  return $names
+}
+set wanted [dict create \
+  west [order_of $buses [list $pin_order_west]] \
+  east [order_of $buses $pin_order_east] \
+  south [order_of $buses [concat $pin_order_south_west [list $pin_order_clock] $pin_order_south_east]]]
+set ordered [concat {*}[dict values $wanted]]
+set found [dict create west {} east {} south {} north {} inside {}]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  if {$name ni $ordered} {
+    miss pins "pin $name has no place in the pin order"
+  }
   set box [$bterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  if {[string match in_* $name]} {
-    set want west
-  } elseif {[string match cw_* $name] || [string match ncp_* $name]} {
-    set want east
-  } else {
-    set want south
-  }
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set side [expr {[$box xMin] <= [$die xMin] ? "west" : [$box xMax] >= [$die xMax] ? "east" : [$box yMin] <= [$die yMin] ? "south" : [$box yMax] >= [$die yMax] ? "north" : "inside"}]
-  if {$side ne $want} {
-    miss pins "pin $name is on the $side edge, not the $want"
-  }
+  dict lappend found $side [list [expr {$side eq "south" ? $x : $y}] $name]
   if {$name in $clock_ports && abs($x - $centre) > $clock_pin_span * $dbu / 2 + 1} {
     miss pins "clock pin $name is [format %.1f [um [expr {$x - $centre}]]] um from the middle of the south edge"
+  }
+}
+
+# along each edge, exactly the wanted order, no pin beside a macro, clocks spaced from their neighbours
+foreach side {west east south} {
+  set row [lsort -integer -index 0 [dict get $found $side]]
+  set names [lmap pin $row {lindex $pin 1}]
+  if {$names ne [dict get $wanted $side]} {
+    set index 0
+    while {[lindex $names $index] eq [lindex [dict get $wanted $side] $index]} {
+      incr index
+    }
+    miss pins "$side edge: pin [expr {$index + 1}] is [lindex $names $index], the order wants [lindex [dict get $wanted $side] $index]"
+  }
+  for {set index 1} {$index < [llength $row]} {incr index} {
+    lassign [lindex $row [expr {$index - 1}]] before before_name
+    lassign [lindex $row $index] at name
+    set least [expr {round([tcl::mathfunc::min $pin_pitch_west $pin_pitch_east $pin_pitch_south] * $dbu)}]
+    if {$name in $clock_ports || $before_name in $clock_ports} {
+      set least [expr {round($clock_pin_pitch * $dbu)}]
+    }
+    if {$at - $before < $least} {
+      miss pins "$before_name and $name are [um [expr {$at - $before}]] um apart, under [um $least] um"
+    }
+  }
+  foreach pin $row {
+    lassign $pin at name
+    foreach inst [concat $banks $ranges $link] {
+      set box [$inst getBBox]
+      set halo [expr {round($macro_halo * $dbu)}]
+      set near [expr {$side eq "west" ? [$box xMin] - [$die xMin] : $side eq "east" ? [$die xMax] - [$box xMax] : [$box yMin] - [$die yMin]}]
+      set low [expr {$side eq "south" ? [$box xMin] : [$box yMin]}]
+      set high [expr {$side eq "south" ? [$box xMax] : [$box yMax]}]
+      if {$near <= 2 * $halo && $at > $low - $halo && $at < $high + $halo} {
+        miss pins "pin $name on the $side edge lies beside [$inst getName]"
+      }
+    }
+  }
+}
+foreach side {north inside} {
+  foreach pin [dict get $found $side] {
+    miss pins "pin [lindex $pin 1] is on the $side edge"
   }
 }
 

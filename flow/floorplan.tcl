@@ -141,26 +141,6 @@ foreach {left right} [list 0 1 2 3] {
 }
 blockage [expr {$range_left + $bank_width}] [expr {$y_top - $range_height}] $range_right $y_top 1
 
-# pins by edge, clocks at the middle of the south edge
-set west {}
-set east {}
-set south {}
-foreach port [get_ports *] {
-  set name [get_name $port]
-  if {[string match in_* $name]} {
-    lappend west $name
-  } elseif {[string match cw_* $name] || [string match ncp_* $name]} {
-    lappend east $name
-  } elseif {$name ni $clock_ports} {
-    lappend south $name
-  }
-}
-set clock_left [expr {$centre_x - $clock_pin_span / 2}]
-set clock_right [expr {$centre_x + $clock_pin_span / 2}]
-set_io_pin_constraint -pin_names $west -region left:*
-set_io_pin_constraint -pin_names $east -region right:*
-set_io_pin_constraint -pin_names $clock_ports -region bottom:$clock_left-$clock_right
-set_io_pin_constraint -pin_names $south -region bottom:*
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
+source flow/pins.tcl
 
 write_db $build/floorplan.odb

@@ -38,7 +38,7 @@ $(BUILD)/synth_circ1/cwb.v: $(STAMPS)/synth_circ1.md5
 # layout stages, each from the checkpoint before it
 FLOW_COMMON := flow/settings.tcl flow/load.tcl $(SDC_FILES)
 
-$(eval $(call content,floorplan,$(BUILD)/synth/cwb.v flow/floorplan.tcl $(FLOW_COMMON)))
+$(eval $(call content,floorplan,$(BUILD)/synth/cwb.v flow/floorplan.tcl flow/pins.tcl $(FLOW_COMMON)))
 $(BUILD)/floorplan.odb: $(STAMPS)/floorplan.md5
 	$(call PNR_RUN,flow/floorplan.tcl,$(BUILD)/floorplan.log)
 

@@ -26,8 +26,37 @@ set row_height 0.27
 # pins
 set pin_hor_layer M4
 set pin_ver_layer M5
+set pin_length 0.084
+set pin_width 0.024
+set m4_track_offset 0.012
+set m4_track_pitch 0.048
+set m5_track_offset 0.012
+set m5_track_pitch 0.048
 set clock_ports {clk_full clk_red clk_scan}
 set clock_pin_span 6.0
+
+# pin order, from the south end of the west and east edges and the west end of the south edge
+set pin_order_west {in_valid in_ready in_room in_channel in_profile in_sof in_eof in_bytes in_data}
+set pin_order_east {
+  {ncp_data ncp_channel ncp_valid ncp_ready}
+  {cw_data cw_channel cw_start cw_last cw_odd cw_valid cw_ready cw_credit}
+}
+set pin_order_south_west {
+  {scan_in scan_out scan_en test_mode}
+  {clk_sel clk_rst_n core_rst_n ctl_rst_n}
+}
+set pin_order_clock {clk_scan clk_full clk_red clk_ctl_out}
+set pin_order_south_east {
+  {s_axi_awaddr s_axi_awvalid s_axi_awready s_axi_wdata s_axi_wstrb s_axi_wvalid s_axi_wready
+    s_axi_bresp s_axi_bvalid s_axi_bready}
+  {s_axi_araddr s_axi_arvalid s_axi_arready s_axi_rdata s_axi_rresp s_axi_rvalid s_axi_rready}
+}
+set pin_pitch_west 0.672
+set pin_pitch_east 0.960
+set pin_pitch_south 0.576
+set pin_group_gap 2.688
+set clock_pin_pitch 2.976
+set clock_pin_clearance 8.928
 
 # taps and grid
 set tap_cell TAPCELL_ASAP7_75t_R
