@@ -1,17 +1,23 @@
-source flow/load.tcl
-read_db $build/final.odb
+# clock insertion and skew of the routed block in one mode, slow corner alone, on the wires as sign-off
+# extracts them
+set corner SS
+source flow/load_corner.tcl
+set database $build/final.odb
+set parasitics $build/final/$design.spef
+if {[info exists ::env(CLOCK_DB)]} {
+  set database $::env(CLOCK_DB)
+  set parasitics $::env(CLOCK_SPEF)
+}
+read_db $database
+read_spef $parasitics
+set clock_report_mode $::env(CLOCK_MODE)
 set ::clock_tree_built 1
-read_sdc constraints/cwb_full.sdc
+read_sdc constraints/cwb_$clock_report_mode.sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-
-# extracted wires of the routed block, slow corner
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics
 source flow/clock_report.tcl
 
 if {$clock_misses > 0} {
-  puts "clock_check: FAIL"
+  puts "clock_check: $clock_report_mode FAIL"
   exit 1
 }
-puts "clock_check: PASS"
+puts "clock_check: $clock_report_mode PASS"

@@ -1,8 +1,18 @@
 # Clock insertion from the block pin and skew among the sinks of each tree, at the slow corner with
-# late derates. The divider flop is clocked at the mux output, ahead of the balanced tree, so it is
-# left out of the clk_core figures.
-set clock_report_skip {u_clk.u_divider.u_divider_flop}
-puts "clock_report: left out of clk_core: $clock_report_skip"
+# late derates. The sinks are found by tracing the clock nets from the tree roots, so that shift mode,
+# where clk_scan drives both trees, is measured like the functional modes. The divider flop is clocked
+# at the mux output, ahead of the balanced tree, so it is left out of the clk_core figures.
+if {![info exists clock_report_mode]} {
+  set clock_report_mode full
+}
+set clock_report_skip [list $clock_divider_flop]
+puts "clock_report: $clock_report_mode mode, left out of clk_core: $clock_report_skip"
+
+# the clock that each tree carries in each mode
+set tree_clocks [dict create \
+  full {clk_core clk_core clk_ctl clk_ctl} \
+  reduced {clk_core clk_core clk_ctl clk_ctl} \
+  shift {clk_core clk_scan clk_ctl clk_scan}]
 
 # limits of the clock plan, which a run may tighten to see the check fail
 set clock_limits [dict create clk_core {insertion 350 skew 80} clk_ctl {insertion 420}]
@@ -11,46 +21,80 @@ if {[info exists ::env(CLOCK_LIMITS)]} {
 }
 set clock_misses 0
 
-foreach clock {clk_core clk_ctl} {
-  set latencies {}
-  set skipped 0
-  foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
-    set inst [$pin instance]
-    set name [get_full_name $inst]
-    if {[string match ICG* [get_property [get_cells $name] ref_name]]} {
+# register and macro clock pins below a root, through buffers, inverters, gates and muxes
+proc tree_sinks {root stops} {
+  set block [ord::get_db_block]
+  set sinks {}
+  set queue [list [[$block findInst $root] findITerm Y]]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set net [[lindex $queue 0] getNet]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
       continue
     }
-    set skip 0
-    foreach pattern $clock_report_skip {
-      if {[string match $pattern $name]} {
-        set skip 1
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$inst getName] in $stops} {
+        continue
+      }
+      if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend queue $output
+        }
       }
     }
-    if {$skip} {
+  }
+  return $sinks
+}
+
+set trees [dict create \
+  clk_core [tree_sinks $clock_core_root [list $clock_ctl_root]] \
+  clk_ctl [tree_sinks $clock_ctl_root {}]]
+
+dict for {tree clock} [dict get $tree_clocks $clock_report_mode] {
+  set latencies {}
+  set skipped 0
+  foreach name [dict get $trees $tree] {
+    if {[lindex [split $name /] 0] in $clock_report_skip} {
       incr skipped
       continue
     }
+    set pin [get_pins $name]
     set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
     if {$path eq "NULL" || [string first " $clock ^" [$path tag]] < 0} {
       continue
     }
-    lappend latencies [list [sta::time_sta_ui [$path arrival]] [get_full_name $pin]]
+    lappend latencies [list [sta::time_sta_ui [$path arrival]] $name]
   }
-  if {![llength $latencies]} {
-    puts "clock_report: $clock reaches no register"
-    continue
+  set untimed [expr {[llength [dict get $trees $tree]] - $skipped - [llength $latencies]}]
+  if {![llength $latencies] || $untimed} {
+    puts "clock_report: MISS $tree has $untimed sinks that $clock does not reach"
+    incr clock_misses
+    if {![llength $latencies]} {
+      continue
+    }
   }
   set sorted [lsort -real -index 0 $latencies]
   lassign [lindex $sorted 0] first first_pin
   lassign [lindex $sorted end] last last_pin
-  puts [format "clock_report: %s %d sinks, insertion %.1f ps (%s), earliest %.1f ps (%s), skew %.1f ps, %d left out" \
-    $clock [llength $sorted] $last $last_pin $first $first_pin [expr {$last - $first}] $skipped]
+  puts [format "clock_report: %s %s from %s, %d sinks, insertion %.1f ps (%s), earliest %.1f ps (%s), skew %.1f ps, %d left out" \
+    $clock_report_mode $tree $clock [llength $sorted] $last $last_pin $first $first_pin [expr {$last - $first}] $skipped]
   set measured [dict create insertion $last skew [expr {$last - $first}]]
-  dict for {figure limit} [dict get $clock_limits $clock] {
+  dict for {figure limit} [dict get $clock_limits $tree] {
     set value [dict get $measured $figure]
-    puts [format "FIGURE %s_%s_ps %.1f" $clock $figure $value]
+    puts [format "FIGURE %s_%s_%s_ps %.1f" $clock_report_mode $tree $figure $value]
     if {$value > $limit} {
-      puts [format "clock_report: MISS %s %s %.1f ps over %s ps" $clock $figure $value $limit]
+      puts [format "clock_report: MISS %s %s %s %.1f ps over %s ps" $clock_report_mode $tree $figure $value $limit]
       incr clock_misses
     }
   }

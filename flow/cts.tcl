@@ -2,6 +2,8 @@ source flow/load.tcl
 read_db $build/repair.odb
 read_sdc constraints/cwb_full.sdc
 source $platform/setRC.tcl
+# estimates from the extraction rules, so that they foretell the extracted wires
+set_extraction_rules_file $platform/rcx_patterns.rules
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -94,6 +94,11 @@ $(eval $(call content,final_gds,$(BUILD)/final/cwb.def flow/merge_gds.py))
 $(BUILD)/final/cwb.gds: $(STAMPS)/final_gds.md5
 	klayout -zz -r flow/merge_gds.py -rd def_file=$(BUILD)/final/cwb.def -rd gds_file=$@ > $(BUILD)/gds.log 2>&1
 
+# Parasitics of a routed checkpoint, extracted by OpenROAD as sign-off extracts them, because the router's
+# own extraction reads about 14% more wire capacitance and moves hold by over a picosecond.
+$(BUILD)/%.spef: $(BUILD)/%.def flow/extract.tcl flow/settings.tcl
+	EXTRACT_DEF=$< EXTRACT_SPEF=$@ openroad -exit -no_splash -threads $(THREADS) flow/extract.tcl > $(BUILD)/$(subst /,_,$*)_extract.log 2>&1
+
 # DEF and netlist of a checkpoint, for the open tools, the early sign-off and the proof
 $(BUILD)/%.def $(BUILD)/%.v: $(BUILD)/%.odb flow/write_def.tcl
 	FLOW_STAGE=$* $(call PNR_RUN,flow/write_def.tcl,$(BUILD)/$*_def.log)
@@ -124,12 +129,17 @@ early: $(BUILD)/repair.def
 $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
 	FLOW_STAGE=$* QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(BUILD)/$*_png.log 2>&1
 
-# clock insertion and skew of the routed block from the pins, against the clock plan
+# clock insertion and skew of the routed block from the pins in every mode, against the clock plan
 $(BUILD)/final.odb: $(BUILD)/final/cwb.def
 
-clock-report: $(BUILD)/final.odb
-	$(call PNR_RUN,flow/clock_check.tcl,$(BUILD)/clock_check.log) || { grep "^clock_" $(BUILD)/clock_check.log; exit 1; }
-	grep -E "^(clock_|FIGURE)" $(BUILD)/clock_check.log
+CLOCK_MODES := full reduced shift
+
+clock-report: $(BUILD)/final.odb $(BUILD)/final/cwb.spef
+	status=0; for mode in $(CLOCK_MODES); do \
+	  CLOCK_MODE=$$mode $(call PNR_RUN,flow/clock_check.tcl,$(BUILD)/clock_check_$$mode.log) || status=1; \
+	  grep -E "^(clock_|FIGURE)" $(BUILD)/clock_check_$$mode.log || { echo "clock_check: $$mode printed no result"; status=1; }; \
+	done; exit $$status
+
 
 # the small picture of the routed block that the README shows
 picture: $(BUILD)/final/cwb.def flow/picture.tcl

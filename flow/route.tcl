@@ -2,6 +2,8 @@ source flow/load.tcl
 read_db $build/post_cts.odb
 source flow/modes.tcl
 source $platform/setRC.tcl
+# estimates from the extraction rules, so that they foretell the extracted wires
+set_extraction_rules_file $platform/rcx_patterns.rules
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -21,8 +23,7 @@ lassign [split $signal_layers -] bottom top
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $build/route_drc.rpt
 
 # timing on extracted wires
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics
+extract_parasitics -for_timing
 source flow/clock_report.tcl
 report_worst_slack -max
 report_worst_slack -min
