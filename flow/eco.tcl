@@ -1,48 +1,69 @@
 source flow/load.tcl
-read_db $build/route.odb
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
+read_db $build/$from.odb
 source $platform/setRC.tcl
+# estimates from the extraction rules, so that they foretell the extracted wires
+set_extraction_rules_file $platform/rcx_patterns.rules
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Shift mode is not repaired by the flow. Its close hold paths run from the control port's inputs and the
-# scan inputs, timed against the tester clock, to their first flops: each gets one buffer before that flop
-# at the fast corner. The control port has over half a clk_ctl period of setup in the functional modes and
-# the scan inputs reach only scan pins, so the buffers cost those modes nothing. The stream ports are left
-# alone, since a buffer there would also sit on their clk_core paths.
-set ::clock_tree_built 1
-read_sdc constraints/cwb_shift.sdc
-set_propagated_clock [all_clocks]
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics
+# Hold endpoints under the margin and setup slack near them, in every mode and corner, from the sign-off
+# reading of the routed block (flow/timing_report.tcl, one mode and corner a session).
+set hold [dict create]
+set setup [dict create]
+foreach scene $eco_scenes {
+  set file [open $build/eco/${from}_$scene.txt]
+  gets $file summary
+  puts "eco: $summary"
+  while {[gets $file line] >= 0} {
+    lassign $line kind slack endpoint
+    set table [expr {$kind eq "hold" ? "hold" : "setup"}]
+    if {![dict exists [set $table] $endpoint] || $slack < [dict get [set $table] $endpoint]} {
+      dict set $table $endpoint $slack
+    }
+  }
+  close $file
+}
 
-set eco_margin 5
-set eco_pins {}
-foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 -slack_max $eco_margin] {
-  set start [get_full_name [get_property $path startpoint]]
-  if {![llength [get_ports -quiet $start]] || ![string match {s_axi_*} $start] && ![string match {scan_in*} $start]} {
+# Each endpoint gets enough delay buffers before it to clear the margin, where its setup slack pays for them.
+global_route -start_incremental
+set buffers 0
+set endpoints 0
+set skipped {}
+dict for {endpoint slack} $hold {
+  set count [expr {int(ceil(($eco_hold_margin - $slack) / $eco_buffer_hold))}]
+  set cost [expr {$count * $eco_buffer_setup + $eco_setup_reserve}]
+  set room [expr {[dict exists $setup $endpoint] ? [dict get $setup $endpoint] : $eco_setup_guard}]
+  if {![llength [get_pins -quiet $endpoint]]} {
+    lappend skipped "$endpoint (port)"
     continue
   }
-  set end [get_full_name [get_property $path endpoint]]
-  puts [format "eco: %s to %s, hold slack %.2f ps" $start $end [get_property $path slack]]
-  lappend eco_pins $end
+  if {$room < $cost} {
+    lappend skipped [format "%s (setup %.1f ps, %d buffers need %.0f)" $endpoint $room $count $cost]
+    continue
+  }
+  puts [format "eco: %s, hold %.2f ps, setup %.1f ps, %d buffers" $endpoint $slack $room $count]
+  # the memories are kept from repair by dont_touch, which a buffer before one of their pins can lift for a moment
+  set owner [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects [get_pins $endpoint]]]]
+  set held [$owner isDoNotTouch]
+  $owner setDoNotTouch 0
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $eco_hold_buffer -load_pins [get_pins $endpoint] -buffer_name ${to}_hold -net_name ${to}_hold
+    incr buffers
+  }
+  $owner setDoNotTouch $held
+  incr endpoints
 }
-puts "eco: [llength $eco_pins] hold endpoints from input ports below $eco_margin ps"
-
-global_route -start_incremental
-set count 0
-foreach pin $eco_pins {
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] -buffer_name eco_hold -net_name eco_hold
-  incr count
+foreach endpoint $skipped {
+  puts "eco: left alone $endpoint"
 }
+puts "eco: $buffers buffers before $endpoints endpoints, [llength $skipped] left alone"
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
 
 lassign [split $signal_layers -] bottom top
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $build/eco_drc.rpt
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $build/${to}_drc.rpt
 
-extract_parasitics
-report_checks -path_delay min -corner fast -group_path_count 3 -format end
-puts "eco: $count buffers"
-
-write_db $build/eco.odb
+write_db $build/$to.odb

@@ -82,9 +82,29 @@ $(eval $(call content,route,$(BUILD)/post_cts.odb flow/route.tcl flow/modes.tcl 
 $(BUILD)/route.odb: $(STAMPS)/route.md5
 	$(call PNR_RUN,flow/route.tcl,$(BUILD)/route.log)
 
-$(eval $(call content,eco,$(BUILD)/route.odb flow/eco.tcl $(FLOW_COMMON)))
+# timing of a checkpoint as sign-off reads it, one mode and corner a session
+ECO_SCENES := full_SS full_FF reduced_SS reduced_FF shift_SS shift_FF
+TIMING_COMMON := flow/timing_report.tcl flow/load_corner.tcl flow/settings.tcl $(SDC_FILES)
+
+define timing_reports
+$(BUILD)/eco/$(1)_%.txt: $(BUILD)/$(1).odb $(BUILD)/$(1).spef $(TIMING_COMMON)
+	mkdir -p $(BUILD)/eco
+	REPORT_STAGE=$(1) REPORT_SCENE=$$* $$(call PNR_RUN,flow/timing_report.tcl,$(BUILD)/eco/$(1)_$$*.log)
+endef
+$(foreach stage,route eco_1 eco,$(eval $(call timing_reports,$(stage))))
+
+# hold ECO in two rounds, since a buffer before one load speeds up the others on its net
+$(eval $(call content,eco_1,$(BUILD)/route.odb flow/eco.tcl $(ECO_SCENES:%=$(BUILD)/eco/route_%.txt) $(FLOW_COMMON)))
+$(BUILD)/eco_1.odb: $(STAMPS)/eco_1.md5
+	ECO_FROM=route ECO_TO=eco_1 $(call PNR_RUN,flow/eco.tcl,$(BUILD)/eco_1.log)
+
+$(eval $(call content,eco,$(BUILD)/eco_1.odb flow/eco.tcl $(ECO_SCENES:%=$(BUILD)/eco/eco_1_%.txt) $(FLOW_COMMON)))
 $(BUILD)/eco.odb: $(STAMPS)/eco.md5
-	$(call PNR_RUN,flow/eco.tcl,$(BUILD)/eco.log)
+	ECO_FROM=eco_1 ECO_TO=eco $(call PNR_RUN,flow/eco.tcl,$(BUILD)/eco.log)
+
+# hold and setup of every mode and corner before and after the ECO
+eco-report: $(foreach stage,route eco_1 eco,$(ECO_SCENES:%=$(BUILD)/eco/$(stage)_%.txt))
+	head -q -n 1 $^
 
 $(eval $(call content,final,$(BUILD)/eco.odb flow/final.tcl $(FLOW_COMMON)))
 $(BUILD)/final/cwb.def: $(STAMPS)/final.md5
@@ -108,14 +128,14 @@ equiv: $(BUILD)/synth/cwb.v $(BUILD)/repair.v
 	$(call EQUIV_RUN,$(BUILD)/synth/cwb.v,$(BUILD)/synth/stages,$(BUILD)/equiv_synth)
 	$(call EQUIV_RUN,$(BUILD)/repair.v,$(BUILD)/synth/stages,$(BUILD)/equiv_repair,scan)
 
-.PHONY: synth synth-circ1 floorplan place cts route final flow-check early equiv
+.PHONY: synth synth-circ1 floorplan place cts route final flow-check early equiv eco-report
 synth: $(BUILD)/synth/cwb.v
 synth-circ1: $(BUILD)/synth_circ1/cwb.v
 floorplan: $(BUILD)/grid.odb
 place: $(BUILD)/repair.odb $(BUILD)/repair.def
 cts: $(BUILD)/cts.odb $(BUILD)/cts.def
 route: $(BUILD)/route.odb $(BUILD)/route.def
-final: $(BUILD)/final/cwb.def $(BUILD)/final/cwb.gds
+final: $(BUILD)/final/cwb.def $(BUILD)/final/cwb.gds eco-report
 
 # the placed design against the floorplan and scan plan
 flow-check: $(BUILD)/repair.odb
@@ -139,7 +159,6 @@ clock-report: $(BUILD)/final.odb $(BUILD)/final/cwb.spef
 	  CLOCK_MODE=$$mode $(call PNR_RUN,flow/clock_check.tcl,$(BUILD)/clock_check_$$mode.log) || status=1; \
 	  grep -E "^(clock_|FIGURE)" $(BUILD)/clock_check_$$mode.log || { echo "clock_check: $$mode printed no result"; status=1; }; \
 	done; exit $$status
-
 
 # the small picture of the routed block that the README shows
 picture: $(BUILD)/final/cwb.def flow/picture.tcl

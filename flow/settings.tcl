@@ -99,6 +99,17 @@ set trunk_rule clock_trunk
 set signal_layers M2-M7
 set clock_layers M6-M7
 
+# Hold ECO on the routed block. The margin covers the 4 to 6 ps by which hold inside a block read worse in
+# flat timing at a top than alone, with room for the chip's own clock; a delay buffer gives about 8 ps of
+# hold at FF and costs about 25 ps of setup at SS.
+set eco_scenes {full_SS full_FF reduced_SS reduced_FF shift_SS shift_FF}
+set eco_hold_margin 10
+set eco_hold_buffer BUFx2_ASAP7_75t_R
+set eco_buffer_hold 8
+set eco_buffer_setup 25
+set eco_setup_reserve 10
+set eco_setup_guard 60
+
 # fill after routing, without decaps, which can break spacing to the wires
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
   FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
