@@ -25,5 +25,8 @@ PNR_RUN = $(PNR) -exit -threads $(THREADS) $(1) > $(2) 2>&1
 # tree builder options that only this router takes
 export CTS_HOOK := tools/hooks/cts.tcl
 
+# SDF writer options that only this router takes
+export SDF_HOOK := tools/hooks/sdf.tcl
+
 # equivalence of a netlist with the rtl: netlist, stages folder, work folder, "scan" for a layout netlist
 EQUIV_RUN = tools/equiv.sh $(1) $(2) $(3) $(4)
