@@ -10,7 +10,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/cwb.toml
 JOBS ?= 8
 
-.PHONY: cases model-check bench function ci ci-layout early-check signoff own-checks mode-switch reset-x views
+.PHONY: cases model-check bench function ci ci-layout early-check signoff own-checks mode-switch mode-switch-netlist reset-x views
 
 # reference model and cases
 cases:
@@ -31,6 +31,10 @@ function:
 # own simulations
 mode-switch:
 	bash tests/mode_switch/run.sh
+
+# the same switches on the routed netlist with its delays at SS and FF
+mode-switch-netlist: $(BUILD)/sdf/cwb_SS.sdf $(BUILD)/sdf/cwb_FF.sdf
+	status=0; for corner in SS FF; do bash tests/mode_switch/run_netlist.sh $$corner || status=1; done; exit $$status
 
 reset-x:
 	bash tests/reset_x/run.sh

@@ -160,6 +160,11 @@ clock-report: $(BUILD)/final.odb $(BUILD)/final/cwb.spef
 	  grep -E "^(clock_|FIGURE)" $(BUILD)/clock_check_$$mode.log || { echo "clock_check: $$mode printed no result"; status=1; }; \
 	done; exit $$status
 
+# delays of the routed block at SS and FF, one corner a session
+$(BUILD)/sdf/cwb_%.sdf: $(BUILD)/final.odb $(BUILD)/final/cwb.spef flow/sdf.tcl flow/load_corner.tcl $(SDC_FILES)
+	mkdir -p $(BUILD)/sdf
+	SDF_CORNER=$* $(call PNR_RUN,flow/sdf.tcl,$(BUILD)/sdf/sdf_$*.log)
+
 # the small picture of the routed block that the README shows
 picture: $(BUILD)/final/cwb.def flow/picture.tcl
 	FLOW_STAGE=final/cwb PICTURE=doc/layout.png PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(BUILD)/picture.log 2>&1
