@@ -169,9 +169,31 @@ $(BUILD)/sdf/cwb_%.sdf: $(BUILD)/final.odb $(BUILD)/final/cwb.spef flow/sdf.tcl 
 picture: $(BUILD)/final/cwb.def flow/picture.tcl
 	FLOW_STAGE=final/cwb PICTURE=doc/layout.png PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(BUILD)/picture.log 2>&1
 
-# hand-off views of the routed block: GDS, LEF, Liberty for each corner, netlist, SPEF and the SDC of each mode
-views: $(BUILD)/final.odb $(BUILD)/final/cwb.gds flow/views.tcl
-	for corner in SS TT FF; do VIEW_CORNER=$$corner $(call PNR_RUN,flow/views.tcl,$(BUILD)/views_$$corner.log) || exit 1; done
-	cp $(BUILD)/final/cwb.gds $(BUILD)/views/cwb.gds
-	cp constraints/cwb_reduced.sdc constraints/cwb_shift.sdc constraints/cwb_clock_pins.sdc constraints/cwb_functional.sdc constraints/cwb_environment.sdc $(BUILD)/views/
+# hand-off views of the routed block: database, DEF, GDS, LEF, netlist, SPEF, Liberty for each functional
+# mode at SS, TT and FF, the SDC of each mode and the pin order table
+views: $(BUILD)/final.odb $(BUILD)/final/cwb.def $(BUILD)/final/cwb.spef $(BUILD)/final/cwb.gds flow/views.tcl scripts/pin_order.py $(SDC_FILES)
+	rm -rf $(BUILD)/views
+	mkdir -p $(BUILD)/views
+	cp $(BUILD)/final/cwb.spef $(BUILD)/views/
+	VIEW_STEP=layout $(call PNR_RUN,flow/views.tcl,$(BUILD)/views_layout.log)
+	for mode in full reduced shift; do \
+	  corners="SS TT FF"; if [ $$mode = shift ]; then corners=TT; fi; \
+	  for corner in $$corners; do \
+	    VIEW_STEP=timing VIEW_MODE=$$mode VIEW_CORNER=$$corner $(call PNR_RUN,flow/views.tcl,$(BUILD)/views_$${mode}_$$corner.log) || exit 1; \
+	  done; \
+	done
+	cp $(BUILD)/final.odb $(BUILD)/views/cwb.odb
+	cp $(BUILD)/final/cwb.def $(BUILD)/final/cwb.gds $(BUILD)/views/
+# The router stamps its name and build into each view. The committed kinds go without that line, so
+# that a rebuild compares equal whichever build of the router wrote it.
+	sed -i '/generated-by:/d' $(BUILD)/views/cwb.lef $(BUILD)/views/*.lib $(BUILD)/views/*.sdc
+	python3 scripts/pin_order.py $(BUILD)/final/cwb.def $(BUILD)/views/cwb_pin_order.csv
 	ls -l $(BUILD)/views
+
+# the small views, committed for the chip team and held equal to the built ones by sign-off
+.PHONY: views-commit
+views-commit: views
+	rm -rf views
+	mkdir views
+	cp $(BUILD)/views/cwb.lef $(BUILD)/views/*.lib $(BUILD)/views/*.sdc $(BUILD)/views/cwb_pin_order.csv views/
+	ls -l views
