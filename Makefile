@@ -4,6 +4,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include scripts/scripts.mk
+include tests/faults/faults.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
