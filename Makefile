@@ -49,9 +49,14 @@ ci-layout: place flow-check early-check equiv
 
 ci: model-check function mode-switch reset-x ci-layout
 
-# the whole sign-off from a clean build, with the own checks of the routed block
+# the own checks of the routed block
 own-checks: layout-figures clock-report
 
-signoff: final
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
-	$(MAKE) own-checks mode-switch reset-x
+# the whole sign-off, with SIGNOFF_FLAGS=--release for the release bars; every check runs before the verdict
+SIGNOFF_FLAGS ?=
+
+signoff: final views
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k own-checks mode-switch mode-switch-netlist reset-x || status=1; \
+	exit $$status

@@ -102,6 +102,23 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "every register and range entry is one 32-bit word, so the byte offset within the word is not decoded"
 
+# hand-off views, copied by make views-commit
+[[rebuilt]]
+committed = "views/cwb.lef"
+built = "build/cwb/views/cwb.lef"
+
+[[rebuilt]]
+committed = "views/cwb_*.lib"
+built = "build/cwb/views/cwb_*.lib"
+
+[[rebuilt]]
+committed = "views/cwb_*.sdc"
+built = "build/cwb/views/cwb_*.sdc"
+
+[[rebuilt]]
+committed = "views/cwb_pin_order.csv"
+built = "build/cwb/views/cwb_pin_order.csv"
+
 # own checks on bad inputs
 [[fault]]
 name = "root_gates_bypassed"
