@@ -113,49 +113,186 @@ Scan
 that the scan leg of the mux never overlaps a functional leg.
 
 To enter shift, assert ``clk_rst_n`` for at least ten cycles of the selected clock, hold clk_scan low, set
-``test_mode`` to 1 and then release ``clk_rst_n``. The eight chains then shift on clk_scan with ``scan_en`` at 1,
-from ``scan_in[7:0]`` to ``scan_out[7:0]``. Each scan flop inverts, so a pattern comes out inverted after an odd
-number of flops. ``scan_out`` is 0 while ``scan_en`` is 0.
+``test_mode`` to 1 and then release ``clk_rst_n``. The chains then shift on clk_scan with ``scan_en`` at 1.
 
 To leave shift, stop clk_scan low, assert ``clk_rst_n``, set ``test_mode`` and ``scan_en`` to 0, and release
 ``clk_rst_n``. The block then starts as after power-up.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Value
+   * - chains
+     - 8, chain k running from ``scan_in[k]`` to ``scan_out[k]``
+   * - chain length
+     - 1,444 flops on chains 0 to 6 and 1,442 on chain 7, 11,550 scan flops in all (run ``layout_3``)
+   * - chain order
+     - Stitched by location after global placement. The clk_core flops are cut west to east into eight strips
+       that fill the chains to equal length, each chain runs north through the west half of its strip and back
+       south through the east half in 5 um bands of alternating direction, and the clk_ctl flops close the
+       chain whose strip holds their mean position.
+   * - scan flops
+     - inverting, because the ASAP7 scan flop has only an inverted output (QN). A pattern comes out
+       inverted after an odd number of flops.
+   * - lockup latch
+     - one (``scan_lockup_<k>``), where the chain that holds the clk_ctl flops passes from the clk_core tree
+       to the clk_ctl tree. It is transparent while clk_core is low.
+   * - ``scan_out``
+     - gated by ``scan_en`` through an AND gate, so it is 0 whenever ``scan_en`` is 0 and constant outside
+       shift
+   * - flops left out
+     - the clock unit's own flops (glitch-free mux, divider and reset synchronizers)
+   * - shift clock
+     - clk_scan at 100 MHz, through the scan leg of the glitch-free mux and the divider bypass, so clk_core
+       and clk_ctl both run on it
+
 Physical
 --------
 
-The ingress pins are on the west edge, the egress and NCP pins on the east edge, and the control, clock, reset,
-mode and scan pins on the south edge, with the clock pins at its middle. The block's supply pins are its top
-power straps, where the chip grid joins it. Static IR drop within the block is held to 3% of the supply per
-rail, from its supply pins. The drop in the chip grid up to those pins adds to it and must come out of the chip's
-share of the IR budget.
+Signal pins are placed on tracks, on M4 along the west and east edges and on M5 along the south edge. The
+order below counts the west and east edges from their south end and the south edge from its west end, and
+every bus starts with bit 0 at that end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 17 56 7 11
+
+   * - Edge
+     - Group
+     - Ports in order
+     - Pins
+     - Pitch (um)
+   * - west
+     - ingress
+     - ``in_valid``, ``in_ready``, ``in_room``, ``in_channel``, ``in_profile``, ``in_sof``, ``in_eof``,
+       ``in_bytes``, ``in_data``
+     - 80
+     - 0.672
+   * - east
+     - NCP records
+     - ``ncp_data``, ``ncp_channel``, ``ncp_valid``, ``ncp_ready``
+     - 36
+     - 0.960
+   * - east
+     - codeword stream
+     - ``cw_data``, ``cw_channel``, ``cw_start``, ``cw_last``, ``cw_odd``, ``cw_valid``, ``cw_ready``,
+       ``cw_credit``
+     - 27
+     - 0.960
+   * - south
+     - scan
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - 18
+     - 0.576
+   * - south
+     - mode and reset
+     - ``clk_sel``, ``clk_rst_n``, ``core_rst_n``, ``ctl_rst_n``
+     - 4
+     - 0.576
+   * - south
+     - clocks
+     - ``clk_scan``, ``clk_full``, ``clk_red``, ``clk_ctl_out``
+     - 4
+     - 2.976
+   * - south
+     - AXI4-Lite write
+     - ``s_axi_awaddr``, ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_wdata``, ``s_axi_wstrb``,
+       ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_bresp``, ``s_axi_bvalid``, ``s_axi_bready``
+     - 58
+     - 0.576
+   * - south
+     - AXI4-Lite read
+     - ``s_axi_araddr``, ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_rdata``, ``s_axi_rresp``,
+       ``s_axi_rvalid``, ``s_axi_rready``
+     - 52
+     - 0.576
+
+The two east groups, the two scan and mode groups and the two AXI4-Lite groups are each 2.688 um apart. The
+ingress row is centred on the band between the two bank rows, and the east row is centred on the middle of the
+core's height. On the south edge ``clk_full`` is at the middle of the edge, with ``clk_scan`` west of it and
+``clk_red`` and ``clk_ctl_out`` east of it. The scan and mode pins end 8.928 um west of the middle and the
+control port starts 8.928 um east of it, so only clock pins lie nearer the middle.
+
+The exact position of every pin is in the pin order view (``views/cwb_pin_order.csv``), which ``make views``
+builds from the routed DEF with ``scripts/pin_order.py``. It has a row for each signal pin with its group,
+direction, edge, place along the edge counted from 1, centre in um and layer. The floorplan and scan plan
+check (``flow/check_plan.tcl``, run by ``make flow-check`` in CI) fails if the order along any edge changes.
+
+The block's supply pins are its top power straps, where the chip grid joins it. Static IR drop within the
+block is held to 3% of the supply per rail, from its supply pins. The drop in the chip grid up to those pins
+adds to it and must come out of the chip's share of the IR budget.
 
 Signals inside the block use M1 to M7.
 
 Hand-off views
 --------------
 
-``make views`` builds the following views from the routed database into ``build/cwb/views``. Each Liberty
-view is written in a session with only its own corner loaded and with the ports' driving cells left out.
+``make views`` builds the views from the routed block into ``build/cwb/views``, and ``make views-commit``
+copies the small ones into ``views/``. Each timing view is written in a session with one mode and one corner
+loaded, the extracted parasitics read, and the ports' driving cells left out of the constraints.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 14 30 16 40
 
    * - View
-     - Contents
+     - File
+     - Mode and corner
+     - Built from
    * - GDS
-     - layout of the block, merged with the cell and macro layouts
+     - ``cwb.gds``
+     - all
+     - routed DEF, merged with the ASAP7 cell layouts. The memories have no layout and are empty boxes.
    * - LEF
-     - abstract with pins, blockages and supply pins
+     - ``cwb.lef``, committed in ``views/``
+     - all
+     - abstract of the routed database with its pins, blockages over the occupied layers and supply pins
    * - Liberty
-     - timing model of the block for each of SS, TT and FF
+     - ``cwb_full_SS.lib``, ``cwb_full_TT.lib``, ``cwb_full_FF.lib``, committed in ``views/``
+     - full at SS, TT and FF
+     - timing model of the routed block, one session per corner
+   * - Liberty
+     - ``cwb_reduced_SS.lib``, ``cwb_reduced_TT.lib``, ``cwb_reduced_FF.lib``, committed in ``views/``
+     - reduced at SS, TT and FF
+     - timing model of the routed block, one session per corner
    * - netlist
-     - routed Verilog netlist
+     - ``cwb.v``
+     - all
+     - routed Verilog netlist, written from the routed database
    * - SPEF
-     - extracted parasitics of the routed block
+     - ``cwb.spef``
+     - SS, TT and FF
+     - parasitics extracted by OpenROAD from the routed DEF as sign-off extracts them. ASAP7 has one set of
+       extraction rules, so one SPEF serves every corner.
+   * - database and DEF
+     - ``cwb.odb``, ``cwb.def``
+     - all
+     - routed database with fill, and its DEF
    * - SDC
-     - constraints for the full mode as one written file, and the reduced and shift modes with the files they
-       read
+     - ``cwb_full.sdc``, ``cwb_reduced.sdc``, ``cwb_shift.sdc``, committed in ``views/``
+     - one file per mode, TT session
+     - the mode's constraints as read, written from the typical-corner session with the clocks propagated and
+       without the ports' driving cells
+   * - pin order
+     - ``cwb_pin_order.csv``, committed in ``views/``
+     - all
+     - routed DEF, tabulated by ``scripts/pin_order.py``
+
+Sign-off checks that the committed views (the LEF, the six Liberty files, the three SDCs and the pin order)
+equal the ones just built, so ``make views-commit`` must follow every change to the routed block.
 
 The SRAM macros come with typical-corner timing views only. Timing, power and IR figures that rest on them,
 including the Liberty views of the block, are estimates, and the macro timing is derated by 10% to allow for it.
+
+The views have the following limits.
+
+- No Liberty model is written for shift. Its constraints are in ``cwb_shift.sdc``.
+- The bounds on the paths from the reset inputs to the handshake outputs (``in_ready``, ``cw_valid``,
+  ``ncp_valid`` and the AXI ready and valid outputs) are constraints of the block and are not in the models.
+  The chip's constraints must bound those paths.
+- ``clk_ctl_out`` has no latency arc in the models.
+- The control port's arcs are related to every rising edge of the PLL clock, while the control logic runs on
+  every second one, so the control port's setup is pessimistic at the top.
+- The full and reduced models both define the cell ``cwb``, so only one mode's Liberty is loaded at a time.

@@ -535,6 +535,11 @@ Pins
        ``core_rst_n``, ``ctl_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, with the clocks at
        the middle of the edge
 
+The pins are placed by script in a fixed order, every bus from bit 0 and each interface in one group: the
+ingress pins in the band between the bank rows, the NCP records below the codeword stream, and on the south edge
+the scan and mode pins west of the clock inputs and the control port east of them. The clock inputs stand 2.976 um
+apart, with clk_full at the middle. The integration notes give the order and spacing of every group.
+
 Macro placement
 ~~~~~~~~~~~~~~~
 
@@ -576,7 +581,9 @@ The farthest registers are at the north corners, about 210 um (116 um across and
 near y = 50. At an estimated 0.38 to 0.51 ps/um for a repeated SLVT line on upper metal, that costs 80 to
 108 ps, within the 130 ps trunk budget.
 
-Skew of clk_core is held to 80 ps. The divider flop and the flops of the mux are clocked at the mux output,
+The same tree carries clk_core in every mode, from the clk_full pin in full mode, from the clk_red pin in
+reduced mode and from the clk_scan pin through the scan leg of the mux in shift, so insertion and skew are held
+to their limits in all three. Skew of clk_core is held to 80 ps. The divider flop and the flops of the mux are clocked at the mux output,
 ahead of the balanced tree, and are left out of the clk_core skew figure for that reason. Clocked inside the
 balanced tree, the divider would put clk_ctl at least 449 ps from the pin. clk_core logic that needs the
 clk_ctl phase takes it from a toggle flop inside the tree. The reset synchronizers are inside the tree.

@@ -16,4 +16,6 @@ layout_1    GDS, slack sign-off    +66    0      +6.2   n/r       0      9,320  
 power_1     idle power, layout_1   n/a    n/a    n/a    n/a       n/a    n/a         power_1.rst
 layout_2    GDS, whole sign-off    +41.6  0      +4.2   n/r       0      9,755       layout_2.rst
 clean_1     clean rebuild, PASS    +41.6  0      +4.2   n/r       0      9,755       clean_1.rst
+mutant_1    survivor of mutants    n/a    n/a    n/a    n/a       n/a    n/a         mutant_1.rst
+layout_3    GDS, whole sign-off    +50.6  0      +10.0  n/r       0      9,782       layout_3.rst
 ==========  =====================  =====  =====  =====  ========  =====  ==========  ================

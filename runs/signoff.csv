@@ -4,16 +4,16 @@ cwb,bench_idle_end_ns,17871
 cwb,bench_idle_start_ns,15919
 cwb,bench_load_end_ns,13760
 cwb,bench_load_start_ns,1897
-cwb,cell_area_um2,9755.14
+cwb,cell_area_um2,9781.82
 cwb,core_area_um2,33768.2
 cwb,die_area_um2,35093
 cwb,excepted_endpoints,120
 cwb,exceptions,27
-cwb,hold_slack_ns,0.004207
+cwb,hold_slack_ns,0.009979
 cwb,max_delays_ns,19.3672
 cwb,period_ns,0.976562
-cwb,power_mw,78.0276
-cwb,setup_slack_ns,0.041573
+cwb,power_mw,77.9993
+cwb,setup_slack_ns,0.050557
 cwb,synth_cells,59591
 cwb,timed_endpoints,72486
-cwb,wire_length_um,403504
+cwb,wire_length_um,419389
