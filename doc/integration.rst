@@ -106,6 +106,53 @@ The switch takes at most 8 cycles of the slower clock. The block ignores ``in_va
 but the traffic manager should not rely on it. A change of ``clk_sel`` while ``clk_rst_n`` is asserted is always
 allowed, and the selected clock starts when the reset is released.
 
+Mode-switch and idle-power figures
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 22 30
+
+   * - Figure
+     - Limit
+     - Measured
+     - Run and what it rests on
+   * - shortest clk_core pulse at the mux output, RTL
+     - at least 488 ps
+     - 488.28 ps
+     - mode-switch simulation of the clock unit's RTL with cell models and no delays
+   * - shortest clk_core pulse at the mux output, routed netlist
+     - at least 488 ps
+     - 466.97 ps at SS, 476.49 ps at FF (missed)
+     - ``layout_3``, whole routed netlist with its SDF delays at SS and FF
+   * - shortest pulse during a switch, routed netlist
+     - none
+     - 466.97 ps at SS, 476.49 ps at FF
+     - ``layout_3``, as above
+   * - switch duration, in cycles of the slower clock
+     - at most 8
+     - 7.23 (RTL), 7.25 (netlist, SS and FF)
+     - both simulations
+   * - idle standard-cell power
+     - none
+     - 0.64 mW
+     - ``layout_3``, zero-delay activity of the routed netlist, typical corner
+   * - full-load standard-cell power
+     - none
+     - 22.78 mW
+     - ``layout_3``, as above, 4 us of the sustained workload
+   * - idle of full load
+     - at most 15%
+     - 2.82%
+     - ``layout_3``, as above
+
+The netlist run misses the pulse limit in every full-rate cycle, not in a switch: the clk_full path to the mux
+output falls about 21 ps slower than it rises at SS, so the low phase of an ideal 50% clock comes out short, and
+no pulse seen during a switch is shorter than that. A chip clock with its own duty-cycle error adds to it. The
+simulator reports timing-check violations without making outputs unknown, so metastability in the mux's
+synchronizers is not modelled. Idle power leaves out glitch power, and the memories' power is an estimate
+from their typical-only views.
+
 Scan
 ----
 
