@@ -32,7 +32,7 @@ First review
      - Idle counts the queues, packer, encoders, FIFO, parity register, stream outputs and control port. The
        root gates are open during the core reset.
      - cases ``credits`` and ``ncp_pointers`` (a frame into an idle block), the four-state reset simulation,
-       and the idle power run (to be run)
+       and the idle power run (``layout_3``)
    * - DR3
      - During a switch clk_core has no edge for several nanoseconds while ``in_ready`` holds 1, and a reset
        that arrives just before an edge still shows ``in_ready`` at 1 on that edge.
@@ -46,15 +46,14 @@ First review
      - high
      - A three-leg mux with no separate test mux, SLVT cells in the whole clock path, M6 and M7 trunks with a
        non-default rule, and a budget of 100, 30 and 200 ps with 20 ps spare.
-     - trial clock tree on the first placed netlist and the insertion script on every routed database (to be
-       run)
+     - the clock check of every routed database, in each mode from ``layout_3`` on
    * - DR5
      - A divider balanced among the clk_core sinks puts clk_ctl at 449 ps or more against 420 ps, and a divider
        at the mux output shows 179 ps of skew against 80 ps.
      - high
      - Divider and mux flops at the mux output, left out of the skew figure with the reason written, a phase
        flop inside the tree, and clk_ctl budgeted at about 380 ps.
-     - skew and insertion script per clock (to be run)
+     - the clock check, per tree and mode (``layout_3``)
    * - DR6
      - When ``test_mode`` falls, the functional leg can pass a runt of about 100 ps, and the mux and divider
        keep what shift left in them.
@@ -86,12 +85,12 @@ First review
      - medium
      - A west region of about 95 um, the range tables along the north edge of the middle, and the middle units
        and clock root below y = 60.
-     - floorplan script and the CI floorplan check (to be run)
+     - floorplan script and the CI floorplan check (``layout_3``)
    * - DR11
      - An outline sized at 54% from a netlist without scan flops starts placement at 55.9%.
      - medium
      - The outline is sized from the scan-inserted netlist.
-     - utilization check at the start of placement (to be run)
+     - utilization check at the start of placement (53.61%, ``layout_3``)
 
 Second review
 -------------
@@ -197,14 +196,14 @@ register-level clock gates. Each fault below was confirmed on the RTL or on the 
      - none
      - No change. The root gates are instantiated in the RTL and appear on both sides of the proof, whereas
        inferred gates exist only in the netlist.
-     - gating check, idle power run (to be run)
+     - gating check and idle power run (runs ``layout_2`` and ``layout_3``)
    * - LC4
-     - Every flop that a register-level gate held now takes a feedback mux at its input. Synthesis gives 61,447 cells against
-       47,560, and the cell area before scan grows from 7,682 to 8,616 um2. On the outline fixed from the netlist
-       with gates (core 226.3 x 141.5 um), placement starts at 56.95% against 54%, so the floorplan check fails.
-       Full-load power, and with it the static IR drop, rise as well and are not yet measured.
+     - Every flop that a register-level gate held now takes a feedback mux at its input. Synthesis gives 59,602
+       cells against 47,560 (run ``layout_2``). On the outline fixed from the netlist with gates (core 226.3 x
+       141.5 um), placement would start at 57% against 54%, so the floorplan check fails. Full-load power, and
+       with it the static IR drop, rise as well.
      - medium
      - Fixed. The outline was derived again from the netlist without gates (59,602 cells) before RTL freeze:
        core 231.606 x 145.800 um in a die of 233.766 x 150.120 um.
-     - floorplan check (fails on the placed netlist without gates), IR drop and idle power in sign-off (to be
-       run)
+     - floorplan check (fails on the placed netlist without gates), IR drop and idle power in sign-off (runs
+       ``layout_2`` and ``layout_3``)
