@@ -18,4 +18,5 @@ layout_2    GDS, whole sign-off    +41.6  0      +4.2   n/r       0      9,755  
 clean_1     clean rebuild, PASS    +41.6  0      +4.2   n/r       0      9,755       clean_1.rst
 mutant_1    survivor of mutants    n/a    n/a    n/a    n/a       n/a    n/a         mutant_1.rst
 layout_3    GDS, whole sign-off    +50.6  0      +10.0  n/r       0      9,782       layout_3.rst
+release_1   clean clone, release   +50.6  0      +10.0  n/r       0      9,782       release_1.rst
 ==========  =====================  =====  =====  =====  ========  =====  ==========  ================
