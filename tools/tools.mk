@@ -28,5 +28,8 @@ export CTS_HOOK := tools/hooks/cts.tcl
 # SDF writer options that only this router takes
 export SDF_HOOK := tools/hooks/sdf.tcl
 
+# estimates from the extraction rules, which only this router takes
+export ESTIMATE_HOOK := tools/hooks/estimates.tcl
+
 # equivalence of a netlist with the rtl: netlist, stages folder, work folder, "scan" for a layout netlist
 EQUIV_RUN = tools/equiv.sh $(1) $(2) $(3) $(4)
