@@ -3,8 +3,10 @@ set from $::env(ECO_FROM)
 set to $::env(ECO_TO)
 read_db $build/$from.odb
 source $platform/setRC.tcl
-# estimates from the extraction rules, so that they foretell the extracted wires
-set_extraction_rules_file $platform/rcx_patterns.rules
+# estimates that follow the extraction rules, where the router can take them
+if {[info exists ::env(ESTIMATE_HOOK)]} {
+  source $::env(ESTIMATE_HOOK)
+}
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

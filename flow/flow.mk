@@ -36,7 +36,7 @@ $(BUILD)/synth_circ1/cwb.v: $(STAMPS)/synth_circ1.md5
 	$(call SYNTH_RUN,$(BUILD)/synth_circ1,$(BUILD)/synth_circ1/files.txt,constraints/cwb_full.sdc,CIRC_PER_CYCLE=1)
 
 # layout stages, each from the checkpoint before it
-FLOW_COMMON := flow/settings.tcl flow/load.tcl $(SDC_FILES)
+FLOW_COMMON := flow/settings.tcl flow/load.tcl tools/hooks/estimates.tcl $(SDC_FILES)
 
 $(eval $(call content,floorplan,$(BUILD)/synth/cwb.v flow/floorplan.tcl flow/pins.tcl $(FLOW_COMMON)))
 $(BUILD)/floorplan.odb: $(STAMPS)/floorplan.md5

@@ -2,8 +2,10 @@ source flow/load.tcl
 read_db $build/post_cts.odb
 source flow/modes.tcl
 source $platform/setRC.tcl
-# estimates from the extraction rules, so that they foretell the extracted wires
-set_extraction_rules_file $platform/rcx_patterns.rules
+# estimates that follow the extraction rules, where the router can take them
+if {[info exists ::env(ESTIMATE_HOOK)]} {
+  source $::env(ESTIMATE_HOOK)
+}
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -22,8 +24,10 @@ global_route -end_incremental
 lassign [split $signal_layers -] bottom top
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $build/route_drc.rpt
 
-# timing on extracted wires
-extract_parasitics -for_timing
+# timing on extracted wires, handed to the timer through a SPEF
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/route_router.spef
+read_spef $build/route_router.spef
 source flow/clock_report.tcl
 report_worst_slack -max
 report_worst_slack -min

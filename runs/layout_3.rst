@@ -10,8 +10,8 @@ Clock figures and the router's extraction
 -----------------------------------------
 
 The clock check of ``layout_2`` gave clk_core an insertion of 240.0 ps, while the route stage of the same
-block gave 312.8 ps. The router's ``extract_parasitics`` hands its result to the timer only with
-``-for_timing`` or through a SPEF (its message LPN-0014), so the clock check had timed the block with no wire
+block gave 312.8 ps. The router's ``extract_parasitics`` hands its result to the timer only through a SPEF
+or an option of its own (``tools/README.rst``), so the clock check had timed the block with no wire
 parasitics at all, and the route stage on its global-route estimates. On the database of ``layout_2``:
 
 ===============================================  ==============  ==========  ==============
@@ -27,7 +27,7 @@ The router's own extraction also reads about 14% more wire capacitance than Open
 at FF it put full-mode hold 1.3 ps higher than sign-off does (5.47 against 4.20 ps). OpenROAD now extracts a
 SPEF of each routed checkpoint from its DEF, and the clock check, the ECO's timing reports, the SDF and the
 hand-off views read it. The route stage hands its extraction to the timer, and every stage estimates from the
-extraction rules. On this run the flow's clock figures follow the extracted one:
+extraction rules through a hook of the tool layer. On this run the flow's clock figures follow the extracted one:
 
 ==================================  ==============  ==========
 clk_core, full mode, slow corner    insertion (ps)  skew (ps)

@@ -64,3 +64,12 @@ CI
 9 min 9 s: model self-test and cases, the function checks (mutants 29 of 30 and 20 of 20), the mode-switch and
 reset simulations, the flow through placement with the plan check (``check_plan: PASS``), the early sign-off
 and the proofs of the synthesized and placed netlists.
+
+After the release
+-----------------
+
+Two commands of the layout scripts, the one that has the estimates follow the extraction rules and the
+option that hands the route stage's extraction to the timer, are the router's own. The first moved into a
+hook of the tool layer, and the route stage now hands its extraction over through a SPEF. A rebuild with
+that change, from synthesis on, gave a synthesized netlist, a routed DEF and ECO timing reports equal to
+those of ``release_1``, and the same clock figure at the route stage (317.5 ps).
