@@ -1,10 +1,13 @@
 # one corner a session
 set corner $::env(SDF_CORNER)
 source flow/load_corner.tcl
-read_db $build/final.odb
+set sdf_db [expr {[info exists ::env(SDF_DB)] ? $::env(SDF_DB) : "$build/final.odb"}]
+set sdf_spef [expr {[info exists ::env(SDF_SPEF)] ? $::env(SDF_SPEF) : "$build/final/$design.spef"}]
+set sdf_dir [expr {[info exists ::env(SDF_DIR)] ? $::env(SDF_DIR) : "$build/sdf"}]
+read_db $sdf_db
 
 # routed wires as sign-off extracts them
-read_spef $build/final/$design.spef
+read_spef $sdf_spef
 
 # The port drivers of the constraints stay, unlike in the timing views, so that the clock ports get
 # the slew of their driver.
@@ -12,7 +15,6 @@ set ::clock_tree_built 1
 read_sdc constraints/cwb_full.sdc
 set_propagated_clock [all_clocks]
 
-set sdf_dir $build/sdf
 file mkdir $sdf_dir
 report_parasitic_annotation
 
@@ -20,4 +22,5 @@ set sdf_options {}
 if {[info exists ::env(SDF_HOOK)]} {
   source $::env(SDF_HOOK)
 }
-write_sdf -divider / -digits 3 {*}$sdf_options $sdf_dir/${design}_$corner.sdf
+# Delays to 0.01 ps, since the shortest pulse at the mux output is judged to a fraction of a picosecond.
+write_sdf -divider / -digits 5 {*}$sdf_options $sdf_dir/${design}_$corner.sdf

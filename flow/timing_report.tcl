@@ -4,11 +4,14 @@
 set stage $::env(REPORT_STAGE)
 lassign [split $::env(REPORT_SCENE) _] mode corner
 source flow/load_corner.tcl
-read_db $build/$stage.odb
+set report_db [expr {[info exists ::env(REPORT_DB)] ? $::env(REPORT_DB) : "$build/$stage.odb"}]
+set report_spef [expr {[info exists ::env(REPORT_SPEF)] ? $::env(REPORT_SPEF) : "$build/$stage.spef"}]
+set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "$build/eco"}]
+read_db $report_db
 
 # the extracted wires go in ahead of the constraints, whose port budgets take their reference register
 # from the clock tree
-read_spef $build/$stage.spef
+read_spef $report_spef
 set ::clock_tree_built 1
 read_sdc constraints/cwb_$mode.sdc
 set_propagated_clock [all_clocks]
@@ -34,8 +37,8 @@ set summary [format "timing: %s %s %s setup %.1f ps, hold %.1f ps, %d hold endpo
   $stage $mode $corner $setup $hold $below $eco_hold_margin]
 puts $summary
 
-file mkdir $build/eco
-set out [open $build/eco/${stage}_${mode}_${corner}.txt w]
+file mkdir $report_dir
+set out [open $report_dir/${stage}_${mode}_${corner}.txt w]
 puts $out $summary
 puts $out [join $lines \n]
 close $out

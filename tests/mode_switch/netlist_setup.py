@@ -21,10 +21,11 @@ RAMS = ("fakeram_256x64", "fakeram7_256x32", "fakeram_256x128")
 MUX_OUTPUT = ("u_clk.u_mux.u_join", "Y")
 CORE_ROOT = ("u_clk.u_mux.u_core_buffer", "Y")
 CTL_ROOT = ("u_clk.u_divider.u_ctl_buffer", "Y")
+# each leg's gated clock: the clock gate's output, or the inverted output of a latch and NAND gate
 LEG_GATES = {
-    "FULL_GCLK": "u_clk.u_mux.u_full_leg.u_gate.u_icg",
-    "RED_GCLK": "u_clk.u_mux.u_red_leg.u_gate.u_icg",
-    "SCAN_GCLK": "u_clk.u_mux.u_scan_gate.u_icg",
+    "FULL_GCLK": [("u_clk.u_mux.u_full_leg.u_gate.u_icg", "GCLK", False), ("u_clk.u_mux.u_full_leg.u_gate.u_nand", "Y", True)],
+    "RED_GCLK": [("u_clk.u_mux.u_red_leg.u_gate.u_icg", "GCLK", False), ("u_clk.u_mux.u_red_leg.u_gate.u_nand", "Y", True)],
+    "SCAN_GCLK": [("u_clk.u_mux.u_scan_gate.u_icg", "GCLK", False), ("u_clk.u_mux.u_scan_gate.u_nand", "Y", True)],
 }
 STATUS_FLOPS = {
     "FULL_STOP_SEEN": r"u_clk\.full_stop_seen",
@@ -121,7 +122,7 @@ def main():
                 continue
             outputs[master] = outputs[twin]
             block = re.sub(rf"^module\s+{twin}\b", f"module {master}", blocks[("module", twin)])
-            cells.write(f"`timescale 1ns/10ps\n`celldefine\n{block}\n`endcelldefine\n\n")
+            cells.write(f"`timescale 1ns/1fs\n`celldefine\n{block}\n`endcelldefine\n\n")
     if missing:
         sys.exit(f"netlist_setup: no model for {', '.join(sorted(missing))}")
     with open(os.path.join(args.out_dir, "cwb.v"), "w") as out:
@@ -171,9 +172,14 @@ def main():
         probes.write(f"`define MUX_OUTPUT {reference(*MUX_OUTPUT)}\n")
         probes.write(f"`define CORE_ROOT {reference(*CORE_ROOT)}\n")
         probes.write(f"`define CTL_ROOT {reference(*CTL_ROOT)}\n")
-        for macro, instance in LEG_GATES.items():
-            net_of((instance, "GCLK"))
-            probes.write(f"`define {macro} {reference(instance, 'GCLK')}\n")
+        for macro, candidates in LEG_GATES.items():
+            found = [(instance, pin, inverted) for instance, pin, inverted in candidates if instance in by_name]
+            if len(found) != 1:
+                sys.exit(f"netlist_setup: no single gate for {macro} among {[c[0] for c in candidates]}")
+            instance, pin, inverted = found[0]
+            net_of((instance, pin))
+            point = reference(instance, pin)
+            probes.write(f"`define {macro} {'(~' + point + ')' if inverted else point}\n")
         for macro, pattern in STATUS_FLOPS.items():
             found = [name for name in by_name if re.fullmatch(pattern + r"(\$\w*|_reg)?", name)]
             if len(found) != 1:

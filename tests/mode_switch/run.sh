@@ -16,7 +16,7 @@ mkdir -p "$out"
 log=$out/run.log
 
 status=0
-"$sim" tests/mode_switch/files.f mode_switch_tb "$@" > "$log" 2>&1 || status=$?
+"$sim" "${MODE_SWITCH_FILES:-tests/mode_switch/files.f}" mode_switch_tb "$@" > "$log" 2>&1 || status=$?
 
 grep -E '^(FIGURE|switch to)' "$log" || true
 if [ "$status" -ne 0 ]; then

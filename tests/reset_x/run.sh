@@ -26,13 +26,15 @@ import json
 import os
 import sys
 
-if os.path.exists("design.json"):
-    design = json.load(open("design.json"))["files"]
+design_file = os.environ.get("DESIGN_JSON", "design.json")
+rtl = os.path.join(os.path.dirname(design_file), "rtl")
+if os.path.exists(design_file):
+    design = json.load(open(design_file))["files"]
 else:
-    sources = sorted(glob.glob("rtl/**/*.sv", recursive=True))
+    sources = sorted(glob.glob(f"{rtl}/**/*.sv", recursive=True))
     packages = [name for name in sources if name.endswith("_pkg.sv")]
     design = packages + [name for name in sources if name not in packages]
-models = [name for name in sorted(glob.glob("rtl/models/*.v")) if name not in design]
+models = [name for name in sorted(glob.glob(f"{rtl}/models/*.v")) if name not in design]
 with open(sys.argv[1], "w") as listing:
     for name in ["tests/reset_x/reset_x_tb.sv"] + design + models:
         listing.write(name + "\n")
