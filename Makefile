@@ -4,6 +4,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include scripts/scripts.mk
+include eco/eco.mk
 include tests/faults/faults.mk
 
 PYTHON ?= python3

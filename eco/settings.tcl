@@ -1,0 +1,21 @@
+# cells of the clock mux after the change, as the patch instantiates them
+set eco_join_cell NAND3x2_ASAP7_75t_SL
+
+# clock gates that become a latch and a NAND gate with the leg's clock inverted
+set eco_inverting_gates {}
+
+# leg gate, new inverter, the join pin that it drives and its net
+set eco_leg_inverters {
+  {u_clk.u_mux.u_full_leg.u_gate.u_icg u_clk.u_mux.u_full_inverter INVx2_ASAP7_75t_SL A u_clk.u_mux.full_gclk_n}
+  {u_clk.u_mux.u_red_leg.u_gate.u_icg u_clk.u_mux.u_red_inverter INVx2_ASAP7_75t_SL B u_clk.u_mux.red_gclk_n}
+  {u_clk.u_mux.u_scan_gate.u_icg u_clk.u_mux.u_scan_inverter INVx2_ASAP7_75t_SL C u_clk.u_mux.scan_gclk_n}
+}
+
+# the inverters sit at the join and drive equal short wires into it
+set eco_inverter_site join
+
+# tree buffers between a clock pin and its leg that the change takes out
+set eco_port_buffers {}
+
+# fill is cleared this far around each changed cell before it is legalized, in um
+set eco_clear_halo 2.0
