@@ -11,11 +11,13 @@ set eco_leg_inverters {
   {u_clk.u_mux.u_scan_gate.u_icg u_clk.u_mux.u_scan_inverter INVx2_ASAP7_75t_SL C u_clk.u_mux.scan_gclk_n}
 }
 
-# the inverters sit at the join and drive equal short wires into it
-set eco_inverter_site join
+# The inverter sits at the gate and drives the long wire to the join, as the join drives the tree
+# root, so that the slow pull-up of each clock edge sees a like load.
+set eco_inverter_site gate
 
-# tree buffers between a clock pin and its leg that the change takes out
-set eco_port_buffers {}
+# The PLL outputs drive the clock pins at the transition of the constraints, so their port buffers
+# come out.
+set eco_port_buffers {clkbuf_0_clk_full clkbuf_0_clk_red}
 
 # fill is cleared this far around each changed cell before it is legalized, in um
 set eco_clear_halo 2.0

@@ -11,5 +11,5 @@ gds = "build/cwb_eco/final/cwb.gds"
 [frozen]
 start = "build/cwb/final/cwb.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_clk.u_mux.u_join", "u_clk.u_mux.u_*_inverter"]
-reason = "the clock mux join becomes a NAND of inverted legs, as the ECO's patch makes it, and moves to fit its new cell"
+except = ["u_clk.u_mux.u_join", "u_clk.u_mux.u_*_inverter", "clkbuf_0_clk_full", "clkbuf_0_clk_red"]
+reason = "the clock mux join becomes a NAND of inverted legs, as the ECO's patch makes it, and moves to fit its new cell; the clock pins lose their tree buffers"
