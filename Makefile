@@ -12,7 +12,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/cwb.toml
 JOBS ?= 8
 
-.PHONY: cases model-check bench function ci ci-layout early-check signoff own-checks mode-switch mode-switch-netlist reset-x views
+.PHONY: cases model-check bench function eco-function ci ci-layout early-check signoff own-checks mode-switch mode-switch-netlist reset-x views
 
 # reference model and cases
 cases:
@@ -48,16 +48,23 @@ early-check: $(BUILD)/repair.def
 # the landing checks: model, function, placement at the real clock, plan, constraints and proof
 ci-layout: place flow-check early-check equiv
 
-ci: model-check function mode-switch reset-x ci-layout
+# the function checks of the delivered RTL, which is the 1.0 RTL with the ECO's patch
+eco-function: $(ECO_SRC)/design.json
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco_bench -j $(JOBS)
+
+ci: model-check function mode-switch reset-x eco-function eco-mode-switch ci-layout
 
 # the own checks of the routed block
 own-checks: layout-figures clock-report
 
-# the whole sign-off, with SIGNOFF_FLAGS=--release for the release bars; every check runs before the verdict
+# The whole sign-off, with SIGNOFF_FLAGS=--release for the release bars: the 1.0 block and its clock mux
+# ECO, each against its own configuration, then the own checks on the ECO database, which is the one
+# delivered. Every check runs before the verdict.
 SIGNOFF_FLAGS ?=
 
-signoff: final views
+signoff: final views eco eco-views
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k own-checks mode-switch mode-switch-netlist reset-x || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k eco-own-checks eco-mode-switch eco-mode-switch-netlist eco-reset-x || status=1; \
 	exit $$status

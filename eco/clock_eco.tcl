@@ -139,6 +139,46 @@ foreach buffer_name $eco_port_buffers {
   odb::dbNet_destroy $output_net
   lappend touched $input_net
 }
+# resized tree buffers of the clock pins
+foreach resized $eco_port_buffer_cells {
+  lassign $resized buffer_name buffer_cell
+  set buffer [find_inst $buffer_name]
+  $buffer setDoNotTouch 0
+  puts "clock_eco: $buffer_name [[$buffer getMaster] getName] -> $buffer_cell"
+  if {![$buffer swapMaster [find_master $buffer_cell]]} {
+    puts "clock_eco: FAIL $buffer_cell does not replace [[$buffer getMaster] getName]"
+    exit 1
+  }
+  lappend changed $buffer
+  lappend touched [[$buffer findITerm A] getNet] [[$buffer findITerm Y] getNet]
+}
+
+# A clock pin that now meets logic gets a tree buffer, placed beside its loads.
+foreach port_buffer $eco_port_buffers_added {
+  lassign $port_buffer port_name buffer_cell buffer_name net_name
+  set port_net [[$block findBTerm $port_name] getNet]
+  $port_net setDoNotTouch 0
+  set buffer [odb::dbInst_create $block [find_master $buffer_cell] $buffer_name]
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  set loads [$port_net getITerms]
+  foreach iterm $loads {
+    set load [$iterm getInst]
+    set held [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $load setDoNotTouch $held
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[[[lindex $loads 0] getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  puts "clock_eco: $buffer_name $buffer_cell between $port_name and [llength $loads] pins"
+  lappend changed $buffer
+  lappend touched $port_net $net
+}
+
 global_connect
 foreach inst $changed {
   $inst setDoNotTouch 1
@@ -200,12 +240,6 @@ global_route -end_incremental
 lassign [split $signal_layers -] bottom top
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $eco_build/route_drc.rpt
 
-# fill, then the database and its views
-filler_placement -prefix ECO_FILLER_ $fill_cells
-global_connect
-check_placement -verbose
-
-file mkdir $eco_build/final
-write_db $eco_build/final.odb
-write_def $eco_build/final/$design.def
-write_verilog $eco_build/final/$design.v
+# The hold round and the fill come after this checkpoint.
+write_db $eco_build/clock.odb
+write_def $eco_build/clock.def

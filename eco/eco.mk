@@ -5,6 +5,7 @@ ECO_PATCH ?= eco/clock_mux.patch
 ECO_SETTINGS ?= eco/settings.tcl
 ECO_SRC := $(ECO_BUILD)/src
 ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_CONFIG := signoff/cwb_eco.toml
 
 # the content stamps of the ECO's own stages, as for the layout stages
 define eco_content
@@ -33,11 +34,29 @@ $(ECO_BUILD)/synth/cwb.v: $(ECO_STAMPS)/synth.md5
 
 # the ECO stage on the 1.0 database
 $(eval $(call eco_content,stage,$(BUILD)/final.odb eco/clock_eco.tcl $(ECO_SETTINGS) $(FLOW_COMMON)))
-$(ECO_BUILD)/final/cwb.def: $(ECO_STAMPS)/stage.md5
+$(ECO_BUILD)/clock.def: $(ECO_STAMPS)/stage.md5
 	mkdir -p $(ECO_BUILD)
 	ECO_START=$(BUILD)/final.odb ECO_BUILD=$(ECO_BUILD) ECO_SETTINGS=$(ECO_SETTINGS) $(call PNR_RUN,eco/clock_eco.tcl,$(ECO_BUILD)/clock_eco.log) \
 	  || { tail -20 $(ECO_BUILD)/clock_eco.log; exit 1; }
 	grep "^clock_eco:" $(ECO_BUILD)/clock_eco.log | grep -v "fill removed"
+
+$(ECO_BUILD)/clock.odb: $(ECO_BUILD)/clock.def
+
+# Hold round on the changed clock root, with the margins and reports of the 1.0 hold ECO, since a
+# slower or faster leg moves the port and clock gate checks.
+$(ECO_BUILD)/eco/clock_%.txt: $(ECO_BUILD)/clock.odb $(ECO_BUILD)/clock.spef $(TIMING_COMMON)
+	mkdir -p $(ECO_BUILD)/eco
+	REPORT_STAGE=clock REPORT_SCENE=$* REPORT_DB=$(ECO_BUILD)/clock.odb REPORT_SPEF=$(ECO_BUILD)/clock.spef \
+	  REPORT_DIR=$(ECO_BUILD)/eco $(call PNR_RUN,flow/timing_report.tcl,$(ECO_BUILD)/eco/clock_$*.log)
+
+$(eval $(call eco_content,hold,$(ECO_BUILD)/clock.odb flow/eco.tcl $(ECO_SCENES:%=$(ECO_BUILD)/eco/clock_%.txt) $(FLOW_COMMON)))
+$(ECO_BUILD)/hold.odb: $(ECO_STAMPS)/hold.md5
+	ECO_DIR=$(ECO_BUILD) ECO_FROM=clock ECO_TO=hold ECO_KEEP_PLACED=1 $(call PNR_RUN,flow/eco.tcl,$(ECO_BUILD)/hold.log)
+
+# fill and the delivered database
+$(eval $(call eco_content,final,$(ECO_BUILD)/hold.odb flow/final.tcl $(FLOW_COMMON)))
+$(ECO_BUILD)/final/cwb.def: $(ECO_STAMPS)/final.md5
+	FINAL_FROM=$(ECO_BUILD)/hold.odb FINAL_DIR=$(ECO_BUILD) $(call PNR_RUN,flow/final.tcl,$(ECO_BUILD)/final.log)
 
 $(ECO_BUILD)/final.odb $(ECO_BUILD)/final/cwb.v: $(ECO_BUILD)/final/cwb.def
 
@@ -45,8 +64,8 @@ $(eval $(call eco_content,gds,$(ECO_BUILD)/final/cwb.def flow/merge_gds.py))
 $(ECO_BUILD)/final/cwb.gds: $(ECO_STAMPS)/gds.md5
 	klayout -zz -r flow/merge_gds.py -rd def_file=$(ECO_BUILD)/final/cwb.def -rd gds_file=$@ > $(ECO_BUILD)/gds.log 2>&1
 
-$(ECO_BUILD)/final/cwb.spef: $(ECO_BUILD)/final/cwb.def flow/extract.tcl flow/settings.tcl
-	EXTRACT_DEF=$< EXTRACT_SPEF=$@ openroad -exit -no_splash -threads $(THREADS) flow/extract.tcl > $(ECO_BUILD)/extract.log 2>&1
+$(ECO_BUILD)/%.spef: $(ECO_BUILD)/%.def flow/extract.tcl flow/settings.tcl
+	EXTRACT_DEF=$< EXTRACT_SPEF=$@ openroad -exit -no_splash -threads $(THREADS) flow/extract.tcl > $(ECO_BUILD)/$(subst /,_,$*)_extract.log 2>&1
 
 # stage table of each clock leg from its pin to the mux output, on the 1.0 and the ECO database
 STAGE_CORNERS := SS FF
@@ -59,8 +78,19 @@ endef
 $(foreach build,$(BUILD) $(ECO_BUILD),$(eval $(call stage_table,$(build),clk_full,976.5625)))
 $(foreach build,$(BUILD) $(ECO_BUILD),$(eval $(call stage_table,$(build),clk_red,1627.604)))
 
-.PHONY: eco eco-stages eco-clock-report eco-mode-switch eco-mode-switch-netlist eco-reset-x eco-own-checks eco-timing
+.PHONY: eco eco-picture eco-views eco-stages eco-clock-report eco-mode-switch eco-mode-switch-netlist eco-reset-x eco-own-checks eco-timing
 eco: $(ECO_BUILD)/final/cwb.def $(ECO_BUILD)/final/cwb.gds $(ECO_BUILD)/final/cwb.spef $(ECO_BUILD)/synth/cwb.v
+	grep -h "^timing:" $(ECO_BUILD)/eco/clock_*.txt
+	grep "^eco:.*buffers before" $(ECO_BUILD)/hold.log
+
+# the small picture of the delivered block that the README shows
+eco-picture: $(ECO_BUILD)/final/cwb.def flow/picture.tcl
+	PICTURE_DEF=$(ECO_BUILD)/final/cwb.def PICTURE=doc/layout.png PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/picture.tcl > $(ECO_BUILD)/picture.log 2>&1
+
+# hand-off views of the ECO database, the delivered one
+eco-views: eco
+	$(MAKE) views VIEW_BUILD=$(ECO_BUILD)
 
 eco-stages: $(foreach build,$(BUILD) $(ECO_BUILD),$(foreach leg,clk_full clk_red,$(STAGE_CORNERS:%=$(build)/stages_$(leg)_%.txt)))
 	tail -n 4 $^

@@ -14,6 +14,13 @@ set clock_report_mode $::env(CLOCK_MODE)
 set ::clock_tree_built 1
 read_sdc constraints/cwb_$clock_report_mode.sdc
 set_propagated_clock [all_clocks]
+
+# A leg gate built from a latch and a NAND launches the latch's output into the NAND's other input,
+# and the timer carries that data arrival down the tree. The tree figures are the clock's own.
+set gate_latches [get_cells -quiet u_clk.u_mux.*.u_latch]
+if {[llength $gate_latches]} {
+  set_disable_timing $gate_latches
+}
 source flow/clock_report.tcl
 
 if {$clock_misses > 0} {

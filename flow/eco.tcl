@@ -1,7 +1,8 @@
 source flow/load.tcl
 set from $::env(ECO_FROM)
 set to $::env(ECO_TO)
-read_db $build/$from.odb
+set eco_dir [expr {[info exists ::env(ECO_DIR)] ? $::env(ECO_DIR) : $build}]
+read_db $eco_dir/$from.odb
 source $platform/setRC.tcl
 # estimates that follow the extraction rules, where the router can take them
 if {[info exists ::env(ESTIMATE_HOOK)]} {
@@ -15,7 +16,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set hold [dict create]
 set setup [dict create]
 foreach scene $eco_scenes {
-  set file [open $build/eco/${from}_$scene.txt]
+  set file [open $eco_dir/eco/${from}_$scene.txt]
   gets $file summary
   puts "eco: $summary"
   while {[gets $file line] >= 0} {
@@ -29,6 +30,8 @@ foreach scene $eco_scenes {
 }
 
 # Each endpoint gets enough delay buffers before it to clear the margin, where its setup slack pays for them.
+# A filled database gives up its fill, which the final stage places again.
+remove_fillers
 global_route -start_incremental
 set buffers 0
 set endpoints 0
@@ -61,11 +64,25 @@ foreach endpoint $skipped {
   puts "eco: left alone $endpoint"
 }
 puts "eco: $buffers buffers before $endpoints endpoints, [llength $skipped] left alone"
+
+# On a database that has been handed off (ECO_KEEP_PLACED), only the new buffers may move.
+set held {}
+if {[info exists ::env(ECO_KEEP_PLACED)]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match ${to}_hold* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+}
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_route -end_incremental
 
 lassign [split $signal_layers -] bottom top
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $build/${to}_drc.rpt
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $eco_dir/${to}_drc.rpt
 
-write_db $build/$to.odb
+write_db $eco_dir/$to.odb

@@ -7,16 +7,22 @@ foreach flavor $vt_flavors {
 foreach macro $macro_masters {
   read_lef $platform/lef/$macro.lef
 }
-read_def $build/$::env(FLOW_STAGE).def
+# a checkpoint of the 1.0 flow (FLOW_STAGE) or another routed DEF (PICTURE_DEF)
+if {[info exists ::env(PICTURE_DEF)]} {
+  read_def $::env(PICTURE_DEF)
+} else {
+  read_def $build/$::env(FLOW_STAGE).def
+}
 
 # cells, macros, blockages and pins, without wires or the grid
-set image $build/$::env(FLOW_STAGE).png
 set resolution 0.2
 if {[info exists ::env(PICTURE_RESOLUTION)]} {
   set resolution $::env(PICTURE_RESOLUTION)
 }
 if {[info exists ::env(PICTURE)]} {
   set image $::env(PICTURE)
+} else {
+  set image $build/$::env(FLOW_STAGE).png
 }
 gui::show [subst -nocommands {
   gui::fit

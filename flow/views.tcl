@@ -8,6 +8,10 @@ foreach macro $macro_masters {
   read_lef $platform/lef/$macro.lef
 }
 
+# the routed block whose views are written, the 1.0 database unless VIEW_BUILD names another
+if {[info exists ::env(VIEW_BUILD)]} {
+  set build $::env(VIEW_BUILD)
+}
 set views $build/views
 file mkdir $views
 set step $::env(VIEW_STEP)

@@ -11,5 +11,27 @@ gds = "build/cwb_eco/final/cwb.gds"
 [frozen]
 start = "build/cwb/final/cwb.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_clk.u_mux.u_join", "u_clk.u_mux.u_*_inverter", "clkbuf_0_clk_full", "clkbuf_0_clk_red"]
-reason = "the clock mux join becomes a NAND of inverted legs, as the ECO's patch makes it, and moves to fit its new cell; the clock pins lose their tree buffers"
+except = ["u_clk.u_mux.u_join", "u_clk.u_mux.u_full_leg.u_gate.*", "u_clk.u_mux.u_red_leg.u_gate.*", "u_clk.u_mux.u_scan_gate.*", "clkbuf_0_clk_scan"]
+reason = "the ECO's patch: each leg's clock gate becomes a latch and a NAND gate, and the OR3 join a NAND3, which moves to fit its new cell; clk_scan, which now meets logic, gets a tree buffer"
+
+[[allow]]
+what = "latch"
+names = ["u_clk.u_mux.u_full_leg.u_gate.u_latch", "u_clk.u_mux.u_red_leg.u_gate.u_latch", "u_clk.u_mux.u_scan_gate.u_latch"]
+reason = "enable latch of each clock mux leg's gate, open while the leg's clock is low, ahead of the NAND that passes the clock"
+
+# hand-off views of the ECO database, copied by make views-commit VIEW_BUILD=build/cwb_eco
+[[rebuilt]]
+committed = "views/cwb.lef"
+built = "build/cwb_eco/views/cwb.lef"
+
+[[rebuilt]]
+committed = "views/cwb_*.lib"
+built = "build/cwb_eco/views/cwb_*.lib"
+
+[[rebuilt]]
+committed = "views/cwb_*.sdc"
+built = "build/cwb_eco/views/cwb_*.sdc"
+
+[[rebuilt]]
+committed = "views/cwb_pin_order.csv"
+built = "build/cwb_eco/views/cwb_pin_order.csv"
