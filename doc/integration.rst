@@ -109,6 +109,8 @@ allowed, and the selected clock starts when the reset is released.
 Mode-switch and idle-power figures
 ----------------------------------
 
+The figures are those of release 1.1, the ECO database (run ``eco_sign_3``), except where noted.
+
 .. list-table::
    :header-rows: 1
    :widths: 34 14 22 30
@@ -120,15 +122,15 @@ Mode-switch and idle-power figures
    * - shortest clk_core pulse at the mux output, RTL
      - at least 488 ps
      - 488.28 ps
-     - mode-switch simulation of the clock unit's RTL with cell models and no delays
+     - mode-switch simulation of the clock unit's patched RTL with cell models and no delays
    * - shortest clk_core pulse at the mux output, routed netlist
      - at least 488 ps
-     - 466.97 ps at SS, 476.49 ps at FF (missed)
-     - ``layout_3``, whole routed netlist with its SDF delays at SS and FF
+     - 486.91 ps at SS (missed), 488.11 ps at FF
+     - ``eco_sign_3``, whole routed netlist with its SDF delays at SS and FF
    * - shortest pulse during a switch, routed netlist
      - none
-     - 466.97 ps at SS, 476.49 ps at FF
-     - ``layout_3``, as above
+     - 486.91 ps at SS, 488.11 ps at FF
+     - ``eco_sign_3``, as above
    * - switch duration, in cycles of the slower clock
      - at most 8
      - 7.23 (RTL), 7.25 (netlist, SS and FF)
@@ -136,22 +138,23 @@ Mode-switch and idle-power figures
    * - idle standard-cell power
      - none
      - 0.64 mW
-     - ``layout_3``, zero-delay activity of the routed netlist, typical corner
+     - ``eco_sign_3``, zero-delay activity of the routed netlist, typical corner
    * - full-load standard-cell power
      - none
      - 22.78 mW
-     - ``layout_3``, as above, 4 us of the sustained workload
+     - ``eco_sign_3``, as above, 4 us of the sustained workload
    * - idle of full load
      - at most 15%
-     - 2.82%
-     - ``layout_3``, as above
+     - 2.83%
+     - ``eco_sign_3``, as above
 
-The netlist run misses the pulse limit in every full-rate cycle, not in a switch: the clk_full path to the mux
-output falls about 21 ps slower than it rises at SS, so the low phase of an ideal 50% clock comes out short, and
-no pulse seen during a switch is shorter than that. A chip clock with its own duty-cycle error adds to it. The
-simulator reports timing-check violations without making outputs unknown, so metastability in the mux's
-synchronizers is not modelled. Idle power leaves out glitch power, and the memories' power is an estimate
-from their typical-only views.
+The netlist run misses the pulse limit at SS in every full-rate cycle, not in a switch: the clk_full path to
+the mux output falls 1.37 ps slower than it rises at SS, so the low phase of an ideal 50% clock comes out short,
+and no pulse seen during a switch is shorter than that. At FF the two edges differ by 0.17 ps. Release 1.0 read
+466.97 ps at SS and 476.49 ps at FF, with a difference of 21.3 ps at SS. A chip clock with its own duty-cycle
+error adds to the block's. The simulator reports timing-check violations without making outputs unknown, so
+metastability in the mux's synchronizers is not modelled. Idle power leaves out glitch power, and the memories'
+power is an estimate from their typical-only views.
 
 Scan
 ----
@@ -276,9 +279,11 @@ Signals inside the block use M1 to M7.
 Hand-off views
 --------------
 
-``make views`` builds the views from the routed block into ``build/cwb/views``, and ``make views-commit``
-copies the small ones into ``views/``. Each timing view is written in a session with one mode and one corner
-loaded, the extracted parasitics read, and the ports' driving cells left out of the constraints.
+The views are those of release 1.1, the ECO database. ``make eco-views`` builds them into
+``build/cwb_eco/views``, and ``make views-commit VIEW_BUILD=build/cwb_eco`` copies the small ones into ``views/``
+(``make views`` alone builds the 1.0 database's views into ``build/cwb/views``). Each timing view is written in
+a session with one mode and one corner loaded, the extracted parasitics read, and the ports' driving cells
+left out of the constraints.
 
 .. list-table::
    :header-rows: 1
@@ -328,7 +333,10 @@ loaded, the extracted parasitics read, and the ports' driving cells left out of 
      - routed DEF, tabulated by ``scripts/pin_order.py``
 
 Sign-off checks that the committed views (the LEF, the six Liberty files, the three SDCs and the pin order)
-equal the ones just built, so ``make views-commit`` must follow every change to the routed block.
+equal the ones built from the ECO database, so ``make views-commit`` must follow every change to the routed
+block. The LEF and the pin order of 1.0 equal them, which the 1.0 configuration checks. The 1.0 SDCs differ
+only in the reference register that the port budgets take from the clock tree, and the 1.0 Liberty models in
+the delays that follow the clock insertion, which the ECO lowered by 11 ps in full mode.
 
 The SRAM macros come with typical-corner timing views only. Timing, power and IR figures that rest on them,
 including the Liberty views of the block, are estimates, and the macro timing is derated by 10% to allow for it.

@@ -358,9 +358,16 @@ declared.
 Glitch-free mux
 ~~~~~~~~~~~~~~~
 
-The mux has three legs, clk_full, clk_red and clk_scan. Each leg is an SLVT clock-gate cell, the legs are
-joined by one OR cell, and one clock buffer after the OR drives clk_core. There is no separate test mux in the
-clock path. ``test_mode`` opens the scan leg and holds the other two closed.
+The mux has three legs, clk_full, clk_red and clk_scan. Each leg's gate is an enable latch, open while the
+leg's clock is low, and a NAND2 of the clock and the latched enable (``cwb_clock_gate_inverted``), so that the
+gate gives the gated clock inverted. One NAND3 joins the legs, which makes their OR, and one clock buffer after
+it drives clk_core. Each clock edge then passes one single-PMOS pull-up and one series-NMOS pull-down of like
+NAND cells on its way to the mux output, which keeps the two phases of clk_full nearly equal there. There is no
+separate test mux in the clock path. ``test_mode`` opens the scan leg and holds the other two closed.
+
+Release 1.0 had a clock-gate cell in each leg and an OR3 join, whose falling output is 22 ps slower than its
+rising one at SS. Release 1.1 changes them by an ECO on the 1.0 routed database (``eco/``); the run record
+``runs/clock_eco.rst`` gives the designs that were tried and their figures.
 
 A switch between clk_full and clk_red runs as follows.
 
@@ -454,7 +461,7 @@ the request toggle differ from the acknowledge, so ``idle`` falls one cycle late
 after that, before the capacity unit takes the request. The control reset counts as activity, because the capacity
 unit must be clocked through it and the cycle after it to realign its acknowledge toggle.
 
-Synthesis infers no register-level gates below the root gates. Every root gate is clocked through the OR cell
+Synthesis infers no register-level gates below the root gates. Every root gate is clocked through the cell
 that joins the mux legs, and the equivalence checker cannot read a gate below that cell as an enable, so the
 proof of the netlist against the RTL would not close with them. The root gates alone put over 95% of flops
 behind a gate, and they are the gates that the idle limit relies on. In shift every gate is opened by its test enable. The flag also drives STATUS.idle and, with the credit

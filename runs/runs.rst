@@ -6,7 +6,9 @@ are in ps; hold is the worst over the sign-off modes and corners where sign-off 
 own figure. Overflow is that of global routing, where the router's log gives it (n/r where it does not;
 the router then ended without an overflow error); DRC is the router's count after detailed routing. Area is
 the standard-cell area of the placed block without fill, taps and memories. A record of each run that
-decided something is in the file named in the last column.
+decided something is in the file named in the last column. The ECO runs (``mux_eco_*``) give the figures of
+the flow's own timing reports on the clock-changed database before its hold round, and n/r where a figure was
+not read; ``eco_sign_*`` are whole sign-offs of the ECO configuration.
 
 ==========  =====================  =====  =====  =====  ========  =====  ==========  ================
 run         stage reached          WNS    TNS    hold   overflow  DRC    area (um2)  record
@@ -19,4 +21,12 @@ clean_1     clean rebuild, PASS    +41.6  0      +4.2   n/r       0      9,755  
 mutant_1    survivor of mutants    n/a    n/a    n/a    n/a       n/a    n/a         mutant_1.rst
 layout_3    GDS, whole sign-off    +50.6  0      +10.0  n/r       0      9,782       layout_3.rst
 release_1   clean clone, release   +50.6  0      +10.0  n/r       0      9,782       release_1.rst
+mux_eco_1   ECO, first design      +50.0  0      +7.4   n/r       0      n/r         clock_eco.rst
+mux_eco_2   ECO, second design     +50.2  0      +7.6   n/r       0      n/r         clock_eco.rst
+mux_eco_3   ECO, third design      +50.1  0      +7.4   n/r       0      n/r         clock_eco.rst
+mux_eco_4   ECO, fourth design     n/r    n/r    n/r    n/r       0      n/r         clock_eco.rst
+eco_sign_1  ECO sign-off, FAIL     +50.5  0      +7.4   n/r       0      9,782       clock_eco.rst
+eco_sign_2  ECO sign-off, FAIL     +50.5  0      +10.0  n/r       0      9,784       clock_eco.rst
+eco_sign_3  ECO sign-off, PASS     +50.5  0      +10.0  n/r       0      9,784       clock_eco.rst
+full5       1.0 sign-off, PASS     +50.6  0      +10.0  n/r       0      9,782       clock_eco.rst
 ==========  =====================  =====  =====  =====  ========  =====  ==========  ================

@@ -17,3 +17,21 @@ cwb,setup_slack_ns,0.050557
 cwb,synth_cells,59591
 cwb,timed_endpoints,72486
 cwb,wire_length_um,419389
+cwb_eco,bench_codeword_cycles,1013
+cwb_eco,bench_idle_end_ns,17871
+cwb_eco,bench_idle_start_ns,15919
+cwb_eco,bench_load_end_ns,13760
+cwb_eco,bench_load_start_ns,1897
+cwb_eco,cell_area_um2,9783.52
+cwb_eco,core_area_um2,33768.2
+cwb_eco,die_area_um2,35093
+cwb_eco,excepted_endpoints,120
+cwb_eco,exceptions,27
+cwb_eco,hold_slack_ns,0.010044
+cwb_eco,max_delays_ns,19.3672
+cwb_eco,period_ns,0.976562
+cwb_eco,power_mw,78.0002
+cwb_eco,setup_slack_ns,0.050523
+cwb_eco,synth_cells,59702
+cwb_eco,timed_endpoints,72491
+cwb_eco,wire_length_um,419279
