@@ -29,4 +29,5 @@ eco_sign_1  ECO sign-off, FAIL     +50.5  0      +7.4   n/r       0      9,782  
 eco_sign_2  ECO sign-off, FAIL     +50.5  0      +10.0  n/r       0      9,784       clock_eco.rst
 eco_sign_3  ECO sign-off, PASS     +50.5  0      +10.0  n/r       0      9,784       clock_eco.rst
 full5       1.0 sign-off, PASS     +50.6  0      +10.0  n/r       0      9,782       clock_eco.rst
+release_2   clean clone, release   +50.5  0      +10.0  n/r       0      9,784       release_2.rst
 ==========  =====================  =====  =====  =====  ========  =====  ==========  ================
