@@ -154,9 +154,10 @@ reference model.
 Later changes
 -------------
 
-Two later changes were reviewed in the same way. The root gates of the queue manager, the capacity unit and the
-three memory groups now close in idle with the enable of the packer, encoders and egress, and synthesis infers no
-register-level clock gates. Each fault below was confirmed on the RTL or on the placed netlist.
+Three later changes were reviewed in the same way. The root gates of the queue manager, the capacity unit and the
+three memory groups now close in idle with the enable of the packer, encoders and egress, synthesis infers no
+register-level clock gates, and the clock mux ECO of release 1.1 builds each leg from a latch and a NAND2 joined
+by a NAND3. Each fault below was confirmed on the RTL, on the placed netlist or on the ECO's routed netlist.
 
 .. list-table::
    :header-rows: 1
@@ -207,3 +208,24 @@ register-level clock gates. Each fault below was confirmed on the RTL or on the 
        core 231.606 x 145.800 um in a die of 233.766 x 150.120 um.
      - floorplan check (fails on the placed netlist without gates), IR drop and idle power in sign-off (runs
        ``layout_2`` and ``layout_3``)
+   * - LC5
+     - Clock mux ECO. These cases hold. The latch of each leg is open while its clock is low, so the NAND2
+       passes whole high phases; at its B input the gating check has 18.9 ps of hold and 417.6 ps of setup at FF
+       (41.6 and 378.5 ps at SS), and the enable flop meets the latch's closing edge with 28.7 ps of hold at FF.
+       In a switch from clk_full to clk_red and back the old latch closes half a cycle after its enable falls
+       and the new leg opens at least two clk_red cycles later, so the legs never overlap. In shift the latch
+       is open while clk_scan is low, when the NAND2's clock input holds its output high. The latches and
+       NANDs stay outside the chains, as the clock-gate cells were.
+     - none
+     - No change.
+     - sign-off slack and clocks, ``eco-mode-switch`` and ``eco-mode-switch-netlist`` at FF (run ``release_2``)
+   * - LC6
+     - Power-up with the ECO. The legs' enable flops have no reset, so in the gate-level run at SS both legs pass
+       pulses until the enables settle, 12 cycles after power-up with ``clk_rst_n`` low. The mux output shows a
+       52.5 ps low gap, which the NAND join passes to the leaves: 156 minimum-width violations on clk_core flops.
+       The OR join of 1.0 gave a 29 ps gap that died in the tree. In silicon the enables come up at random, so
+       clk_core can carry short pulses while the block is held in reset.
+     - medium
+     - Not fixed: no power-on clear of the legs was added. The integration notes ask for the PLLs to run 12
+       cycles before ``clk_rst_n`` is released, and the miss is listed with the pulse limit.
+     - ``eco-mode-switch-netlist`` at SS, which fails on it and prints its violation count (run ``release_2``)

@@ -51,6 +51,10 @@ block.
 5. Program the range tables of the profiles in use, CREDIT_INIT, MAX_FRAME_CELLS and CELL_LIMIT, and then set
    CONTROL.enable.
 
+The clock mux's leg enables have no reset and come up at random. Until they settle, which takes 12 cycles of
+each PLL clock after it starts with ``clk_rst_n`` low, clk_core can carry short pulses, so the PLLs should run
+for that long before ``clk_rst_n`` is released. The block is held in reset meanwhile.
+
 ``core_rst_n`` and ``ctl_rst_n`` must be held low for at least two cycles of their own domain's clock.
 ``clk_rst_n`` stops the clocks about seven cycles of the selected PLL clock after it falls, so it must be held
 low for at least ten of those cycles wherever the clocks must be stopped, as for a scan mode change. The traffic

@@ -159,9 +159,26 @@ placed cell but its own buffers (``ECO_KEEP_PLACED``), which leaves the 1.0 flow
 the sign-off of the delivered database. Run ``full5`` signed off the rebuilt 1.0 database with the sign-off
 settings split into ``signoff/cwb.common.toml``: SIGNOFF PASS, 31 checks, with the figures of ``release_1``.
 
+Review of the change
+--------------------
+The delivered design was reviewed against its failing cases (``doc/design_review.rst``, LC5 and LC6). One fault
+was shown. The SS run of ``make eco-mode-switch-netlist`` fails a second time, on 156 minimum-width violations
+of clk_core flops at 1.30 and 6.19 ns::
+
+    timing violation: $width mode_switch_netlist_tb.dut.u_qm.st_bytes[14]$_DFF_P_ at 1302.1 ps
+    timing violation: $width mode_switch_netlist_tb.dut.u_qm.u_ingress.write_bytes[3]$_DFF_P_ at 1302.4 ps
+
+The legs' enable flops have no reset, so both legs pass pulses until the enables settle, 12 cycles after
+power-up with ``clk_rst_n`` low. The mux output then shows a low gap of 52.5 ps (1,047.6 to 1,100.1 ps), which
+the NAND join passes to the leaves, where the OR join of 1.0 gave a 29 ps gap that died in the tree. The run
+had stopped on its pulse errors before counting these violations; it now prints both counts in every case.
+The gap lies in the power-up reset, which the integration notes now describe; no power-on clear of the legs was
+added, and the run stays failing on it.
+
 Outcome
 -------
 The delivered design meets the pulse limit at FF and misses it at SS by 1.09 ps (486.91 ps); the switch takes
 7.25 cycles of the slower clock, within 8. What limits it is the clock pin's buffer stage, which falls 1.0 ps
 later than it rises at SS, and the 0.3 ps by which the NAND2's pull-up into the leg wire is slower than the
-NAND3's into the tree root. The miss stands in ``signoff/pending`` under ``mode_switch_netlist``.
+NAND3's into the tree root. The miss and the power-up violations stand in ``signoff/pending`` under
+``mode_switch_netlist``.

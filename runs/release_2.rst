@@ -68,7 +68,10 @@ Own checks on the ECO database
     reset_x: PASS
 
 ``make signoff`` therefore ended with make's status 2, on the one listed miss, which ``clock_eco.rst`` explains
-and ``signoff/pending`` lists. Release 1.1 is not signed off.
+and ``signoff/pending`` lists. Release 1.1 is not signed off. The SS run also carried 156 minimum-width
+violations on clk_core flops at power-up, which it had not counted because it stopped on its pulse errors first.
+A review of the change found them after this run (``clock_eco.rst``, "Review of the change"); the run now
+prints both counts, and the pending row lists them.
 
 Views
 -----

@@ -49,6 +49,14 @@ status=0
 "$sim" "$out/files.f" mode_switch_netlist_tb dut "$sdf" "$delays" "$@" > "$log" 2>&1 || status=$?
 
 grep -E "^(FIGURE|shortest|latest|switch to)" "$log" || true
+
+# The first stages of the synchronizers take asynchronous inputs by design, so only their timing
+# checks may fail. Any other violation fails the run. Both counts are printed even when the simulation
+# failed for another reason, so that a second cause shows.
+grep '^timing violation: ' "$log" > "$out/violations.txt" || true
+outside=$(grep -cv 'u_clk\..*first_stage' "$out/violations.txt" || true)
+echo "timing violations on synchronizer first stages: $(grep -c 'u_clk\..*first_stage' "$out/violations.txt" || true)"
+echo "timing violations elsewhere: $outside"
 if [ "$status" -ne 0 ]; then
   echo "mode_switch_netlist $corner: FAIL (simulator exit $status, see $log)"
   grep -iE 'error|incomplete|missing' "$log" | head -20 || true
@@ -65,11 +73,7 @@ if ! grep -q '^sim_sdf: SDF annotation complete' "$log"; then
   exit 1
 fi
 
-# The first stages of the synchronizers take asynchronous inputs by design, so only their timing
-# checks may fail. Any other violation fails the run.
-grep '^timing violation: ' "$log" > "$out/violations.txt" || true
-echo "timing violations on synchronizer first stages: $(grep -c 'u_clk\..*first_stage' "$out/violations.txt" || true)"
-if grep -qv 'u_clk\..*first_stage' "$out/violations.txt"; then
+if [ "$outside" -ne 0 ]; then
   grep -v 'u_clk\..*first_stage' "$out/violations.txt" | head -20 || true
   echo "mode_switch_netlist $corner: FAIL (timing violations outside the synchronizers, see $log)"
   exit 1
