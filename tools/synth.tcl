@@ -34,9 +34,8 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# No register-level clock gates are inferred. Every root gate is clocked through the kit OR cell
-# that joins the mux legs, so eqcheck cannot read a gate below it as an enable, and the proof of
-# the netlist against the RTL does not close. The root gates alone keep over 95% of flops gated.
+# register-level clock gates behind the root gates, with the kit's gate
+set_clock_gating -cells $::env(CLOCK_GATE_CELL)
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 

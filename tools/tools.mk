@@ -9,6 +9,7 @@ SIM := poppy
 EQUIV := eqcheck
 
 THREADS ?= 8
+CLOCK_GATE_CELL ?= ICGx1_ASAP7_75t_SL
 ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 SYNTH_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_*.lib*)))
@@ -16,7 +17,7 @@ MACRO_LIBS = $(addprefix $(ASAP7_LIB)/,fakeram_256x64.lib fakeram7_256x32.lib fa
 
 # synthesis of the whole rtl: folder, file list, constraints, top parameters
 SYNTH_RUN = DESIGN_TOP=$(DESIGN_TOP) SYNTH_DIR=$(1) SYNTH_FILE_LIST=$(2) SYNTH_SDC=$(3) SYNTH_PARAMETERS="$(4)" \
-  SYNTH_LIBS="$(SYNTH_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" THREADS=$(THREADS) \
+  SYNTH_LIBS="$(SYNTH_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" THREADS=$(THREADS) CLOCK_GATE_CELL=$(CLOCK_GATE_CELL) \
   $(SYNTH) tools/synth.tcl > $(1)/synth.log 2>&1
 
 # one layout stage: script, log
