@@ -4,7 +4,6 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include scripts/scripts.mk
-include eco/eco.mk
 include tests/faults/faults.mk
 
 PYTHON ?= python3
@@ -12,7 +11,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/cwb.toml
 JOBS ?= 8
 
-.PHONY: cases model-check bench function eco-function ci ci-layout early-check signoff own-checks mode-switch mode-switch-netlist reset-x views
+.PHONY: cases model-check bench function ci ci-layout early-check signoff own-checks mode-switch mode-switch-netlist reset-x views
 
 # reference model and cases
 cases:
@@ -35,7 +34,7 @@ mode-switch:
 	bash tests/mode_switch/run.sh
 
 # the same switches on the routed netlist with its delays at SS and FF
-mode-switch-netlist: $(BUILD)/sdf/cwb_SS.sdf $(BUILD)/sdf/cwb_FF.sdf
+mode-switch-netlist: $(BUILD)/sdf/cwb_SS.sdf $(BUILD)/sdf/cwb_FF.sdf $(BUILD)/final/cwb.v
 	status=0; for corner in SS FF; do bash tests/mode_switch/run_netlist.sh $$corner || status=1; done; exit $$status
 
 reset-x:
@@ -48,23 +47,17 @@ early-check: $(BUILD)/repair.def
 # the landing checks: model, function, placement at the real clock, plan, constraints and proof
 ci-layout: place flow-check early-check equiv
 
-# the function checks of the delivered RTL, which is the 1.0 RTL with the ECO's patch
-eco-function: $(ECO_SRC)/design.json
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco_bench -j $(JOBS)
-
-ci: model-check function mode-switch reset-x eco-function eco-mode-switch ci-layout
+ci: model-check function mode-switch reset-x ci-layout
 
 # the own checks of the routed block
 own-checks: layout-figures clock-report
 
-# The whole sign-off, with SIGNOFF_FLAGS=--release for the release bars: the 1.0 block and its clock mux
-# ECO, each against its own configuration, then the own checks on the ECO database, which is the one
-# delivered. Every check runs before the verdict.
+# The whole sign-off, with SIGNOFF_FLAGS=--release for the release bars, then the own checks of the
+# routed block. Every check runs before the verdict.
 SIGNOFF_FLAGS ?=
 
-signoff: final views eco eco-views
+signoff: final views
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k eco-own-checks eco-mode-switch eco-mode-switch-netlist eco-reset-x || status=1; \
+	$(MAKE) -k own-checks mode-switch mode-switch-netlist reset-x || status=1; \
 	exit $$status

@@ -3,6 +3,7 @@
   "files": [
     "rtl/cwb_code_pkg.sv",
     "rtl/lib/cwb_clock_gate.sv",
+    "rtl/lib/cwb_clock_gate_inverted.sv",
     "rtl/lib/cwb_reset_sync.sv",
     "rtl/lib/cwb_sync.sv",
     "rtl/lib/sram_256x128.sv",
@@ -77,9 +78,11 @@
       "rtl/models/BUFx12f_ASAP7_75t_SL.v",
       "rtl/models/BUFx4_ASAP7_75t_SL.v",
       "rtl/models/BUFx8_ASAP7_75t_SL.v",
+      "rtl/models/DLLx1_ASAP7_75t_SL.v",
       "rtl/models/DFFHQNx2_ASAP7_75t_SL.v",
       "rtl/models/ICGx2_ASAP7_75t_SL.v",
-      "rtl/models/OR3x4_ASAP7_75t_SL.v",
+      "rtl/models/NAND2x2_ASAP7_75t_SL.v",
+      "rtl/models/NAND3x2_ASAP7_75t_SL.v",
       "rtl/models/fakeram7_256x32.v",
       "rtl/models/fakeram_256x128.v",
       "rtl/models/fakeram_256x64.v",

@@ -165,6 +165,20 @@ $(BUILD)/sdf/cwb_%.sdf: $(BUILD)/final.odb $(BUILD)/final/cwb.spef flow/sdf.tcl 
 	mkdir -p $(BUILD)/sdf
 	SDF_CORNER=$* $(call PNR_RUN,flow/sdf.tcl,$(BUILD)/sdf/sdf_$*.log)
 
+# stage table of each clock leg from its pin to the mux output, late delays at SS and early ones at FF
+define stage_table
+$(BUILD)/stages_$(1)_%.txt: $(BUILD)/final.odb $(BUILD)/final/cwb.spef flow/clock_stages.tcl flow/load_corner.tcl
+	STAGE_CORNER=$$* STAGE_PORT=$(1) STAGE_PERIOD=$(2) STAGE_DB=$(BUILD)/final.odb STAGE_SPEF=$(BUILD)/final/cwb.spef \
+	  $$(call PNR_RUN,flow/clock_stages.tcl,$(BUILD)/stages_$(1)_$$*.log) || { tail -5 $(BUILD)/stages_$(1)_$$*.log; exit 1; }
+	sed -n '/^clock_stages:/,$$$$p' $(BUILD)/stages_$(1)_$$*.log > $$@
+endef
+$(eval $(call stage_table,clk_full,976.5625))
+$(eval $(call stage_table,clk_red,1627.604))
+
+.PHONY: clock-stages
+clock-stages: $(foreach leg,clk_full clk_red,$(BUILD)/stages_$(leg)_SS.txt $(BUILD)/stages_$(leg)_FF.txt)
+	tail -n 4 $^
+
 # the small picture of the routed block that the README shows
 picture: $(BUILD)/final/cwb.def flow/picture.tcl
 	FLOW_STAGE=final/cwb PICTURE=doc/layout.png PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(BUILD)/picture.log 2>&1

@@ -14,9 +14,9 @@ set start_utilization 0.54
 set scan_growth_per_flop 0.0729
 set core_margin_x 1.08
 set core_margin_y 2.16
-# fixed from the netlist at two circulants a cycle; clear both to derive the outline again
-set core_width 231.606
-set core_height 145.800
+# derived from the netlist while the outline is open; fixed once it is set here
+set core_width ""
+set core_height ""
 set macro_halo 1.08
 set pin_channel 6.0
 set macro_gap 0.108
@@ -81,7 +81,7 @@ set clock_core_root u_clk.u_mux.u_core_buffer
 set clock_ctl_root u_clk.u_divider.u_ctl_buffer
 set clock_divider_flop u_clk.u_divider.u_divider_flop
 set clock_root_gap 2.0
-set clock_fixed_cells {u_clk.u_mux.u_join u_clk.u_mux.u_core_buffer u_clk.u_mux.*.u_icg u_clk.u_gate_*.u_icg
+set clock_fixed_cells {u_clk.u_mux.u_join u_clk.u_mux.u_core_buffer u_clk.u_mux.*u_gate.u_* u_clk.u_gate_*.u_icg
   u_clk.u_divider.u_divider_flop u_clk.u_divider.u_bypass u_clk.u_divider.u_ctl_buffer u_clk.u_ctl_out_buffer}
 
 # placement and repair

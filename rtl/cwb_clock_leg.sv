@@ -5,10 +5,12 @@ module cwb_clock_leg #(
   input  logic clk,
   input  logic clk_sel,
   input  logic other_enable,
+  input  logic other_latched,
   input  logic clk_rst_n,
   input  logic test_mode,
-  output logic gclk,
+  output logic gclk_n,
   output logic enable,
+  output logic latched,
   output logic stopping
 );
 
@@ -63,17 +65,27 @@ module cwb_clock_leg #(
 
   assign enable_next = go_late & ~other_on;
 
-  always_ff @(posedge clk) begin
-    enable <= enable_next;
+  // Power-up lock: the other leg's gate latch clears this leg's enable at once while it holds a one,
+  // so no start state of the flops lets both legs pass pulses. A leg that runs holds its latch at one,
+  // so the other leg cannot take its enable; the latch that opens first with an enable wins, and if
+  // both open together both enables clear while both clocks are low. In a switch the new leg takes
+  // its enable two of its own cycles after the old enable fell, when the old latch is already closed
+  // at zero, so the lock never acts there.
+  always_ff @(posedge clk or posedge other_latched) begin
+    if (other_latched) begin
+      enable <= 1'b0;
+    end else begin
+      enable <= enable_next;
+    end
   end
 
   // The gate's latch takes a new enable while clk is low, so the leg starts
-  // and stops on whole pulses.
-  cwb_clock_gate u_gate (
-    .clk         (clk),
-    .enable      (enable),
-    .test_enable (1'b0),
-    .gclk        (gclk)
+  // and stops on whole pulses. The gate's output is inverted for the mux's NAND join.
+  cwb_clock_gate_inverted u_gate (
+    .clk    (clk),
+    .enable         (enable),
+    .gclk_n         (gclk_n),
+    .enable_latched (latched)
   );
 
   // The stop notice is a flop of its own, high for the two cycles before the

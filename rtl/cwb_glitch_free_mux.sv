@@ -12,9 +12,11 @@ module cwb_glitch_free_mux (
 );
 
   logic full_enable;
-  logic full_gclk;
-  logic red_gclk;
-  logic scan_gclk;
+  logic full_latched;
+  logic red_latched;
+  logic full_gclk_n;
+  logic red_gclk_n;
+  logic scan_gclk_n;
   logic joined;
 
   // functional legs
@@ -23,12 +25,14 @@ module cwb_glitch_free_mux (
   ) u_full_leg (
     .clk          (clk_full),
     .clk_sel      (clk_sel),
-    .other_enable (red_enable),
-    .clk_rst_n    (clk_rst_n),
-    .test_mode    (test_mode),
-    .gclk         (full_gclk),
-    .enable       (full_enable),
-    .stopping     (full_stopping)
+    .other_enable  (red_enable),
+    .other_latched (red_latched),
+    .clk_rst_n     (clk_rst_n),
+    .test_mode     (test_mode),
+    .gclk_n        (full_gclk_n),
+    .enable        (full_enable),
+    .latched       (full_latched),
+    .stopping      (full_stopping)
   );
 
   cwb_clock_leg #(
@@ -36,28 +40,32 @@ module cwb_glitch_free_mux (
   ) u_red_leg (
     .clk          (clk_red),
     .clk_sel      (clk_sel),
-    .other_enable (full_enable),
-    .clk_rst_n    (clk_rst_n),
-    .test_mode    (test_mode),
-    .gclk         (red_gclk),
-    .enable       (red_enable),
-    .stopping     (red_stopping)
+    .other_enable  (full_enable),
+    .other_latched (full_latched),
+    .clk_rst_n     (clk_rst_n),
+    .test_mode     (test_mode),
+    .gclk_n        (red_gclk_n),
+    .enable        (red_enable),
+    .latched       (red_latched),
+    .stopping      (red_stopping)
   );
 
   // Shift is entered and left with clk_rst_n asserted and clk_scan low, so the
   // scan leg needs no handshake with the functional legs.
-  cwb_clock_gate u_scan_gate (
-    .clk         (clk_scan),
-    .enable      (test_mode),
-    .test_enable (1'b0),
-    .gclk        (scan_gclk)
+  cwb_clock_gate_inverted u_scan_gate (
+    .clk    (clk_scan),
+    .enable         (test_mode),
+    .gclk_n         (scan_gclk_n),
+    .enable_latched ()
   );
 
-  // join and drive
-  OR3x4_ASAP7_75t_SL u_join (
-    .A (full_gclk),
-    .B (red_gclk),
-    .C (scan_gclk),
+  // Each leg comes inverted from its gate, so that the NAND join makes their OR. Every clock edge then
+  // passes one rising and one falling output on its way to the mux output. An OR cell has a series
+  // PMOS stack on the falling edge alone, which shortens the low phase of clk_full.
+  NAND3x2_ASAP7_75t_SL u_join (
+    .A (full_gclk_n),
+    .B (red_gclk_n),
+    .C (scan_gclk_n),
     .Y (joined)
   );
 

@@ -1,4 +1,4 @@
-include = ["signoff/cwb.limits.toml", "signoff/cwb.common.toml"]
+include = "signoff/cwb.limits.toml"
 design = "design.json"
 patience = 3
 
@@ -7,16 +7,127 @@ synth = "build/cwb/synth/cwb.v"
 def = "build/cwb/final/cwb.def"
 gds = "build/cwb/final/cwb.gds"
 
-# The committed views are those of the ECO database, which is delivered. The 1.0 block's abstract and pin
-# order equal them. Its written constraints take the port budgets from another reference register of the
-# clock tree, and its Liberty models differ in the clock arcs.
 [[rebuilt]]
 committed = "views/cwb.lef"
 built = "build/cwb/views/cwb.lef"
 
 [[rebuilt]]
+committed = "views/cwb_*.lib"
+built = "build/cwb/views/cwb_*.lib"
+
+[[rebuilt]]
+committed = "views/cwb_*.sdc"
+built = "build/cwb/views/cwb_*.sdc"
+
+[[rebuilt]]
 committed = "views/cwb_pin_order.csv"
 built = "build/cwb/views/cwb_pin_order.csv"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+[[mode]]
+name = "full"
+sdc = ["constraints/cwb_full.sdc"]
+
+[[mode]]
+name = "reduced"
+sdc = ["constraints/cwb_reduced.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cwb_shift.sdc"]
+
+# the functional ports keep toggling in shift and are timed against the tester clock
+[[timing.port]]
+name = ["in_*", "cw_*", "ncp_*", "s_axi_*"]
+modes = ["shift"]
+input_pct = [0, 55]
+output_pct = [0, 55]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, their chains, the lockup latch and the scan_out gates are added after the floorplan"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a chain passes from the clk_core tree to the clk_ctl tree"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clk.u_mux.u_red_leg.enable"]
+to = ["u_clk.clock_select"]
+modes = ["full"]
+reason = "the clk_red leg's enable changes only while clk_core is stopped in a switch, so the status flop reads it settled"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["clk_sel"]
+reason = "outside pin, synchronized into each leg of the clock mux"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clk.u_mux.u_full_leg.enable", "u_clk.u_mux.u_red_leg.enable"]
+reason = "each leg of the clock mux synchronizes the other leg's enable"
+
+[[crossing]]
+scheme = "reset"
+from = ["clk_rst_n", "core_rst_n", "ctl_rst_n"]
+modes = ["full", "reduced"]
+reason = "outside reset pins, released through the reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["clk_rst_n", "core_rst_n", "ctl_rst_n"]
+modes = ["shift"]
+reason = "shift is entered and left with clk_rst_n asserted, and the resets are held released while it shifts"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clk.u_mux.u_red_leg.stopping"]
+to = ["u_clk.red_stop_seen"]
+modes = ["full"]
+reason = "the idle leg's stop notice is one flop that changes only while its own leg drives clk_core or while clk_core is stopped"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clk.u_mux.u_full_leg.stopping"]
+to = ["u_clk.full_stop_seen"]
+modes = ["reduced"]
+reason = "the idle leg's stop notice is one flop that changes only while its own leg drives clk_core or while clk_core is stopped"
+
+# full-load stretch of the sustained workload
+[power]
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register and range entry is one 32-bit word, so the byte offset within the word is not decoded"
+
+[[allow]]
+what = "latch"
+names = ["u_clk.u_mux.u_full_leg.u_gate.u_latch", "u_clk.u_mux.u_red_leg.u_gate.u_latch", "u_clk.u_mux.u_scan_gate.u_latch"]
+reason = "enable latch of each clock mux leg's gate, open while the leg's clock is low, ahead of the NAND that passes the clock"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clk.u_mux.u_full_leg.u_gate.u_latch", "u_clk.u_mux.u_red_leg.u_gate.u_latch"]
+to = ["u_clk.u_mux.u_red_leg.enable", "u_clk.u_mux.u_full_leg.enable"]
+reason = "power-up lock of the clock mux: each leg's gate latch clears the other leg's enable while it holds a one; in a switch it has closed at zero before the new leg takes its enable, and at power-up it acts only while both clocks are low"
 
 # own checks on bad inputs
 [[fault]]

@@ -1,0 +1,13 @@
+module NAND2x2_ASAP7_75t_SL (
+  Y,
+  A,
+  B
+);
+
+  output Y;
+  input  A;
+  input  B;
+
+  assign Y = ~(A & B);
+
+endmodule
