@@ -25,9 +25,12 @@ esac
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
+# the testbench sets a start state with the simulator's deposit
+deposit=(-D 'SIM_DEPOSIT=$deposit')
+
 status=0
 poppy sim -f "$files" --top "$top" -sdf "$delays:$top.$scope=$sdf" -sdf_port_wires \
-  -tchk_report "$work/checks.tsv" --threads "${SIM_THREADS:-4}" "$@" > "$work/sim.log" 2>&1 || status=$?
+  -tchk_report "$work/checks.tsv" --threads "${SIM_THREADS:-4}" "${deposit[@]}" "$@" > "$work/sim.log" 2>&1 || status=$?
 cat "$work/sim.log"
 
 # The simulator reads a damaged SDF in part and goes on, so every count of its summary must be whole.
@@ -49,9 +52,10 @@ if [ "$complete" -ne 1 ]; then
 fi
 echo "sim_sdf: SDF annotation complete"
 
-# timing check violations, in ps
+# timing check violations, in ps, with the exact times of the reference and data edges
 if [ -f "$work/checks.tsv" ]; then
-  awk -F'\t' 'NR > 1 { printf "timing violation: %s %s at %.1f ps\n", $4, $2, $1 / 1000.0 }' "$work/checks.tsv"
+  awk -F'\t' 'NR > 1 { printf "timing violation: %s %s at %.1f ps, reference %s fs, event %s fs\n", $4, $2, $1 / 1000.0, $5, $6 }' \
+    "$work/checks.tsv"
 elif [ "$status" -eq 0 ]; then
   echo "sim_sdf: no timing check report"
   exit 1
