@@ -29,12 +29,15 @@ bench:
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(JOBS)
 
-# own simulations
+# own simulations: the switches, then power-up from the named start states of the legs
 mode-switch:
 	bash tests/mode_switch/run.sh
 
-# the same switches on the routed netlist with its delays at SS and FF
-mode-switch-netlist: $(BUILD)/sdf/cwb_SS.sdf $(BUILD)/sdf/cwb_FF.sdf $(BUILD)/final/cwb.v
+# The same on the routed netlist with its delays at SS and FF. NETLIST and SDF_DIR name another
+# routed netlist and its SDF folder, which are then taken as they are.
+MODE_SWITCH_INPUTS := $(if $(NETLIST),,$(BUILD)/sdf/cwb_SS.sdf $(BUILD)/sdf/cwb_FF.sdf $(BUILD)/final/cwb.v)
+
+mode-switch-netlist: $(MODE_SWITCH_INPUTS)
 	status=0; for corner in SS FF; do bash tests/mode_switch/run_netlist.sh $$corner || status=1; done; exit $$status
 
 reset-x:

@@ -10,6 +10,11 @@ module mode_switch_netlist_tb;
   localparam realtime SLOW_PERIOD = RED_PERIOD;
   // longer than the insertion delay from the mux output to any leaf, at every corner
   localparam realtime SETTLE = 450.0;
+  // The flops of the kit go unknown when their clock leaves X while their data is still X, as both do
+  // at time zero, so a power-up run sets the drawn state only once the legs' clocks and data have
+  // settled, and lets the gate latches rise once they follow it, both well before the first clock edge.
+  localparam realtime START_TIME = 200.0;
+  localparam realtime LATCH_RISE = 300.0;
   localparam int SOURCE_NONE = 0;
   localparam int SOURCE_FULL = 1;
   localparam int SOURCE_RED = 2;
@@ -121,6 +126,13 @@ module mode_switch_netlist_tb;
   int ctl_reset_edges;
   int core_reset_edges;
   int leaf_edges;
+  bit power_up = $test$plusargs("powerup");
+  bit mux_known;
+  bit mux_edge;
+  bit mux_settled;
+  realtime last_start_edge;
+  real start_min_seen;
+  real start_leaf_seen;
 
   // clock sources
   initial begin
@@ -180,6 +192,34 @@ module mode_switch_netlist_tb;
     last_mux_edge = $realtime;
   end
 
+  // power-up phases at the mux output, until the run measures
+  // The settling of the output from its unknown start is no edge, so the phase that it starts is not timed.
+  always @(clk_mux) begin
+    if (power_up && !measuring) begin
+      if ($isunknown(clk_mux)) begin
+        if (mux_settled) begin
+          $error("mux output unknown at %0.1f ps", $realtime);
+          errors++;
+        end
+        mux_edge = 1'b0;
+      end else if ($realtime > 0.0) begin
+        if (mux_known) begin
+          if (mux_edge && $realtime - last_start_edge < start_min_seen) begin
+            start_min_seen = $realtime - last_start_edge;
+          end
+          if (mux_edge && $realtime - last_start_edge < min_pulse_ps) begin
+            $error("mux output pulse of %0.1f ps ending at %0.1f ps", $realtime - last_start_edge, $realtime);
+            errors++;
+          end
+          mux_edge = 1'b1;
+        end
+        mux_settled = 1'b1;
+      end
+      mux_known = !$isunknown(clk_mux);
+      last_start_edge = $realtime;
+    end
+  end
+
   // the source of each rise is the one leg gate that is open
   always @(posedge clk_mux) begin
     core_switching_before = switching;
@@ -236,6 +276,38 @@ module mode_switch_netlist_tb;
       last_edge = $realtime;
     end
   end
+
+  // power-up phases at the leaves, for the figure
+  for (genvar index = 0; index < `LEAF_COUNT; index++) begin : leaf_start_watch
+    realtime last_edge;
+    bit known;
+    bit edge_before;
+    always @(leaf[index]) begin
+      if (power_up && !measuring && $realtime > 0.0 && known && !$isunknown(leaf[index])) begin
+        if (edge_before && $realtime - last_edge < start_leaf_seen) begin
+          start_leaf_seen = $realtime - last_edge;
+        end
+        edge_before = 1'b1;
+      end else begin
+        edge_before = 1'b0;
+      end
+      known = !$isunknown(leaf[index]);
+      last_edge = $realtime;
+    end
+  end
+
+  // Each change of a leg's enable clear, by which a removal violation on it is told from a hold
+  // violation on the data pin, which the kit reports under the same name.
+`ifdef FULL_ENABLE_CLEAR
+  always @(`FULL_ENABLE_CLEAR) begin
+    $display("enable clear: %s at %0.0f fs", `FULL_ENABLE_NAME, $realtime * 1000.0);
+  end
+`endif
+`ifdef RED_ENABLE_CLEAR
+  always @(`RED_ENABLE_CLEAR) begin
+    $display("enable clear: %s at %0.0f fs", `RED_ENABLE_NAME, $realtime * 1000.0);
+  end
+`endif
 
   // clk_ctl at its root, and as it leaves the block
   always @(clk_ctl) begin
@@ -393,6 +465,97 @@ module mode_switch_netlist_tb;
     in_window = 1'b0;
   endtask
 
+  // drawn state of the legs' flops
+  task automatic set_start_state();
+    int unsigned seed;
+    bit drawn;
+    if (!$value$plusargs("start_seed=%d", seed)) begin
+      $error("power-up run without +start_seed");
+      errors++;
+      return;
+    end
+`ifdef SIM_DEPOSIT
+    void'($urandom(seed));
+`define START_CELL(state) drawn = 1'($urandom); `SIM_DEPOSIT(state, drawn);
+`include "start_cells.svh"
+`undef START_CELL
+`else
+    $error("the simulator was given no way to set a start state");
+    errors++;
+`endif
+  endtask
+
+  // power-up case, clk_sel static
+  task automatic power_up_case();
+    localparam int POWER_UP_HOLD = 20;
+    localparam int QUIET_CYCLES = 5;
+    localparam int STEADY_EDGES = 24;
+    int source;
+    realtime period;
+    realtime last_rise;
+    int edges_before;
+
+    source = clk_sel ? SOURCE_RED : SOURCE_FULL;
+    period = clk_sel ? RED_PERIOD : FULL_PERIOD;
+
+    // gate latches rise from low, as in the RTL run
+    force `FULL_LATCHED = 1'b0;
+    force `RED_LATCHED = 1'b0;
+    #(START_TIME);
+    set_start_state();
+    #(LATCH_RISE - START_TIME);
+    $display("power-up with clk_sel=%0d, drawn enables: full %b, red %b", clk_sel, `FULL_ENABLE, `RED_ENABLE);
+    check(!$isunknown({`FULL_ENABLE, `RED_ENABLE}), "no start state set for the legs");
+    release `FULL_LATCHED ;
+    release `RED_LATCHED ;
+
+    // clock unit reset from time zero
+    repeat (POWER_UP_HOLD - QUIET_CYCLES) @(posedge clk_red);
+    edges_before = core_edges;
+    repeat (QUIET_CYCLES) @(posedge clk_red);
+    #137.0;
+    check(core_edges == edges_before, "mux output still running with clk_rst_n held low");
+    $display("mux output rises while clk_rst_n was low: %0d", core_edges);
+
+    // release, the core and control resets once the clocks run, then the selected clock alone
+    clk_rst_n = 1'b1;
+    next_core_edge();
+    check(core_source == source, "first mux output edge after power-up not from the selected clock");
+    wait_core_edges(15);
+    core_rst_n = 1'b1;
+    ctl_rst_n = 1'b1;
+    wait_core_edges(2);
+    #1.0;
+    measure_start = $realtime;
+    measuring = 1'b1;
+    wait (ctl_rst_n_sync === 1'b1);
+    last_rise = last_mux_rise;
+    repeat (STEADY_EDGES) begin
+      next_core_edge();
+      check(core_source == source, "mux output edge from the other clock after power-up");
+      check(last_mux_rise - last_rise > period - 1.0 && last_mux_rise - last_rise < period + 1.0,
+            "mux output period off the selected clock after power-up");
+      last_rise = last_mux_rise;
+    end
+    #(SETTLE);
+    check(core_rst_n_sync === 1'b1, "core reset not released after power-up");
+    check(clock_select === clk_sel, "clock_select does not show clk_sel after power-up");
+    check(switching === 1'b0, "switching after power-up");
+
+    $display("shortest pulse at the mux output before the run measured: %0.2f ps", start_min_seen);
+    $display("shortest pulse at the leaves before the run measured: %0.2f ps", start_leaf_seen);
+    $display("FIGURE powerup_min_pulse_ps %0.2f",
+             start_min_seen < min_high_seen && start_min_seen < min_low_seen ? start_min_seen
+             : min_high_seen < min_low_seen ? min_high_seen : min_low_seen);
+    $display("FIGURE powerup_min_leaf_pulse_ps %0.2f", start_leaf_seen < min_leaf_seen ? start_leaf_seen : min_leaf_seen);
+    if (errors == 0) begin
+      $display("POWER-UP PASS");
+    end else begin
+      $display("POWER-UP FAIL %0d errors", errors);
+    end
+    $finish;
+  endtask
+
   initial begin
     if (!$value$plusargs("min_pulse_ps=%f", min_pulse_ps)) begin
       min_pulse_ps = 488.0;
@@ -425,6 +588,14 @@ module mode_switch_netlist_tb;
     clk_rst_n = 1'b0;
     core_rst_n = 1'b0;
     ctl_rst_n = 1'b0;
+    start_min_seen = 1.0e9;
+    start_leaf_seen = 1.0e9;
+    if (power_up) begin
+      if (!$value$plusargs("clk_sel=%b", clk_sel)) begin
+        clk_sel = 1'b0;
+      end
+      power_up_case();
+    end
 
     // power-up, with the core and control resets held until the clocks run, so that the
     // registers of the whole block are reset

@@ -65,6 +65,12 @@ module mode_switch_tb;
   int pk_edges;
   int qm_edges;
   int free_edges;
+  bit power_up = $test$plusargs("powerup");
+  bit core_known;
+  bit core_edge;
+  bit core_settled;
+  realtime last_start_edge;
+  real start_min_seen;
 
   // clock sources
   initial begin
@@ -119,6 +125,34 @@ module mode_switch_tb;
       end
     end
     last_core_edge = $realtime;
+  end
+
+  // power-up phases of clk_core, until the run measures
+  // The level at time zero is no edge, so the phase that it starts is not timed.
+  always @(clk_core) begin
+    if (power_up && !measuring) begin
+      if ($isunknown(clk_core)) begin
+        if (core_settled) begin
+          $error("clk_core unknown at %0.1f ps", $realtime);
+          errors++;
+        end
+        core_edge = 1'b0;
+      end else if ($realtime > 0.0) begin
+        if (core_known) begin
+          if (core_edge && $realtime - last_start_edge < start_min_seen) begin
+            start_min_seen = $realtime - last_start_edge;
+          end
+          if (core_edge && $realtime - last_start_edge < min_pulse_ps) begin
+            $error("clk_core pulse of %0.1f ps ending at %0.1f ps", $realtime - last_start_edge, $realtime);
+            errors++;
+          end
+          core_edge = 1'b1;
+        end
+        core_settled = 1'b1;
+      end
+      core_known = !$isunknown(clk_core);
+      last_start_edge = $realtime;
+    end
   end
 
   always @(posedge clk_core) begin
@@ -311,6 +345,70 @@ module mode_switch_tb;
     idle = 1'b0;
   endtask
 
+  // power-up case, clk_sel static
+  task automatic power_up_case();
+    localparam int POWER_UP_HOLD = 20;
+    localparam int QUIET_CYCLES = 5;
+    localparam int STEADY_EDGES = 24;
+    int source;
+    realtime period;
+    realtime last_rise;
+    int edges_before;
+
+    source = clk_sel ? SOURCE_RED : SOURCE_FULL;
+    period = clk_sel ? RED_PERIOD : FULL_PERIOD;
+    $display("power-up with clk_sel=%0d, legs at time zero: full go %b go_late %b enable %b, red go %b go_late %b enable %b",
+             clk_sel, dut.u_mux.u_full_leg.go, dut.u_mux.u_full_leg.go_late, dut.u_mux.u_full_leg.enable,
+             dut.u_mux.u_red_leg.go, dut.u_mux.u_red_leg.go_late, dut.u_mux.u_red_leg.enable);
+    check(!$isunknown({dut.u_mux.u_full_leg.enable, dut.u_mux.u_red_leg.enable}), "no start state drawn for the legs");
+
+    // The gate latches come up from low with the supply and then follow their enables, being open
+    // while the clocks are low. Without that rise a latch that merely starts at one is never seen by
+    // an edge-sensitive clear, which in silicon acts on the level.
+    force dut.u_mux.u_full_leg.u_gate.enable_latched = 1'b0;
+    force dut.u_mux.u_red_leg.u_gate.enable_latched = 1'b0;
+    #1.0;
+    release dut.u_mux.u_full_leg.u_gate.enable_latched;
+    release dut.u_mux.u_red_leg.u_gate.enable_latched;
+
+    // clock unit reset from time zero
+    repeat (POWER_UP_HOLD - QUIET_CYCLES) @(posedge clk_red);
+    edges_before = core_edges;
+    repeat (QUIET_CYCLES) @(posedge clk_red);
+    #137.0;
+    check(core_edges == edges_before, "clk_core still running with clk_rst_n held low");
+    $display("clk_core edges while clk_rst_n was low: %0d", core_edges);
+
+    // release, then the selected clock alone
+    clk_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    ctl_rst_n = 1'b1;
+    next_core_edge();
+    #1.0;
+    measuring = 1'b1;
+    check(core_source == source, "first clk_core edge after power-up not from the selected clock");
+    wait (ctl_rst_n_sync === 1'b1);
+    last_rise = last_core_rise;
+    repeat (STEADY_EDGES) begin
+      next_core_edge();
+      check(core_source == source, "clk_core edge from the other clock after power-up");
+      check(last_core_rise - last_rise > period - 0.5 && last_core_rise - last_rise < period + 0.5,
+            "clk_core period off the selected clock after power-up");
+      last_rise = last_core_rise;
+    end
+    check(core_rst_n_sync === 1'b1, "core reset not released after power-up");
+    check(clock_select === clk_sel, "clock_select does not show clk_sel after power-up");
+    check(switching === 1'b0, "switching after power-up");
+
+    $display("FIGURE powerup_min_pulse_ps %0.2f", start_min_seen < min_pulse_seen ? start_min_seen : min_pulse_seen);
+    if (errors == 0) begin
+      $display("POWER-UP PASS");
+    end else begin
+      $display("POWER-UP FAIL %0d errors", errors);
+    end
+    $finish;
+  endtask
+
   initial begin
     if (!$value$plusargs("min_pulse_ps=%f", min_pulse_ps)) begin
       min_pulse_ps = 488.0;
@@ -330,6 +428,13 @@ module mode_switch_tb;
     ctl_rst_n = 1'b0;
     idle = 1'b0;
     wake = 1'b0;
+    start_min_seen = 1.0e9;
+    if (power_up) begin
+      if (!$value$plusargs("clk_sel=%b", clk_sel)) begin
+        clk_sel = 1'b0;
+      end
+      power_up_case();
+    end
 
     // power-up
     #50000.0;

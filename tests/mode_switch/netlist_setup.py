@@ -15,6 +15,7 @@ BLOCK = re.compile(r"^(module|primitive)\s+(\w+).*?^end\1\b", re.M | re.S)
 OUTPUTS = re.compile(r"^\s*output\s+(?:reg\s+)?(?:\[[^\]]*\]\s*)?([\w\s,]+);", re.M)
 STATEMENT = re.compile(r"^\s*([A-Za-z]\w*)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
+FLOP_STATE = re.compile(r"^\s*altos_dff(?!\w*_err)\w*\s*\(\s*(\w+)\s*,", re.M)
 RAMS = ("fakeram_256x64", "fakeram7_256x32", "fakeram_256x128")
 
 # clock unit points, by the instance names that the layout keeps
@@ -27,7 +28,13 @@ LEG_GATES = {
     "RED_GCLK": [("u_clk.u_mux.u_red_leg.u_gate.u_icg", "GCLK", False), ("u_clk.u_mux.u_red_leg.u_gate.u_nand", "Y", True)],
     "SCAN_GCLK": [("u_clk.u_mux.u_scan_gate.u_icg", "GCLK", False), ("u_clk.u_mux.u_scan_gate.u_nand", "Y", True)],
 }
+# the functional legs, whose enable flops may have a clear
+LEGS = {"FULL": "u_clk.u_mux.u_full_leg.", "RED": "u_clk.u_mux.u_red_leg."}
+LEG_LATCHES = {"FULL_LATCHED": ("u_clk.u_mux.u_full_leg.u_gate.u_latch", "Q"), "RED_LATCHED": ("u_clk.u_mux.u_red_leg.u_gate.u_latch", "Q")}
+ASYNC_PINS = ("RESETN", "SETN", "RESET", "SET")
 STATUS_FLOPS = {
+    "FULL_ENABLE": r"u_clk\.u_mux\.u_full_leg\.enable",
+    "RED_ENABLE": r"u_clk\.u_mux\.u_red_leg\.enable",
     "FULL_STOP_SEEN": r"u_clk\.full_stop_seen",
     "RED_STOP_SEEN": r"u_clk\.red_stop_seen",
     "SWITCH_PENDING": r"u_clk\.switch_pending",
@@ -42,6 +49,10 @@ def reference(instance, pin):
     if re.fullmatch(r"\w+", instance):
         return f"dut.{instance}.{pin}"
     return f"dut.\\{instance} .{pin}"
+
+
+def net_reference(net):
+    return f"dut.{net} " if net.startswith("\\") else f"dut.{net}"
 
 
 def unescape(name):
@@ -142,6 +153,10 @@ def main():
             sys.exit(f"netlist_setup: no pin {instance}/{pin} in the netlist")
         return by_name[instance][1][pin]
 
+    # nets driven by tie cells
+    tied = {pins[pin] for master, _, pins in instances if master.startswith("TIE") for pin in outputs.get(master, ())
+            if pin in pins}
+
     # leaves of the clk_core tree, one clock pin on every net that reaches registers
     leaves = {}
     stops = set()
@@ -167,6 +182,20 @@ def main():
     if not leaves:
         sys.exit("netlist_setup: the clk_core tree reaches no register")
 
+    # the state net inside each flop of the legs, which a power-up run sets to a drawn value
+    start_cells = []
+    for leg, prefix in LEGS.items():
+        flops = sorted((name, master) for master, name, _ in instances if name.startswith(prefix) and MASTER.match(master)
+                       and REGISTER.match(master) and not master.startswith(("DLL", "DHL")))
+        if not flops:
+            sys.exit(f"netlist_setup: no flop in the {leg.lower()} leg")
+        for name, master in flops:
+            twin = f"{MASTER.match(master).group(1)}_ASAP7_75t_R"
+            state = FLOP_STATE.search(blocks[("module", twin)])
+            if not state:
+                sys.exit(f"netlist_setup: no state net in the model of {master}")
+            start_cells.append(reference(name, state.group(1)))
+
     # probes for the testbench
     with open(os.path.join(args.out_dir, "probes.svh"), "w") as probes:
         probes.write(f"`define MUX_OUTPUT {reference(*MUX_OUTPUT)}\n")
@@ -191,7 +220,22 @@ def main():
                 probes.write(f"`define {macro} {reference(found[0], 'Q')}\n")
             else:
                 sys.exit(f"netlist_setup: no output on {found[0]}")
+        for macro, point in LEG_LATCHES.items():
+            probes.write(f"`define {macro} {net_reference(net_of(point))}\n")
+
+        # The clear of a leg's enable flop, where it has one: the asynchronous pin not held by a tie cell.
+        for leg, prefix in LEGS.items():
+            found = [name for name in by_name if re.fullmatch(re.escape(prefix) + r"enable(\$\w*|_reg)?", name)]
+            pins = by_name[found[0]][1]
+            clears = [pin for pin in ASYNC_PINS if pin in pins and pins[pin] not in tied and not re.fullmatch(r"\d*'b[01]", pins[pin])]
+            if len(clears) > 1:
+                sys.exit(f"netlist_setup: {found[0]} has {len(clears)} asynchronous pins in use")
+            if clears:
+                probes.write(f"`define {leg}_ENABLE_CLEAR {reference(found[0], clears[0])}\n")
+                probes.write(f"`define {leg}_ENABLE_NAME \"dut.{found[0]}\"\n")
         probes.write(f"`define LEAF_COUNT {len(leaves)}\n")
+    with open(os.path.join(args.out_dir, "start_cells.svh"), "w") as out:
+        out.writelines(f"`START_CELL({cell})\n" for cell in start_cells)
     with open(os.path.join(args.out_dir, "leaves.svh"), "w") as out:
         for index, net in enumerate(sorted(leaves)):
             out.write(f"assign leaf[{index}] = {reference(*leaves[net])};\n")

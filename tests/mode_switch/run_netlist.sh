@@ -34,7 +34,7 @@ done
 
 out=${BUILD_DIR:-$root/build}/mode_switch_netlist/$corner
 mkdir -p "$out"
-log=$out/run.log
+source tests/mode_switch/powerup_cases.sh
 
 python3 tests/mode_switch/netlist_setup.py "$netlist" "$out/netlist" --kit "$platform/verilog/stdcell" \
   --rams rtl/models > "$out/setup.log" 2>&1 || {
@@ -45,42 +45,96 @@ python3 tests/mode_switch/netlist_setup.py "$netlist" "$out/netlist" --kit "$pla
 cp "$out/netlist/files.f" "$out/files.f"
 echo "$root/tests/mode_switch/mode_switch_netlist_tb.sv" >> "$out/files.f"
 
-status=0
-"$sim" "$out/files.f" mode_switch_netlist_tb dut "$sdf" "$delays" "$@" > "$log" 2>&1 || status=$?
+# judge NAME LOG VERDICT FIGURE...: the simulator's exit status is in sim_status
+judge() {
+  local name=$1 log=$2 verdict=$3
+  shift 3
+  local stem=${log%.log}
 
-grep -E "^(FIGURE|shortest|latest|switch to)" "$log" || true
+  # The first stages of the synchronizers take asynchronous inputs by design, so their timing checks
+  # may fail. Any other violation but the one below fails the run. The counts are printed even when the
+  # simulation failed for another reason, so that a second cause shows.
+  # Recovery and removal on a leg's enable clear: the other leg's latch releases it while D equals Q.
+  # The kit names removal $hold, so the clear's own edge times tell it from the data pin's hold check.
+  grep '^timing violation: ' "$log" > "$stem.violations.txt" || true
+  grep '^enable clear: ' "$log" > "$stem.clears.txt" || true
+  local kind
+  for kind in synchronizers clear_checks elsewhere; do
+    : > "$stem.$kind.txt"
+  done
+  awk -v clears="$stem.clears.txt" -v stem="$stem" '
+    BEGIN {
+      while ((getline line < clears) > 0) {
+        split(line, field, " ")
+        edge[field[3] " " field[5]] = 1
+      }
+    }
+    {
+      instance = $4
+      sub(/^.*\.dut\./, "dut.", instance)
+      if (instance ~ /^dut\.u_clk\..*first_stage/) {
+        print > (stem ".synchronizers.txt")
+      } else if ($3 ~ /^\$(recovery|removal|hold)$/ && instance ~ /^dut\.u_clk\.u_mux\.u_(full|red)_leg\.enable/ \
+                 && ((instance " " $9) in edge || (instance " " $12) in edge)) {
+        print > (stem ".clear_checks.txt")
+      } else {
+        print > (stem ".elsewhere.txt")
+      }
+    }' "$stem.violations.txt"
+  echo "timing violations on synchronizer first stages: $(grep -c . "$stem.synchronizers.txt" || true)"
+  echo "timing violations of enable flops against their clear: $(grep -c . "$stem.clear_checks.txt" || true)"
+  local outside
+  outside=$(grep -c . "$stem.elsewhere.txt" || true)
+  echo "timing violations elsewhere: $outside"
 
-# The first stages of the synchronizers take asynchronous inputs by design, so only their timing
-# checks may fail. Any other violation fails the run. Both counts are printed even when the simulation
-# failed for another reason, so that a second cause shows.
-grep '^timing violation: ' "$log" > "$out/violations.txt" || true
-outside=$(grep -cv 'u_clk\..*first_stage' "$out/violations.txt" || true)
-echo "timing violations on synchronizer first stages: $(grep -c 'u_clk\..*first_stage' "$out/violations.txt" || true)"
-echo "timing violations elsewhere: $outside"
-if [ "$status" -ne 0 ]; then
-  echo "mode_switch_netlist $corner: FAIL (simulator exit $status, see $log)"
-  grep -iE 'error|incomplete|missing' "$log" | head -20 || true
-  exit 1
-fi
-for figure in min_pulse_ps switch_min_pulse_ps min_leaf_pulse_ps min_ctl_pulse_ps switch_cycles; do
-  if ! grep -q "^FIGURE $figure " "$log"; then
-    echo "mode_switch_netlist $corner: FAIL (figure $figure missing, see $log)"
-    exit 1
+  if [ "$sim_status" -ne 0 ]; then
+    echo "$name: FAIL (simulator exit $sim_status, see $log)"
+    grep -iE 'error|incomplete|missing' "$log" | head -20 || true
+    return 1
   fi
+  for figure in "$@"; do
+    if ! grep -q "^FIGURE $figure " "$log"; then
+      echo "$name: FAIL (figure $figure missing, see $log)"
+      return 1
+    fi
+  done
+  if ! grep -q '^sim_sdf: SDF annotation complete' "$log"; then
+    echo "$name: FAIL (SDF annotation not confirmed, see $log)"
+    return 1
+  fi
+  if [ "$outside" -ne 0 ]; then
+    head -20 "$stem.elsewhere.txt"
+    echo "$name: FAIL (timing violations outside the synchronizers and enable clears, see $log)"
+    return 1
+  fi
+  if [ "$(grep -E "$verdict (PASS|FAIL)" "$log" | tail -1)" != "$verdict PASS" ]; then
+    echo "$name: FAIL (see $log)"
+    grep -E '^ERROR' "$log" | head -20 || true
+    return 1
+  fi
+  echo "$name: PASS"
+}
+
+status=0
+
+# switches, clock unit resets and shift
+log=$out/run.log
+sim_status=0
+"$sim" "$out/files.f" mode_switch_netlist_tb dut "$sdf" "$delays" "$@" > "$log" 2>&1 || sim_status=$?
+grep -E "^(FIGURE|shortest|latest|switch to)" "$log" || true
+judge "mode_switch_netlist $corner" "$log" "MODE SWITCH" \
+  min_pulse_ps switch_min_pulse_ps min_leaf_pulse_ps min_ctl_pulse_ps switch_cycles || status=1
+
+# power-up from drawn states of the legs' flops
+for entry in "${powerup_cases[@]}"; do
+  read -r name seed select <<< "$entry"
+  log=$out/$name.log
+  sim_status=0
+  "$sim" "$out/files.f" mode_switch_netlist_tb dut "$sdf" "$delays" +powerup +start_seed="$seed" +clk_sel="$select" "$@" \
+    > "$log" 2>&1 || sim_status=$?
+  echo "$name: seed $seed, clk_sel=$select"
+  grep -E "^(FIGURE|shortest|power-up with)" "$log" || true
+  judge "mode_switch_netlist $corner $name" "$log" "POWER-UP" powerup_min_pulse_ps powerup_min_leaf_pulse_ps || status=1
 done
-if ! grep -q '^sim_sdf: SDF annotation complete' "$log"; then
-  echo "mode_switch_netlist $corner: FAIL (SDF annotation not confirmed, see $log)"
-  exit 1
-fi
 
-if [ "$outside" -ne 0 ]; then
-  grep -v 'u_clk\..*first_stage' "$out/violations.txt" | head -20 || true
-  echo "mode_switch_netlist $corner: FAIL (timing violations outside the synchronizers, see $log)"
-  exit 1
-fi
-
-if [ "$(grep -E 'MODE SWITCH (PASS|FAIL)' "$log" | tail -1)" != "MODE SWITCH PASS" ]; then
-  echo "mode_switch_netlist $corner: FAIL (see $log)"
-  exit 1
-fi
-echo "mode_switch_netlist $corner: PASS"
+exit $status
