@@ -29,7 +29,8 @@ bench:
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(JOBS)
 
-# own simulations: the switches, then power-up from the named start states of the legs
+# own simulations: the switches, power-up from the named start states of the legs, clk_rst_n around a
+# change of clk_sel, and the shift entry with clk_ctl high
 mode-switch:
 	bash tests/mode_switch/run.sh
 

@@ -20,8 +20,12 @@ module cwb_glitch_free_mux (
   logic joined;
 
   // functional legs
+  // The clk_full leg holds for 12 cycles. A reset that meets a switch from clk_red stops the red leg
+  // through its select within 5 or 6 clk_core edges, and the red stop reaches this leg only after up to
+  // 10 ns, so a hold of 6 would run out first and leave the core and control resets unclocked.
   cwb_clock_leg #(
-    .SELECT_VALUE (1'b0)
+    .SELECT_VALUE (1'b0),
+    .HOLD_CYCLES  (12)
   ) u_full_leg (
     .clk          (clk_full),
     .clk_sel      (clk_sel),

@@ -1,4 +1,6 @@
 tests/mode_switch/mode_switch_tb.sv
+tests/mode_switch/reset_switch_tb.sv
+tests/mode_switch/shift_entry_tb.sv
 rtl/lib/cwb_sync.sv
 rtl/lib/cwb_reset_sync.sv
 rtl/lib/cwb_clock_gate.sv

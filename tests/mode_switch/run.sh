@@ -66,4 +66,41 @@ for entry in "${powerup_cases[@]}"; do
   judge "mode_switch $name" "$log" "POWER-UP" powerup_min_pulse_ps || status=1
 done
 
+# clk_rst_n around a change of clk_sel, at three phases of clk_red
+for red_start in 211 754 1296; do
+  name=reset_switch_$red_start
+  log=$out/$name.log
+  sim_status=0
+  "$sim" "$files" reset_switch_tb +red_start="$red_start" "$@" > "$log" 2>&1 || sim_status=$?
+  echo "$name: clk_red starts at $red_start ps"
+  grep -E '^FIGURE' "$log" || true
+  judge "mode_switch $name" "$log" "RESET SWITCH" reset_switch_points fewest_edges_after_fall || status=1
+done
+
+# shift entered with clk_ctl high, then the set-up pulse on clk_scan
+log=$out/shift_entry.log
+sim_status=0
+"$sim" "$files" shift_entry_tb "$@" > "$log" 2>&1 || sim_status=$?
+grep -E '^(FIGURE|shift entry)' "$log" || true
+judge "mode_switch shift_entry" "$log" "SHIFT ENTRY" shift_edges_missed_by_clk_ctl || status=1
+
+# Negative case: without the set-up pulse clk_ctl must miss the first shift edge and nothing else, or
+# the check above could not fail.
+name="shift_entry_no_pulse (negative case, the bench must fail)"
+log=$out/shift_entry_no_pulse.log
+sim_status=0
+"$sim" "$files" shift_entry_tb +no_setup_pulse "$@" > "$log" 2>&1 || sim_status=$?
+grep -E '^(FIGURE|shift entry)' "$log" || true
+if [ "$sim_status" -ne 0 ]; then
+  echo "mode_switch $name: FAIL (simulator exit $sim_status, see $log)"
+  status=1
+elif [ "$(grep -E 'SHIFT ENTRY (PASS|FAIL)' "$log" | tail -1)" != "SHIFT ENTRY FAIL 1 errors" ] \
+  || ! grep -q '^FIGURE shift_edges_missed_by_clk_ctl 1$' "$log" \
+  || ! grep -q '^ERROR clk_ctl missed shift edge 1 ' "$log"; then
+  echo "mode_switch $name: FAIL (the bench did not fail on the first shift edge alone, see $log)"
+  status=1
+else
+  echo "mode_switch $name: PASS (it failed on the first shift edge, as it must)"
+fi
+
 exit $status
