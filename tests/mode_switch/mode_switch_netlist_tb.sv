@@ -465,14 +465,17 @@ module mode_switch_netlist_tb;
     in_window = 1'b0;
   endtask
 
-  // drawn state of the legs' flops
+  // drawn state of the flops
   task automatic set_start_state();
     int unsigned seed;
     bit drawn;
     if (!$value$plusargs("start_seed=%d", seed)) begin
-      $error("power-up run without +start_seed");
-      errors++;
-      return;
+      if (power_up) begin
+        $error("power-up run without +start_seed");
+        errors++;
+        return;
+      end
+      seed = 1;
     end
 `ifdef SIM_DEPOSIT
     void'($urandom(seed));
@@ -596,6 +599,16 @@ module mode_switch_netlist_tb;
       end
       power_up_case();
     end
+
+    // every flop from a drawn state before the first clock edge, as silicon powers up, since the register
+    // clock gates pass unknown pulses to their flops while their enables are unknown
+    force `FULL_LATCHED = 1'b0;
+    force `RED_LATCHED = 1'b0;
+    #(START_TIME);
+    set_start_state();
+    #(LATCH_RISE - START_TIME);
+    release `FULL_LATCHED ;
+    release `RED_LATCHED ;
 
     // power-up, with the core and control resets held until the clocks run, so that the
     // registers of the whole block are reset

@@ -182,19 +182,32 @@ def main():
     if not leaves:
         sys.exit("netlist_setup: the clk_core tree reaches no register")
 
-    # the state net inside each flop of the legs, which a power-up run sets to a drawn value
+    # The state net inside each flop, which a run sets to a drawn value before the first clock edge, as
+    # silicon powers up: the legs' flops first, then every other flop of the block.
+    def state_of(name, master):
+        twin = f"{MASTER.match(master).group(1)}_ASAP7_75t_R"
+        state = FLOP_STATE.search(blocks[("module", twin)])
+        if not state:
+            sys.exit(f"netlist_setup: no state net in the model of {master}")
+        return reference(name, state.group(1))
+
+    def is_flop(master):
+        return MASTER.match(master) and REGISTER.match(master) and not master.startswith(("DLL", "DHL"))
+
     start_cells = []
     for leg, prefix in LEGS.items():
-        flops = sorted((name, master) for master, name, _ in instances if name.startswith(prefix) and MASTER.match(master)
-                       and REGISTER.match(master) and not master.startswith(("DLL", "DHL")))
+        flops = sorted((name, master) for master, name, _ in instances if name.startswith(prefix) and is_flop(master))
         if not flops:
             sys.exit(f"netlist_setup: no flop in the {leg.lower()} leg")
-        for name, master in flops:
-            twin = f"{MASTER.match(master).group(1)}_ASAP7_75t_R"
-            state = FLOP_STATE.search(blocks[("module", twin)])
-            if not state:
-                sys.exit(f"netlist_setup: no state net in the model of {master}")
-            start_cells.append(reference(name, state.group(1)))
+        start_cells += [state_of(name, master) for name, master in flops]
+    # The divider flop drives clk_ctl, so a value set after time zero would give clk_ctl an edge that
+    # silicon does not have. It starts unknown, and the reset clears it.
+    legs = tuple(LEGS.values())
+    block_flops = sorted((name, master) for master, name, _ in instances
+                         if not name.startswith(legs + ("u_clk.u_divider.",)) and is_flop(master))
+    if not block_flops:
+        sys.exit("netlist_setup: no flop outside the legs")
+    start_cells += [state_of(name, master) for name, master in block_flops]
 
     # probes for the testbench
     with open(os.path.join(args.out_dir, "probes.svh"), "w") as probes:
@@ -210,7 +223,8 @@ def main():
             point = reference(instance, pin)
             probes.write(f"`define {macro} {'(~' + point + ')' if inverted else point}\n")
         for macro, pattern in STATUS_FLOPS.items():
-            found = [name for name in by_name if re.fullmatch(pattern + r"(\$\w*|_reg)?", name)]
+            found = [name for name in by_name
+                     if re.fullmatch(pattern + r"(\$\w*|_reg)?", name) and re.match(r"(DFF|SDF|ASYNC)", by_name[name][0])]
             if len(found) != 1:
                 sys.exit(f"netlist_setup: {len(found)} registers match {pattern}")
             pins = by_name[found[0]][1]

@@ -52,7 +52,8 @@ judge() {
   local stem=${log%.log}
 
   # The first stages of the synchronizers take asynchronous inputs by design, so their timing checks
-  # may fail. Any other violation but the one below fails the run. The counts are printed even when the
+  # may fail, and so may the setup and hold checks of a reset synchronizer's second stage, whose first
+  # stage the raw reset clears at any time. Any other violation but the one below fails the run. The counts are printed even when the
   # simulation failed for another reason, so that a second cause shows.
   # Recovery and removal on a leg's enable clear: the other leg's latch releases it while D equals Q.
   # The kit names removal $hold, so the clear's own edge times tell it from the data pin's hold check.
@@ -72,7 +73,8 @@ judge() {
     {
       instance = $4
       sub(/^.*\.dut\./, "dut.", instance)
-      if (instance ~ /^dut\.u_clk\..*first_stage/) {
+      if (instance ~ /^dut\.u_clk\..*first_stage/ \
+          || ($3 ~ /^\$(setup|hold)$/ && instance ~ /^dut\.u_clk\.u_(core_reset|ctl_reset|halt_sync)\.second_stage/)) {
         print > (stem ".synchronizers.txt")
       } else if ($3 ~ /^\$(recovery|removal|hold)$/ && instance ~ /^dut\.u_clk\.u_mux\.u_(full|red)_leg\.enable/ \
                  && ((instance " " $9) in edge || (instance " " $12) in edge)) {
