@@ -18,6 +18,51 @@ create_ndr -name $trunk_rule -width {M6:M7 *2} -spacing {M6:M7 *2}
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew -apply_ndr none {*}$cts_options
 set_propagated_clock [all_clocks]
 
+# pin trees as inverter pairs
+set block [ord::get_db_block]
+foreach port $pin_tree_ports {
+  set root [$block findInst clkbuf_0_$port]
+  if {$root eq "NULL" || [llength [[$block findNet $port] getITerms]] != 1} {
+    error "cts: $port does not drive a single root buffer"
+  }
+  set leaves {}
+  foreach iterm [[[$root findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set leaf [$iterm getInst]
+      if {![string match clkbuf_leaf_*_$port [$leaf getName]] || ![string match BUF* [[$leaf getMaster] getName]]} {
+        error "cts: the $port tree reaches [$leaf getName] after one level"
+      }
+      lappend leaves $leaf
+    }
+  }
+  $root swapMaster [[ord::get_db] findMaster $pin_tree_root_inverter]
+  foreach leaf $leaves {
+    $leaf swapMaster [[ord::get_db] findMaster $pin_tree_leaf_inverter]
+  }
+  puts "cts: $port tree of [$root getName] and [llength $leaves] leaves made an inverter pair"
+}
+
+# buffers on clock pins left without a tree
+foreach port $clock_ports {
+  set loads [[$block findNet $port] getITerms]
+  if {[llength $loads] == 1 && [string match clkbuf_* [[[lindex $loads 0] getInst] getName]]} {
+    continue
+  }
+  set kept {}
+  foreach iterm $loads {
+    if {[[$iterm getInst] isDoNotTouch]} {
+      lappend kept [$iterm getInst]
+      [$iterm getInst] setDoNotTouch 0
+    }
+  }
+  set buffer [insert_buffer -buffer_cell $clock_pin_buffer -net $port -buffer_name clkbuf_0_$port -net_name clknet_0_$port]
+  foreach inst $kept {
+    $inst setDoNotTouch 1
+  }
+  [[[$block findInst [get_name $buffer]] findITerm Y] getNet] setSigType CLOCK
+  puts "cts: $port drove [llength $loads] pins and now has [get_name $buffer]"
+}
+
 # The divider takes its clock from the mux output, ahead of the balanced tree, so that clk_ctl starts
 # early enough for its insertion limit. Hold at the divider's own input is left to repair.
 set block [ord::get_db_block]

@@ -14,9 +14,9 @@ set start_utilization 0.54
 set scan_growth_per_flop 0.0729
 set core_margin_x 1.08
 set core_margin_y 2.16
-# derived from the netlist while the outline is open; fixed once it is set here
-set core_width ""
-set core_height ""
+# fixed from the 2.0 netlist at two circulants a cycle; clear both to derive the outline again
+set core_width 226.422
+set core_height 141.480
 set macro_halo 1.08
 set pin_channel 6.0
 set macro_gap 0.108
@@ -94,6 +94,14 @@ set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_root_buffer BUFx12f_ASAP7_75t_SL
 set cts_max_skew 40
 set trunk_rule clock_trunk
+# The PLL pins' two-level trees become inverter pairs, whose rising and falling edges cancel, so that the
+# clk_full leg keeps its two phases within 0.28 ps of each other at the mux output at SS and FF. The sizes
+# come from the stage table of the first 2.0 layout.
+set pin_tree_ports {clk_full clk_red}
+set pin_tree_root_inverter INVx11_ASAP7_75t_SL
+set pin_tree_leaf_inverter INVx5_ASAP7_75t_SL
+# a clock pin that the tree builder leaves with logic on it (clk_scan, a latch and a NAND) gets a buffer
+set clock_pin_buffer BUFx4_ASAP7_75t_SL
 
 # routing
 set signal_layers M2-M7
@@ -101,9 +109,11 @@ set clock_layers M6-M7
 
 # Hold ECO on the routed block. The margin covers the 4 to 6 ps by which hold inside a block read worse in
 # flat timing at a top than alone, with room for the chip's own clock; a delay buffer gives about 8 ps of
-# hold at FF and costs about 25 ps of setup at SS.
+# hold at FF and costs about 25 ps of setup at SS. The ECO aims 1 ps above the 10 ps margin, because sign-off
+# takes the port budgets from another reference register of the clock tree, and its hold at the control port
+# read 0.9 ps worse than the flow's on the first 2.0 layout.
 set eco_scenes {full_SS full_FF reduced_SS reduced_FF shift_SS shift_FF}
-set eco_hold_margin 10
+set eco_hold_margin 11
 set eco_hold_buffer BUFx2_ASAP7_75t_R
 set eco_buffer_hold 8
 set eco_buffer_setup 25

@@ -4,13 +4,15 @@
 A flop counts as gated when the walk from its clock pin back to the clock root, through
 buffers and inverters, passes at least one ICG cell outside the glitch-free mux (a root gate
 of a unit or a register-level gate). The walk ends at a port or at the first cell that is
-neither a buffer, an inverter nor a clock gate (the mux's OR gate, the divider's bypass).
+neither a buffer, an inverter nor a clock gate (the mux's NAND join, the divider's bypass).
+Gated flops are also counted by level: behind a root gate alone, behind a register-level gate
+alone, and behind both.
 
 The clock unit's own flops (the mux legs, the divider and the status flops) and the reset
 synchronizers under u_clk run on ungated clocks by design. They stay in the denominator and
-are reported on their own line. Gates whose enable is tied high (the root gates of u_qm,
-u_cap and the memories) still count, and the flops behind at least one gate with a live enable
-are reported as a second figure. Latches (the scan lock-up latch) and macros are not flops
+are reported on their own line. Gates whose enable is tied high (the always-open root gate)
+still count, and the flops behind at least one gate with a live enable are reported as a
+second figure. Latches (the mux legs' gates, the scan lock-up latch) and macros are not flops
 and are left out.
 """
 
@@ -27,6 +29,7 @@ GATE = re.compile(r"^ICG")
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINVDC)")
 CLOCK_UNIT = "u_clk."
 MUX = "u_clk.u_mux."
+ROOT_GATE = re.compile(r"^u_clk\.u_gate_\w+\.")
 
 
 def fail(message):
@@ -83,6 +86,7 @@ def main():
     live = 0
     clock_unit = 0
     ungated = collections.Counter()
+    levels = collections.Counter()
     roots = collections.Counter()
     for name, (master, pins) in instances.items():
         if not FLOP.match(master):
@@ -94,6 +98,9 @@ def main():
         roots[root] += 1
         if gates:
             gated += 1
+            root_gated = any(ROOT_GATE.match(gate) for gate in gates)
+            register_gated = any(not ROOT_GATE.match(gate) for gate in gates)
+            levels[(root_gated, register_gated)] += 1
             if not all(tied_on(gate, instances, drivers) for gate in gates):
                 live += 1
         elif name.startswith(CLOCK_UNIT):
@@ -111,6 +118,9 @@ def main():
     print(f"FIGURE flops_total {total}")
     print(f"FIGURE flops_gated {gated}")
     print(f"FIGURE flops_gated_live_enable {live}")
+    print(f"FIGURE flops_root_gate_only {levels[(True, False)]}")
+    print(f"FIGURE flops_register_gate_only {levels[(False, True)]}")
+    print(f"FIGURE flops_root_and_register_gate {levels[(True, True)]}")
     print(f"FIGURE flops_clock_unit_ungated {clock_unit}")
     print(f"FIGURE flops_other_ungated {sum(ungated.values())}")
     print(f"FIGURE gated_flops_pct {share:.2f}")
