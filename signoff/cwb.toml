@@ -70,7 +70,7 @@ scheme = "other"
 from = ["u_clk.u_mux.u_red_leg.enable"]
 to = ["u_clk.clock_select"]
 modes = ["full"]
-reason = "the clk_red leg's enable changes only while clk_core is stopped in a switch, so the status flop reads it settled"
+reason = "the clk_red leg's enable changes only while clk_core is stopped in a switch, so the status flop reads it settled; at power-up the lock can clear it while clk_core runs on clk_full, with clk_rst_n low and the core in reset"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -127,7 +127,7 @@ reason = "enable latch of each clock mux leg's gate, open while the leg's clock 
 scheme = "other"
 from = ["u_clk.u_mux.u_full_leg.u_gate.u_latch", "u_clk.u_mux.u_red_leg.u_gate.u_latch"]
 to = ["u_clk.u_mux.u_red_leg.enable", "u_clk.u_mux.u_full_leg.enable"]
-reason = "power-up lock of the clock mux: each leg's gate latch clears the other leg's enable while it holds a one; in a switch it has closed at zero before the new leg takes its enable, and at power-up it acts only while both clocks are low"
+reason = "power-up lock of the clock mux: each leg's gate latch clears the other leg's enable while it holds a one; a running leg holds the idle leg's enable cleared, in a switch the old latch has closed at zero before the new leg takes its enable, and it clears an enable that is at one only at power-up, with clk_rst_n low"
 
 # own checks on bad inputs
 [[fault]]
@@ -184,3 +184,17 @@ command = "make check-gate-inverted"
 says = "s_axi_bvalid"
 needs = ["build/cwb/synth/cwb.v", "build/cwb/synth/stages/*"]
 release = true
+
+[[fault]]
+name = "mux_gate_changed"
+build = "make fault-mux-gate"
+command = "make check-mux-gate"
+says = "job mux"
+needs = ["build/cwb/synth/cwb.v", "build/cwb/synth/stages/*"]
+
+[[fault]]
+name = "lock_self_cleared"
+build = "make fault-lock-crossed"
+command = "make check-lock-crossed"
+says = "lock between the mux legs"
+needs = ["build/cwb/synth/cwb.v", "build/cwb/synth/stages/*"]

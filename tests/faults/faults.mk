@@ -1,7 +1,9 @@
 FAULTS := build/faults
 
 .PHONY: fault-gates-bypassed fault-slvt fault-chain-cut fault-link-flipped fault-clock-tree fault-gate-inverted \
-  check-gates-bypassed check-slvt check-chain-cut check-link-flipped check-clock-tree check-gate-inverted
+  fault-mux-gate fault-lock-crossed \
+  check-gates-bypassed check-slvt check-chain-cut check-link-flipped check-clock-tree check-gate-inverted \
+  check-mux-gate check-lock-crossed
 
 # Each fault-NAME target writes a damaged copy of a built file under $(FAULTS)/NAME. The matching
 # check-NAME target runs the own check on that copy where it exists, else on the built block, and
@@ -69,3 +71,21 @@ fault-gate-inverted:
 check-gate-inverted:
 	$(call EQUIV_RUN,$(call on_copy,gate_inverted,$(BUILD)/synth)/cwb.v,$(BUILD)/synth/stages,$(FAULTS)/equiv_work); \
 	  status=$$?; rm -rf $(FAULTS)/gate_inverted; exit $$status
+
+# proof of the clock mux with the full leg's gate NAND changed to an AND
+fault-mux-gate:
+	mkdir -p $(FAULTS)/mux_gate
+	$(PYTHON) tests/faults/invert_gate.py --cell $(BUILD)/synth/cwb.v u_clk.u_mux.u_full_leg.u_gate.u_nand $(FAULTS)/mux_gate/cwb.v
+
+check-mux-gate:
+	$(call EQUIV_RUN,$(call on_copy,mux_gate,$(BUILD)/synth)/cwb.v,$(BUILD)/synth/stages,$(FAULTS)/equiv_work); \
+	  status=$$?; rm -rf $(FAULTS)/mux_gate; exit $$status
+
+# lock of the clock legs with the full leg's enable cleared by its own gate latch
+fault-lock-crossed:
+	mkdir -p $(FAULTS)/lock_crossed
+	$(PYTHON) tests/faults/cross_lock.py $(BUILD)/synth/cwb.v $(FAULTS)/lock_crossed/cwb.v
+
+check-lock-crossed:
+	$(call EQUIV_RUN,$(call on_copy,lock_crossed,$(BUILD)/synth)/cwb.v,$(BUILD)/synth/stages,$(FAULTS)/equiv_work); \
+	  status=$$?; rm -rf $(FAULTS)/lock_crossed; exit $$status

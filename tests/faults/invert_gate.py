@@ -16,9 +16,16 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("net", help="the net whose driver is inverted")
     parser.add_argument("output")
+    parser.add_argument("--cell", action="store_true", help="NET names the driving cell instead")
     args = parser.parse_args()
 
     text = open(args.netlist).read()
+    if args.cell:
+        instance = re.search(r"(?<![\w.])\\?%s\s*\(([^;]*?)\);" % re.escape(args.net), text)
+        output = instance and re.search(r"\.Y\(\s*(\\?\S+?)\s*\)", instance.group(1))
+        if not output:
+            sys.exit(f"invert_gate: no cell {args.net} with an output Y")
+        args.net = output.group(1).lstrip("\\")
     drives = re.compile(r"\.Y\(\s*\\?%s\s*\)" % re.escape(args.net))
     found = [match for match in CELL.finditer(text) if drives.search(match.group(2))]
     if len(found) != 1:
