@@ -15,6 +15,9 @@ module mode_switch_netlist_tb;
   // settled, and lets the gate latches rise once they follow it, both well before the first clock edge.
   localparam realtime START_TIME = 200.0;
   localparam realtime LATCH_RISE = 300.0;
+  // The PLL clocks stay low for a while after the drawn state is set, as they do until lock, so that the
+  // logic has settled from it before the first edge. At SS a path takes up to about 900 ps.
+  localparam realtime PLL_START = 1200.0;
   localparam int SOURCE_NONE = 0;
   localparam int SOURCE_FULL = 1;
   localparam int SOURCE_RED = 2;
@@ -137,6 +140,7 @@ module mode_switch_netlist_tb;
   // clock sources
   initial begin
     clk_full = 1'b0;
+    #(PLL_START);
     forever begin
       #(FULL_PERIOD / 2.0);
       clk_full = 1'b1;
@@ -147,7 +151,7 @@ module mode_switch_netlist_tb;
 
   initial begin
     clk_red = 1'b0;
-    #211.0;
+    #(PLL_START + 211.0);
     forever begin
       #(RED_PERIOD / 2.0);
       clk_red = 1'b1;
@@ -482,6 +486,9 @@ module mode_switch_netlist_tb;
 `define START_CELL(state) drawn = 1'($urandom); `SIM_DEPOSIT(state, drawn);
 `include "start_cells.svh"
 `undef START_CELL
+`define START_LOW(state) `SIM_DEPOSIT(state, 1'b0);
+`include "start_low.svh"
+`undef START_LOW
 `else
     $error("the simulator was given no way to set a start state");
     errors++;

@@ -200,14 +200,18 @@ def main():
         if not flops:
             sys.exit(f"netlist_setup: no flop in the {leg.lower()} leg")
         start_cells += [state_of(name, master) for name, master in flops]
-    # The divider flop drives clk_ctl, so a value set after time zero would give clk_ctl an edge that
-    # silicon does not have. It starts unknown, and the reset clears it.
+    # The divider flop drives clk_ctl, so a drawn value set after time zero could give clk_ctl a rising
+    # edge that silicon does not have. It is set to hold clk_ctl low instead.
     legs = tuple(LEGS.values())
+    divider = "u_clk.u_divider.u_divider_flop"
     block_flops = sorted((name, master) for master, name, _ in instances
-                         if not name.startswith(legs + ("u_clk.u_divider.",)) and is_flop(master))
+                         if not name.startswith(legs) and name != divider and is_flop(master))
     if not block_flops:
         sys.exit("netlist_setup: no flop outside the legs")
     start_cells += [state_of(name, master) for name, master in block_flops]
+    if divider not in by_name or not by_name[divider][0].startswith("DFFHQN"):
+        sys.exit(f"netlist_setup: no {divider} with an inverted output")
+    start_low = [state_of(divider, by_name[divider][0])]
 
     # probes for the testbench
     with open(os.path.join(args.out_dir, "probes.svh"), "w") as probes:
@@ -239,7 +243,8 @@ def main():
 
         # The clear of a leg's enable flop, where it has one: the asynchronous pin not held by a tie cell.
         for leg, prefix in LEGS.items():
-            found = [name for name in by_name if re.fullmatch(re.escape(prefix) + r"enable(\$\w*|_reg)?", name)]
+            found = [name for name in by_name
+                     if re.fullmatch(re.escape(prefix) + r"enable(\$\w*|_reg)?", name) and is_flop(by_name[name][0])]
             pins = by_name[found[0]][1]
             clears = [pin for pin in ASYNC_PINS if pin in pins and pins[pin] not in tied and not re.fullmatch(r"\d*'b[01]", pins[pin])]
             if len(clears) > 1:
@@ -248,6 +253,8 @@ def main():
                 probes.write(f"`define {leg}_ENABLE_CLEAR {reference(found[0], clears[0])}\n")
                 probes.write(f"`define {leg}_ENABLE_NAME \"dut.{found[0]}\"\n")
         probes.write(f"`define LEAF_COUNT {len(leaves)}\n")
+    with open(os.path.join(args.out_dir, "start_low.svh"), "w") as out:
+        out.writelines(f"`START_LOW({cell})\n" for cell in start_low)
     with open(os.path.join(args.out_dir, "start_cells.svh"), "w") as out:
         out.writelines(f"`START_CELL({cell})\n" for cell in start_cells)
     with open(os.path.join(args.out_dir, "leaves.svh"), "w") as out:

@@ -56,11 +56,15 @@ judge() {
   # stage the raw reset clears at any time. Any other violation but the one below fails the run. The counts are printed even when the
   # simulation failed for another reason, so that a second cause shows.
   # Recovery and removal on a leg's enable clear: the other leg's latch releases it while D equals Q.
+  # A short pulse on a clear comes where both latches open with an enable at one, which only a power-up
+  # state makes, with clk_rst_n low; the flop it leaves metastable has its latch open for at least 290 ps
+  # before its clock rises. These are counted apart and printed, since the simulator does not model
+  # metastability.
   # The kit names removal $hold, so the clear's own edge times tell it from the data pin's hold check.
   grep '^timing violation: ' "$log" > "$stem.violations.txt" || true
   grep '^enable clear: ' "$log" > "$stem.clears.txt" || true
   local kind
-  for kind in synchronizers clear_checks elsewhere; do
+  for kind in synchronizers clear_checks clear_runts elsewhere; do
     : > "$stem.$kind.txt"
   done
   awk -v clears="$stem.clears.txt" -v stem="$stem" '
@@ -79,12 +83,16 @@ judge() {
       } else if ($3 ~ /^\$(recovery|removal|hold)$/ && instance ~ /^dut\.u_clk\.u_mux\.u_(full|red)_leg\.enable/ \
                  && ((instance " " $9) in edge || (instance " " $12) in edge)) {
         print > (stem ".clear_checks.txt")
+      } else if ($3 == "$width" && instance ~ /^dut\.u_clk\.u_mux\.u_(full|red)_leg\.enable/ \
+                 && (instance " " $9) in edge && (instance " " $12) in edge) {
+        print > (stem ".clear_runts.txt")
       } else {
         print > (stem ".elsewhere.txt")
       }
     }' "$stem.violations.txt"
   echo "timing violations on synchronizer first stages: $(grep -c . "$stem.synchronizers.txt" || true)"
   echo "timing violations of enable flops against their clear: $(grep -c . "$stem.clear_checks.txt" || true)"
+  echo "short pulses on the enable clears: $(grep -c . "$stem.clear_runts.txt" || true)"
   local outside
   outside=$(grep -c . "$stem.elsewhere.txt" || true)
   echo "timing violations elsewhere: $outside"
