@@ -109,11 +109,11 @@ set clock_layers M6-M7
 
 # Hold ECO on the routed block. The margin covers the 4 to 6 ps by which hold inside a block read worse in
 # flat timing at a top than alone, with room for the chip's own clock; a delay buffer gives about 8 ps of
-# hold at FF and costs about 25 ps of setup at SS. The ECO aims 1 ps above the 10 ps margin, because sign-off
+# hold at FF and costs about 25 ps of setup at SS. The ECO aims 2 ps above the 10 ps margin, because sign-off
 # takes the port budgets from another reference register of the clock tree, and its hold at the control port
-# read 0.9 ps worse than the flow's on the first 2.0 layout.
+# in shift read 0.9 and 1.2 ps worse than the flow's on the first two 2.0 layouts.
 set eco_scenes {full_SS full_FF reduced_SS reduced_FF shift_SS shift_FF}
-set eco_hold_margin 11
+set eco_hold_margin 12
 set eco_hold_buffer BUFx2_ASAP7_75t_R
 set eco_buffer_hold 8
 set eco_buffer_setup 25
