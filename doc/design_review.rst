@@ -226,6 +226,165 @@ by a NAND3. Each fault below was confirmed on the RTL, on the placed netlist or 
        The OR join of 1.0 gave a 29 ps gap that died in the tree. In silicon the enables come up at random, so
        clk_core can carry short pulses while the block is held in reset.
      - medium
-     - Not fixed: no power-on clear of the legs was added. The integration notes ask for the PLLs to run 12
-       cycles before ``clk_rst_n`` is released, and the miss is listed with the pulse limit.
-     - ``eco-mode-switch-netlist`` at SS, which fails on it and prints its violation count (run ``release_2``)
+     - Not fixed in 1.1. Fixed in 2.0 by the power-up lock of the legs, reviewed below (R2-4, R2-13, R2-17 to
+       R2-20).
+     - ``eco-mode-switch-netlist`` at SS, which fails on it and prints its violation count (run ``release_2``);
+       in 2.0 the power-up cases of the mode-switch bench
+
+Review of 2.0
+-------------
+
+The clock change of release 2.0 (the mux in the RTL with its power-up lock, register-level gates, and the
+proof cut at the clock unit) was reviewed against the specification and the 2.0 plan, apart from its design,
+by working failing cases through them. Cases marked as simulated were run on the clock unit at RTL, with and
+without cell delays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - A switch from clk_red to clk_full is in progress when ``clk_rst_n`` falls, or ``clk_sel`` goes from 1 to
+       0 up to 3 ns after the fall, both of which the interface allows. The clk_red leg stops through its select
+       after 5 or 6 clk_core edges, and the stop reaches the clk_full leg only after up to 10 ns, when its hold
+       of 6 cycles has run out. Simulated over 390 offsets: the divider clear was missed in 9, clk_ctl stopped
+       high in 36, and the control registers saw one reset edge in 7.
+     - medium
+     - Fixed. The clk_full leg holds for 12 cycles (``HOLD_CYCLES``), so a plain stop in full mode takes 17
+       clk_full cycles against 11. The specification, interface and integration notes give the new stop.
+     - reset-around-switch cases of ``make mode-switch``: 258 offsets from -16 to +16 ns at three clk_red
+       phases, at least 8 edges and 2 control reset edges; with a hold of 6, 37 of 774 points fail
+   * - R2-2
+     - Shift entered with clk_ctl high, as straight from power-up with the PLLs idle, where the divider flop
+       starts at one. The divider bypass holds clk_ctl high until the first clk_scan edge clears the divider, so
+       the clk_ctl flops miss that edge while the clk_core flops take it, and the first load on the chain with
+       the lockup latch comes out one bit off. Simulated.
+     - medium
+     - No RTL change. The integration notes add a set-up pulse on clk_scan before the first load.
+     - shift-entry case of ``make mode-switch``, with a negative case without the pulse that must fail
+   * - R2-3
+     - The lock's clear is released asynchronously to the idle leg's clock, so its recovery and removal checks
+       can fail in the gate-level run. Static timing bounds that path only by the 976.5 ps maximum delay between
+       the PLL clocks. The enable input was 0 at every release in simulation, so the release has no effect.
+     - medium
+     - The netlist run allows recovery and removal violations on a leg's enable only at a recorded edge of its
+       clear. No exception was added to the constraints. The benches keep one clk_red phase.
+     - netlist mode-switch run at SS and FF; the clk_red phase sweep runs at RTL only (listed as open)
+   * - R2-4
+     - Power-up from time zero. The gate latches have no reset either, and the lock needs a latch to open and
+       one loop delay to act. With random clock levels at time zero, pulses of 3.5 to 475 ps occurred, all
+       within 112 ps of time zero, and none later. clk_core stopped within 11.5 clk_red cycles. Simulated over
+       1,800 runs with cell delays.
+     - medium
+     - The specification and integration notes require the PLL outputs to be held low until they start, with a
+       first rising edge at least 150 ps after the supply is up. The kit has no latch with a reset.
+     - power-up cases at RTL and on the routed netlist at SS and FF, with clocks that start low
+   * - R2-5
+     - The proof cut leaves the divider without a compare point once clk_ctl is a free clock, so a netlist that
+       divides by three or swaps the bypass inputs would pass.
+     - medium
+     - Fixed in the proof. The divider flop's output is a compare point of the main job, and the divider's cells
+       are proven against ``cwb_clock_divider`` in a job of their own, with the mux's cells in another.
+     - ``make equiv``; netlists with the bypass made an OA21 and the control buffer inverted failed (run
+       ``proof_2``)
+   * - R2-6
+     - With the lock nets cut in the mux's own proof, a netlist that clears each leg from its own latch passes,
+       as do swapped NAND pins and a copied latch.
+     - medium
+     - Fixed in part. A structure check requires each enable's clear to come from the other leg's latch through
+       buffers and an odd number of inverters, and the mux's own proof compares its latches and flops. Pin order
+       within a cell and a copied latch are not checked, and are listed.
+     - faults ``lock_self_cleared`` and ``mux_gate_changed`` (run ``sign_6``)
+   * - R2-7
+     - The lock adds a loop to the timing graph, through both latches and both clears, which the timer breaks
+       where it chooses. A break at the enable flop's output would drop the enable-to-latch hold check.
+     - medium
+     - No exception was added. The timer kept the enable-to-latch hold check: +33.2 ps (clk_full leg) and
+       +36.0 ps (clk_red leg) at FF on the delivered database. Where it breaks the loop stays its own choice,
+       and is listed.
+     - sign-off slack and the flow's timing reports
+   * - R2-8
+     - The pulse limit of 488 ps lies 0.28 ps under half the clk_full period, and 1.1 read 486.91 ps at SS.
+     - medium
+     - Fixed in the layout. The PLL pins' trees are inverter pairs, sized from the stage table (``layout_4``),
+       which cancel their own rise and fall. The limit stays as written.
+     - stage table and netlist mode-switch run at SS and FF (run ``layout_5``)
+   * - R2-9
+     - A register gate's clock edge comes a gate delay before its flops' and may sit on an earlier branch, so an
+       enable path loses 60 to 75 ps of the period, not the 40 ps the specification said.
+     - low
+     - The specification was corrected. Setup closes with the enables (sign-off slack).
+     - sign-off slack, which times the gates' enable checks
+   * - R2-10
+     - The path from ``scan_en`` to the gates' SE pins is untimed in every mode, and capture is not a timed mode.
+       At 10 ns it is very likely met.
+     - low
+     - Not changed, and listed.
+     - scan shift simulation of the routed netlist (shift only)
+   * - R2-11
+     - A pass of the cut proof shows the logic below the cut equal for any waveform of the cut nets; it is sound
+       only if every cut driver is proven elsewhere and the cut sits at named pins. A register gate whose SE is
+       tied low instead of ``scan_en`` is not caught, since ``scan_en`` is held low.
+     - low
+     - The proof's limits are written in the tools notes and its run record, and the cut sits at named cells,
+       which the script finds by name or fails. No check that every register gate's test enable is on
+       ``scan_en`` was added, and it is listed.
+     - ``runs/proof_2.rst``; the scan shift simulation of the routed netlist shifts every chain
+   * - R2-12
+     - Two crossing reasons in the sign-off configuration were wrong at power-up: the lock and the clk_red
+       enable read by ``clock_select`` can act while clk_core runs, with ``clk_rst_n`` low.
+     - low
+     - Fixed. Both reasons name the power-up case.
+     - sign-off crossings
+   * - R2-13
+     - A runt on a lock clear at power-up can leave the other enable flop metastable.
+     - low
+     - No RTL change. The specification gives the resolution window, at least about 290 ps for clk_full and
+       610 ps for clk_red, with the block in reset.
+     - reasoning; the simulator does not model metastability
+   * - R2-14
+     - Documents disagreed on the bits a register gate holds, the clock stop after ``clk_rst_n`` and the
+       power-up flush.
+     - low
+     - Fixed: nine bits, 17 cycles of clk_full or 11 of clk_red, 12 cycles of clk_red.
+     - documents
+   * - R2-15
+     - Register gates against the insertion and skew budgets. Insertion 322.8, 326.4 and 296.9 ps against
+       350 ps, skew 30.9 ps against 80 ps, clk_ctl 295.1 ps against 420 ps (run ``layout_4``).
+     - none
+     - No change. Reduced mode has the least margin.
+     - clock check in each mode
+   * - R2-16
+     - Hold on the register gates' enables, and clk_ctl registers behind register gates.
+     - none
+     - No change.
+     - sign-off slack at FF
+   * - R2-17
+     - ``clk_rst_n`` alone in full and reduced mode with the lock: the running leg holds the idle leg's enable
+       cleared and cannot itself be cleared. ``core_rst_n`` or ``ctl_rst_n`` alone do not reach the legs.
+     - none
+     - No change.
+     - ``make mode-switch``
+   * - R2-18
+     - The lock in a switch: the old latch closes 488 or 814 ps after its enable falls, and the new enable comes
+       at least 3,255 or 1,953 ps later, so the lock never acts.
+     - none
+     - No change.
+     - ``make mode-switch``, reset-around-switch cases
+   * - R2-19
+     - ``clk_rst_n`` released before the legs have flushed (900 simulated runs): the unselected leg stops
+       through its select as in a switch, and both resets are still taken.
+     - none
+     - No change. The 12-cycle rule stays.
+     - reasoning and simulation of the review
+   * - R2-20
+     - Shift entry and exit with the lock: the scan leg is outside the lock and the entry sequence keeps it
+       apart from the functional legs.
+     - none
+     - No change, apart from R2-2.
+     - ``make mode-switch`` shift sequences

@@ -5,6 +5,43 @@ One Thornbill-CWB block serves one RF port, and the chip carries sixteen of them
 port's traffic manager on its west side and the port's symbol mapper on its east side, with its control port,
 clocks, resets and scan pins on the south side.
 
+Changes against 1.1
+-------------------
+
+Release 2.0 keeps the function, ports, pin order, clocks, modes and targets of 1.1 (commit ``b5504ee``). What a
+chip integration of 1.1 must change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - 1.1
+     - 2.0
+   * - die, core
+     - 233.766 x 150.120 um (35,093 um2), core 231.606 x 145.800 um
+     - 228.582 x 145.800 um (33,327 um2), core 226.422 x 141.480 um
+   * - pin positions
+     - as in ``views/cwb_pin_order.csv`` of 1.1
+     - same edges and order; west pins 2.160 um lower, south pins 2.592 um further west, east pins on an edge
+       5.184 um further west and 2.208 um lower
+   * - Liberty
+     - models of the ECO database
+     - new models: clk_core insertion 317.4 ps in full mode (307.6 in 1.1), arcs and pin capacitances of
+       the new layout
+   * - standard-cell power, full load and idle
+     - 22.78 mW and 0.64 mW
+     - 11.48 mW and 0.57 mW (run ``layout_6``)
+   * - power-up
+     - the PLLs run 12 cycles before ``clk_rst_n`` is released, and clk_core may carry short pulses meanwhile
+     - the same 12 cycles, with the PLL outputs held low until they start; no short pulse from any start state
+   * - clock stop after ``clk_rst_n`` falls
+     - 11 cycles of either PLL clock
+     - 17 cycles of clk_full, 11 of clk_red
+   * - shift entry
+     - as below
+     - one clk_scan set-up pulse before the first load
+
 Clocks
 ------
 
@@ -51,13 +88,17 @@ block.
 5. Program the range tables of the profiles in use, CREDIT_INIT, MAX_FRAME_CELLS and CELL_LIMIT, and then set
    CONTROL.enable.
 
-The clock mux's leg enables have no reset and come up at random. Until they settle, which takes 12 cycles of
-each PLL clock after it starts with ``clk_rst_n`` low, clk_core can carry short pulses, so the PLLs should run
-for that long before ``clk_rst_n`` is released. The block is held in reset meanwhile.
+Each PLL output must be held low until it starts, with its first rising edge at least 150 ps after the block's
+supply is up. The clock mux's leg flops and gate latches have no reset and come up at random. The mux's power-up lock lets at most one leg
+pass pulses, whole ones, until the flops settle, which takes 12 cycles of the slower PLL clock with ``clk_rst_n``
+low. ``clk_rst_n`` must stay low for those 12 cycles after both PLLs run. Release 1.1 had no lock, and both legs
+could pass pulses together in those cycles.
 
 ``core_rst_n`` and ``ctl_rst_n`` must be held low for at least two cycles of their own domain's clock.
-``clk_rst_n`` stops the clocks about seven cycles of the selected PLL clock after it falls, so it must be held
-low for at least ten of those cycles wherever the clocks must be stopped, as for a scan mode change. The traffic
+``clk_rst_n`` stops the clocks 17 cycles of clk_full or 11 cycles of clk_red after it falls, so it must be held
+low for at least 18 of those cycles wherever the clocks must be stopped, as for a scan mode change. The clk_full
+leg holds longer because a reset that meets a switch from clk_red must still clock the core and control resets
+on clk_full. The traffic
 manager, the symbol mapper and the AXI master should be reset with the block's core and control resets, because
 the block drops its queues, partial codewords and outstanding AXI accesses in those resets.
 
@@ -113,7 +154,7 @@ allowed, and the selected clock starts when the reset is released.
 Mode-switch and idle-power figures
 ----------------------------------
 
-The figures are those of release 1.1, the ECO database (run ``eco_sign_3``), except where noted.
+The figures are those of release 2.0 (run ``layout_6``), except where noted.
 
 .. list-table::
    :header-rows: 1
@@ -126,39 +167,38 @@ The figures are those of release 1.1, the ECO database (run ``eco_sign_3``), exc
    * - shortest clk_core pulse at the mux output, RTL
      - at least 488 ps
      - 488.28 ps
-     - mode-switch simulation of the clock unit's patched RTL with cell models and no delays
+     - mode-switch simulation of the clock unit's RTL with cell models and no delays
    * - shortest clk_core pulse at the mux output, routed netlist
      - at least 488 ps
-     - 486.91 ps at SS (missed), 488.11 ps at FF
-     - ``eco_sign_3``, whole routed netlist with its SDF delays at SS and FF
-   * - shortest pulse during a switch, routed netlist
-     - none
-     - 486.91 ps at SS, 488.11 ps at FF
-     - ``eco_sign_3``, as above
+     - 488.27 ps at SS, 488.22 ps at FF
+     - whole routed netlist with its SDF delays at SS and FF
+   * - shortest clk_core pulse from power-up, four named start states
+     - at least 488 ps
+     - 488.28 ps (RTL), 488.27 ps at SS and 488.22 ps at FF (netlist)
+     - power-up cases ``powerup_a`` to ``powerup_d``, PLL clocks held low until they start
    * - switch duration, in cycles of the slower clock
      - at most 8
      - 7.23 (RTL), 7.25 (netlist, SS and FF)
      - both simulations
    * - idle standard-cell power
      - none
-     - 0.64 mW
-     - ``eco_sign_3``, zero-delay activity of the routed netlist, typical corner
+     - 0.57 mW
+     - zero-delay activity of the routed netlist, typical corner
    * - full-load standard-cell power
      - none
-     - 22.78 mW
-     - ``eco_sign_3``, as above, 4 us of the sustained workload
+     - 11.48 mW
+     - as above, the middle 4 us of the sustained workload
    * - idle of full load
      - at most 15%
-     - 2.83%
-     - ``eco_sign_3``, as above
+     - 4.99%
+     - as above
 
-The netlist run misses the pulse limit at SS in every full-rate cycle, not in a switch: the clk_full path to
-the mux output falls 1.37 ps slower than it rises at SS, so the low phase of an ideal 50% clock comes out short,
-and no pulse seen during a switch is shorter than that. At FF the two edges differ by 0.17 ps. Release 1.0 read
-466.97 ps at SS and 476.49 ps at FF, with a difference of 21.3 ps at SS. A chip clock with its own duty-cycle
-error adds to the block's. The simulator reports timing-check violations without making outputs unknown, so
-metastability in the mux's synchronizers is not modelled. Idle power leaves out glitch power, and the memories'
-power is an estimate from their typical-only views.
+The clk_full leg's two edges reach the mux output within 0.01 ps of each other at SS and 0.06 ps at FF, by
+the stage table, because the PLL pins' trees are inverter pairs whose rise and fall cancel. A chip clock with
+its own duty-cycle error adds to the block's, and the limit leaves 0.28 ps for it. The simulator reports
+timing-check violations without making outputs unknown, so metastability in the mux's synchronizers and in
+the lock is not modelled. Idle power leaves out glitch power, and the memories' power is an estimate from
+their typical-only views.
 
 Scan
 ----
@@ -166,8 +206,13 @@ Scan
 ``test_mode`` is changed only while ``clk_rst_n`` is asserted, the PLL clock has stopped and clk_scan is low, so
 that the scan leg of the mux never overlaps a functional leg.
 
-To enter shift, assert ``clk_rst_n`` for at least ten cycles of the selected clock, hold clk_scan low, set
-``test_mode`` to 1 and then release ``clk_rst_n``. The chains then shift on clk_scan with ``scan_en`` at 1.
+To enter shift, assert ``clk_rst_n`` for at least 18 cycles of the selected clock, hold clk_scan low, set
+``test_mode`` to 1 and then release ``clk_rst_n``. Give one clk_scan pulse with ``scan_en`` at 1 before the
+first load. The chains then shift on clk_scan with ``scan_en`` at 1.
+
+The set-up pulse is needed where the divider flop may hold a one, as straight after power-up with the PLLs
+idle: the divider bypass then holds clk_ctl high until the first clk_scan edge clears the divider, and the
+clk_ctl flops would miss that edge while the clk_core flops take it.
 
 To leave shift, stop clk_scan low, assert ``clk_rst_n``, set ``test_mode`` and ``scan_en`` to 0, and release
 ``clk_rst_n``. The block then starts as after power-up.
@@ -181,7 +226,7 @@ To leave shift, stop clk_scan low, assert ``clk_rst_n``, set ``test_mode`` and `
    * - chains
      - 8, chain k running from ``scan_in[k]`` to ``scan_out[k]``
    * - chain length
-     - 1,444 flops on chains 0 to 6 and 1,442 on chain 7, 11,550 scan flops in all (run ``layout_3``)
+     - 1,444 flops on chains 0 to 6 and 1,442 on chain 7, 11,550 scan flops in all (run ``layout_6``)
    * - chain order
      - Stitched by location after global placement. The clk_core flops are cut west to east into eight strips
        that fill the chains to equal length, each chain runs north through the west half of its strip and back
@@ -283,9 +328,8 @@ Signals inside the block use M1 to M7.
 Hand-off views
 --------------
 
-The views are those of release 1.1, the ECO database. ``make eco-views`` builds them into
-``build/cwb_eco/views``, and ``make views-commit VIEW_BUILD=build/cwb_eco`` copies the small ones into ``views/``
-(``make views`` alone builds the 1.0 database's views into ``build/cwb/views``). Each timing view is written in
+The views are those of release 2.0. ``make views`` builds them into ``build/cwb/views``, and ``make
+views-commit`` copies the small ones into ``views/``. Each timing view is written in
 a session with one mode and one corner loaded, the extracted parasitics read, and the ports' driving cells
 left out of the constraints.
 
@@ -337,10 +381,7 @@ left out of the constraints.
      - routed DEF, tabulated by ``scripts/pin_order.py``
 
 Sign-off checks that the committed views (the LEF, the six Liberty files, the three SDCs and the pin order)
-equal the ones built from the ECO database, so ``make views-commit`` must follow every change to the routed
-block. The LEF and the pin order of 1.0 equal them, which the 1.0 configuration checks. The 1.0 SDCs differ
-only in the reference register that the port budgets take from the clock tree, and the 1.0 Liberty models in
-the delays that follow the clock insertion, which the ECO lowered by 11 ps in full mode.
+equal the ones built, so ``make views-commit`` must follow every change to the routed block.
 
 The SRAM macros come with typical-corner timing views only. Timing, power and IR figures that rest on them,
 including the Liberty views of the block, are estimates, and the macro timing is derated by 10% to allow for it.
@@ -355,3 +396,45 @@ The views have the following limits.
 - The control port's arcs are related to every rising edge of the PLL clock, while the control logic runs on
   every second one, so the control port's setup is pessimistic at the top.
 - The full and reduced models both define the cell ``cwb``, so only one mode's Liberty is loaded at a time.
+
+Make targets
+------------
+
+Every result is rebuilt from the committed files by make, in ``build/``. Each stage of the flow is redone only
+when the content of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Target
+     - What it does
+   * - ``make ci``
+     - The test command: model self-test and case regeneration, the function checks of ``signoff`` (lock,
+       design, bench, coverage, mutants), the mode-switch simulations at RTL (switches, power-up cases, resets
+       around a switch, shift entry), the four-state reset simulation, the flow through placement with the
+       floorplan and scan plan check, the early sign-off of the placed block in every mode and corner, and the
+       equivalence proof of the synthesized and the placed netlist against the RTL.
+   * - ``make signoff``
+     - The block from a clean checkout to GDS, the hand-off views, the whole sign-off (``signoff/cwb.toml``) and
+       the own checks of the routed block: clock insertion and skew in each mode, flops behind clock gates by
+       level, SLVT share, idle power, scan shift, the mode switch at RTL and on the routed netlist at SS and FF,
+       and the four-state reset. ``SIGNOFF_FLAGS=--release`` applies sign-off's release bars. It ends with
+       make's status 2 while a check fails.
+   * - ``make synth``, ``make synth-circ1``
+     - Synthesis with two circulants a cycle, and with one for its cell count alone.
+   * - ``make place``, ``make cts``, ``make route``, ``make final``
+     - The flow up to each stage; ``make final`` ends at the GDS and prints setup and hold of every mode and
+       corner before and after the hold ECO (``make eco-report``).
+   * - ``make flow-check``, ``make early-check``, ``make equiv``
+     - The floorplan and scan plan check, the early sign-off of the placed block, and the equivalence proof.
+   * - ``make clock-report``, ``make clock-stages``
+     - Clock insertion and skew in each mode, and the rise and fall delay of each stage of the clk_full and
+       clk_red legs at SS and FF.
+   * - ``make own-checks``, ``make mode-switch``, ``make mode-switch-netlist``, ``make reset-x``
+     - The own checks of the routed block, one at a time.
+   * - ``make views``, ``make views-commit``
+     - The hand-off views in ``build/cwb/views``, and the copy of the small ones into ``views/``, which
+       sign-off holds equal to the built ones.
+   * - ``make picture``
+     - The picture of the routed block that the README shows.

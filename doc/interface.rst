@@ -515,8 +515,8 @@ at which a reset arrives, and they stay 0 until the internal reset has been rele
      - as core and control
      - Contents are kept. The write of an access in progress is applied or dropped whole.
 
-The clock reset (``clk_rst_n``) also clears the divider and stops clk_core, clk_ctl and ``clk_ctl_out`` after a
-few cycles. When it is released the leg that ``clk_sel`` selects starts, and the core and control resets are
+The clock reset (``clk_rst_n``) also clears the divider and stops clk_core, clk_ctl and ``clk_ctl_out`` 17
+cycles of clk_full or 11 cycles of clk_red after it falls, once the core and control resets have been clocked. When it is released the leg that ``clk_sel`` selects starts, and the core and control resets are
 released after their synchronizers. ``in_room`` is 0 while the core reset is asserted, and after it shows
 the rule above with no cells held.
 
@@ -566,8 +566,9 @@ Concurrent requests
      - The switch runs, and STATUS[2] shows the new select once it is done and STATUS[3] is back at 0.
    * - ``clk_sel`` changed again before STATUS[2] shows the previous change, or while switch_ready is 0
      - Not allowed. Traffic and credits in flight are not protected.
-   * - ``clk_sel`` changed while ``clk_rst_n`` is asserted
-     - Allowed. The selected leg starts when the reset is released.
+   * - ``clk_sel`` changed while ``clk_rst_n`` is asserted, or a switch in progress when it falls
+     - Allowed. The core and control resets are still clocked before the clocks stop, and the selected leg
+       starts when the reset is released.
    * - ``in_valid`` offered during a switch
      - Not taken while ``switching`` is high, and taken normally after it.
    * - Codewords of different channels

@@ -366,8 +366,20 @@ NAND cells on its way to the mux output, which keeps the two phases of clk_full 
 separate test mux in the clock path. ``test_mode`` opens the scan leg and holds the other two closed.
 
 Release 1.0 had a clock-gate cell in each leg and an OR3 join, whose falling output is 22 ps slower than its
-rising one at SS. Release 1.1 changes them by an ECO on the 1.0 routed database (``eco/``); the run record
-``runs/clock_eco.rst`` gives the designs that were tried and their figures.
+rising one at SS. Release 1.1 changed them by an ECO on the 1.0 routed database, and release 2.0 has them in
+the RTL. The run record ``runs/clock_eco.rst`` gives the designs that were tried and their figures.
+
+The legs' flops have no reset, so they power up in any state, and the two functional legs must never pass
+pulses together. Each functional leg's enable flop is therefore cleared asynchronously while the other leg's
+enable latch holds a one (the power-up lock). A leg that runs holds its latch at one, so the other leg cannot
+take its enable. The latch that opens first with an enable wins; if both open together, both enables clear
+while both clocks are low, before either clock can rise. The lock does not act in a switch: the old leg's
+latch closes at zero on the falling edge after its last pulse, and the new leg takes its enable at least two
+of its own cycles after the old enable fell (the latch closes 488 ps after it from clk_full, against at least
+3,255 ps for clk_red, and 814 ps after it from clk_red, against at least 1,953 ps for clk_full). The idle leg's
+enable flop is held cleared while the other leg runs, and its clear is released asynchronously to its own
+clock. Its enable input is 0 at that moment, because the synchronized enable of the old leg is still 1, so
+the flop keeps 0 whichever way its recovery check goes.
 
 A switch between clk_full and clk_red runs as follows.
 
@@ -420,10 +432,25 @@ would then write a wrong range-table entry.
 
 When ``clk_rst_n`` falls, the mux keeps the selected clock running for a few cycles so that the core and control
 resets are taken, then clears the divider on a clock edge, so that clk_ctl ends on a whole pulse, and stops
-clk_core on a whole pulse. When it rises, the leg that ``clk_sel`` selects starts, and the core and control
+clk_core on a whole pulse. The clk_full leg holds for 12 cycles and the clk_red leg for 6, and clk_core stops
+17 cycles of clk_full or 11 of clk_red after the fall. The clk_full leg holds longer because a reset that
+meets a switch from clk_red, or a change of ``clk_sel`` from 1 to 0 just after the fall, stops the clk_red leg
+through its select within 6 edges, and the clk_full leg must then still clock the resets. When it rises, the leg that ``clk_sel`` selects starts, and the core and control
 resets are released through their synchronizers. The clocks keep running through ``core_rst_n`` or
 ``ctl_rst_n`` alone. The root clock gates are held open while the core reset is asserted, so that the
 synchronous resets are clocked.
+
+At power-up ``clk_rst_n`` is low and both PLL clocks run. The legs' flops start in any state, and a leg may
+pass pulses until its synchronizers and hold chain have seen the reset, at most 12 cycles of the slower clock.
+The power-up lock lets at most one leg do so, and that leg starts and stops on whole pulses, so clk_core has no
+pulse shorter than the clk_full phase from the time the PLL clocks start. The lock needs a latch to open and
+one loop delay (latch, clear to output, latch) to act, so the PLL outputs must be held low until they start, with
+their first rising edge at least 150 ps after the supply is up. Where both latches open with an enable at one,
+a short pulse on a clear can leave the other leg's enable flop metastable; its latch is then open, and it has at
+least half a period less two loop delays (about 290 ps for clk_full, 610 ps for clk_red) to resolve before its
+clock rises. This arises only at power-up, with the block in reset. The reset synchronizers take the reset in
+their first stage at once, so the core and control resets are asserted on the first clk_core edge even if no
+leg ran. ``clk_rst_n`` must stay low for those 12 cycles of clk_red after both clocks run.
 
 The effect of each reset on traffic, registers and range tables is given in the interface description.
 
@@ -461,10 +488,8 @@ the request toggle differ from the acknowledge, so ``idle`` falls one cycle late
 after that, before the capacity unit takes the request. The control reset counts as activity, because the capacity
 unit must be clocked through it and the cycle after it to realign its acknowledge toggle.
 
-Synthesis infers no register-level gates below the root gates. Every root gate is clocked through the cell
-that joins the mux legs, and the equivalence checker cannot read a gate below that cell as an enable, so the
-proof of the netlist against the RTL would not close with them. The root gates alone put over 95% of flops
-behind a gate, and they are the gates that the idle limit relies on. In shift every gate is opened by its test enable. The flag also drives STATUS.idle and, with the credit
+Synthesis infers register-level clock gates (the kit's ICGx1) below the root gates, from the enables of the
+registers, with at most nine register bits a gate in the 2.0 netlist. The root gates are the ones that the idle limit relies on. In shift every gate is opened by its test enable. The flag also drives STATUS.idle and, with the credit
 counters, STATUS.switch_ready.
 
 Floorplan
@@ -501,6 +526,12 @@ placement as the area of standard cells and macros over the area of the outline,
 
 At 1.6:1, wider than tall, the outline is about 232 x 145 um. A scan flop is 0.0729 um2 larger than the plain
 flop, so sizing from a netlist without scan flops would start placement near 56% instead of 54%.
+
+Release 2.0 derives the outline again from its own netlist, with register-level gates: 7,682 um2 of cells, 842
+um2 of scan growth over 11,550 scan flops and the macros give a core of 32,041 um2 at 54%, fixed at 226.422 x
+141.480 um in a die of 228.582 x 145.800 um (33,327 um2, aspect 1.57). Placement starts at 54.01%. Release 1.1,
+without register-level gates, had a die of 233.766 x 150.120 um (35,093 um2). The edges, pin order and macro
+arrangement are those of 1.1, placed by the same scripts at the new size.
 
 Regions
 ~~~~~~~
@@ -560,8 +591,13 @@ Clock tree
 
 The clock pins are at the middle of the south edge. The glitch-free mux, the buffer after it and one stage of root
 clock gates (one per unit, one per memory group and the always-open one) are placed by script on the vertical
-centre line below the range tables, and one tree built from there reaches all registers. All cells in the clock
-path are SLVT, and the trunks run on M6 and M7 with a non-default rule.
+centre line below the range tables, and one tree built from there reaches all registers. The clk_full and clk_red
+pins each drive a two-level tree to their leg, built of an INVx11 and INVx5 inverter pair so that the pair's
+rising and falling edges cancel and the clk_full phases stay within 0.28 ps of each other at the mux output.
+clk_scan gets one buffer. Below the root gates the tree reaches the register-level gates and the registers without
+one. Each register-level gate drives at most nine flops at its own place, so no buffer level lies below it, and
+the registers without one get a buffer level in its place to balance them. The tree's buffers are SLVT, repair may
+size the register-level gates into other thresholds, and the trunks run on M6 and M7 with a non-default rule.
 
 .. list-table::
    :header-rows: 1
@@ -573,20 +609,23 @@ path are SLVT, and the trunks run on M6 and M7 with a non-default rule.
      - 100 ps
    * - root clock gate
      - 30 ps
-   * - trunk
-     - 130 ps
-   * - leaf clock gate (none inferred, kept as margin)
+   * - trunk and branches to the register-level gates
+     - 150 ps
+   * - register-level gate, or the buffer level that balances the ungated registers
      - 40 ps
-   * - branch
-     - 30 ps
    * - spare
-     - 20 ps
+     - 30 ps
    * - limit, from the block pin
      - 350 ps
 
-The farthest registers are at the north corners, about 210 um (116 um across and 95 um up) from a clock root
-near y = 50. At an estimated 0.38 to 0.51 ps/um for a repeated SLVT line on upper metal, that costs 80 to
-108 ps, within the 130 ps trunk budget.
+The farthest registers are at the north corners, about 210 um from a clock root near y = 50. At an estimated
+0.38 to 0.51 ps/um for a repeated SLVT line on upper metal, that costs 80 to 108 ps of the trunk and branch
+budget. The enables of the register-level gates are timed as clock-gating checks at the gate, at SS with
+on-chip variation and uncertainty, and close with the data paths. A gate's enable must arrive before the
+next rising edge at the gate's clock input, where the latch inside the gate closes. That edge comes a gate
+delay earlier than the edge at the registers that launch the enable, and the gate may sit on an earlier branch
+than the launching register, so an enable path has a period less the gate delay, the skew between the
+branches and their variation, about 60 to 75 ps.
 
 The same tree carries clk_core in every mode, from the clk_full pin in full mode, from the clk_red pin in
 reduced mode and from the clk_scan pin through the scan leg of the mux in shift, so insertion and skew are held

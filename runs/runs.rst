@@ -8,7 +8,9 @@ the router then ended without an overflow error); DRC is the router's count afte
 the standard-cell area of the placed block without fill, taps and memories. A record of each run that
 decided something is in the file named in the last column. The ECO runs (``mux_eco_*``) give the figures of
 the flow's own timing reports on the clock-changed database before its hold round, and n/r where a figure was
-not read; ``eco_sign_*`` are whole sign-offs of the ECO configuration.
+not read; ``eco_sign_*`` are whole sign-offs of the ECO configuration. From ``layout_4`` on (release 2.0) the
+``layout_*`` rows give the flow's own figures after the hold ECO and the ``sign_*`` rows sign-off's on the same
+database.
 
 ==========  =====================  =====  =====  =====  ========  =====  ==========  ================
 run         stage reached          WNS    TNS    hold   overflow  DRC    area (um2)  record
@@ -30,4 +32,11 @@ eco_sign_2  ECO sign-off, FAIL     +50.5  0      +10.0  n/r       0      9,784  
 eco_sign_3  ECO sign-off, PASS     +50.5  0      +10.0  n/r       0      9,784       clock_eco.rst
 full5       1.0 sign-off, PASS     +50.6  0      +10.0  n/r       0      9,782       clock_eco.rst
 release_2   clean clone, release   +50.5  0      +10.0  n/r       0      9,784       release_2.rst
+synth_2     synthesis, both sizes  -21    n/a    n/a    n/a       n/a    7,491       synthesis_2.rst
+layout_4    GDS, own checks        +53.5  0      +10.1  n/r       0      8,982       layout_4.rst
+sign_4      sign-off, FAIL         +54.6  0      +9.65  n/r       0      8,982       layout_4.rst
+layout_5    GDS, own checks        +68.3  0      +11.0  n/r       0      9,023       layout_5.rst
+sign_5      sign-off, PASS         +74.2  0      +9.82  n/r       0      9,023       layout_5.rst
+layout_6    GDS, own checks        +70.0  0      +12.0  n/r       0      9,028       layout_6.rst
+sign_6      sign-off, PASS         +74.2  0      +10.9  n/r       0      9,028       layout_6.rst
 ==========  =====================  =====  =====  =====  ========  =====  ==========  ================
