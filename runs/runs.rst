@@ -39,4 +39,5 @@ layout_5    GDS, own checks        +68.3  0      +11.0  n/r       0      9,023  
 sign_5      sign-off, PASS         +74.2  0      +9.82  n/r       0      9,023       layout_5.rst
 layout_6    GDS, own checks        +70.0  0      +12.0  n/r       0      9,028       layout_6.rst
 sign_6      sign-off, PASS         +74.2  0      +10.9  n/r       0      9,028       layout_6.rst
+release_3   clean clone, release   +74.2  0      +10.9  n/r       0      9,028       release_3.rst
 ==========  =====================  =====  =====  =====  ========  =====  ==========  ================
