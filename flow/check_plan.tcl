@@ -266,6 +266,30 @@ foreach net [$block getNets] {
   }
 }
 
+# the port behind a net, through buffers and inverters, and the number of inversions
+proc source_port {net} {
+  set inversions 0
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return [list [[lindex [$net getBTerms] 0] getName] $inversions]
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+      return [list "" $inversions]
+    }
+    if {[string match INV* [[$driver getMaster] getName]]} {
+      incr inversions
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [list "" $inversions]
+}
+
 # scan chains, traced from scan_in to scan_out
 set on_chain {}
 set lengths {}
@@ -316,7 +340,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       if {[$out getName] ne "scan_out\[$chain\]"} {
         miss chains "chain $chain leaves by [$out getName]"
       }
-      if {[[[$inst findITerm B] getNet] getName] ne "scan_en"} {
+      lassign [source_port [[$inst findITerm B] getNet]] port inversions
+      if {$port ne "scan_en" || $inversions % 2} {
         miss chains "scan_out\[$chain\] is not gated by scan_en"
       }
       break
@@ -353,7 +378,8 @@ foreach inst [$block getInsts] {
     } elseif {[dict get $on_chain [$inst getName]] > 1} {
       miss chains "scan flop [$inst getName] is on two chains"
     }
-  } elseif {[regexp {^DFF[HL]QN} [[$inst getMaster] getName]] && ![string match $scan_exclude [$inst getName]]} {
+  } elseif {[regexp {^DFF[HL]QN} [[$inst getMaster] getName]] && ![string match $scan_exclude [$inst getName]] \
+      && ![string match spare_* [$inst getName]]} {
     miss chains "[$inst getName] is still a plain flop"
   }
 }
@@ -361,6 +387,118 @@ puts "check_plan: $scan_chains chains of [join $lengths {, }] flops, $flops scan
 if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 0.1 * [tcl::mathfunc::max {*}$lengths]} {
   miss chains "chain lengths differ by over a tenth"
 }
+
+# spare groups: complete, fixed, kept from repair, inputs on their own group's tie, outputs open
+set groups [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(\d+)_} [$inst getName] -> group]} {
+    dict lappend groups $group $inst
+  }
+}
+set group_size 1
+foreach entry $spare_cells {
+  incr group_size [lindex $entry 2]
+}
+set recorded [odb::dbIntProperty_find $block spare_groups]
+if {$recorded eq "NULL"} {
+  miss spares "the spare stage recorded no group count"
+} elseif {[dict size $groups] != [$recorded getValue]} {
+  miss spares "[dict size $groups] spare groups, the spare stage placed [$recorded getValue]"
+}
+set centres {}
+set spare_count 0
+dict for {group cells} $groups {
+  set tie [$block findInst spare_${group}_tielo]
+  if {$tie eq "NULL" || [[$tie getMaster] getName] ne $spare_tie} {
+    miss spares "spare group $group has no $spare_tie"
+    continue
+  }
+  set tie_net [[$tie findITerm L] getNet]
+  if {[llength $cells] != $group_size} {
+    miss spares "spare group $group has [llength $cells] cells, not $group_size"
+  }
+  set x1 1e30
+  set x2 -1e30
+  foreach inst $cells {
+    incr spare_count
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set x1 [expr {min($x1, [$box xMin])}]
+    set x2 [expr {max($x2, [$box xMax])}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      miss spares "$name is [$inst getPlacementStatus], not fixed"
+    }
+    if {![$inst isDoNotTouch]} {
+      miss spares "$name is open to repair"
+    }
+    if {$inst eq $tie} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      if {[$mterm getIoType] eq "INPUT" && [$iterm getNet] ne $tie_net} {
+        miss tie "$name/[$mterm getName] is not tied to its group's tie cell"
+      }
+      if {[$mterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+        miss tie "$name/[$mterm getName] drives [[$iterm getNet] getName]"
+      }
+    }
+  }
+  foreach iterm [$tie_net getITerms] {
+    if {![string match spare_${group}_* [[$iterm getInst] getName]]} {
+      miss tie "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] hangs on spare group $group's tie"
+    }
+  }
+  lappend centres [list [expr {($x1 + $x2) / 2}] $y]
+}
+
+# largest distance from a row to the nearest group, sampled every 2 um
+set farthest 0.0
+set sample [expr {round(2.0 * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $sample} {
+    set nearest 1e30
+    foreach centre $centres {
+      lassign $centre gx gy
+      set nearest [expr {min($nearest, hypot($x - $gx, $y - $gy))}]
+    }
+    set farthest [expr {max($farthest, $nearest)}]
+  }
+}
+if {[um $farthest] > $spare_reach} {
+  miss spares [format "a row point lies %.1f um from the nearest spare group, over %.1f um" [um $farthest] $spare_reach]
+}
+
+# groups per 1,000 um2 over the control logic and over the encoders' datapath
+proc group_rate {regions} {
+  global centres
+  set count 0
+  set area 0.0
+  foreach region $regions {
+    lassign $region name x1 y1 x2 y2
+    set area [expr {$area + ($x2 - $x1) * ($y2 - $y1)}]
+    foreach centre $centres {
+      lassign $centre gx gy
+      if {[um $gx] >= $x1 && [um $gx] <= $x2 && [um $gy] >= $y1 && [um $gy] <= $y2} {
+        incr count
+      }
+    }
+  }
+  expr {1000 * $count / $area}
+}
+set control_rate [group_rate $spare_dense_regions]
+set datapath_rate [group_rate [list $spare_datapath_region]]
+if {$control_rate <= $datapath_rate} {
+  miss spares [format "%.2f groups per 1,000 um2 over the control logic, not above the %.2f over the encoders" $control_rate $datapath_rate]
+}
+puts [format "check_plan: %d spare groups, %d spare cells, farthest row point %.1f um, %.2f groups per 1,000 um2 over the control logic, %.2f over the encoders" \
+  [dict size $groups] $spare_count [um $farthest] $control_rate $datapath_rate]
 
 if {$misses} {
   puts "check_plan: FAIL, $misses misses ([join [lmap kind [lsort [array names seen]] {format "%s %d" $kind $seen($kind)}] {, }])"

@@ -12,7 +12,8 @@ puts "clock_report: $clock_report_mode mode, left out of clk_core: $clock_report
 set tree_clocks [dict create \
   full {clk_core clk_core clk_ctl clk_ctl} \
   reduced {clk_core clk_core clk_ctl clk_ctl} \
-  shift {clk_core clk_scan clk_ctl clk_scan}]
+  shift {clk_core clk_scan clk_ctl clk_scan} \
+  capture {clk_core clk_scan clk_ctl clk_scan}]
 
 # limits of the clock plan, which a run may tighten to see the check fail
 set clock_limits [dict create clk_core {insertion 350 skew 80} clk_ctl {insertion 420}]

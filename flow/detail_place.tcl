@@ -11,6 +11,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # a buffer at every port that switches, then slews, loads and fanout, scan_en's tree among them
 buffer_ports -inputs -outputs
+
+# Inputs under case analysis get no buffer from buffer_ports, and the functional constraints hold
+# scan_en low, but it switches in capture, so it gets its input buffer here.
+insert_buffer -net scan_en -buffer_cell $scan_enable_buffer -buffer_name scan_en_input -net_name scan_en_buffered
 estimate_parasitics -placement
 repair_design
 

@@ -30,8 +30,13 @@ foreach scene $eco_scenes {
 }
 
 # Each endpoint gets enough delay buffers before it to clear the margin, where its setup slack pays for them.
-# A filled database gives up its fill, which the final stage places again.
-remove_fillers
+# A filled database gives up its fill, which the final stage places again. The decaps are of the
+# same cell class, so the fill is taken out by name.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
 global_route -start_incremental
 set buffers 0
 set endpoints 0

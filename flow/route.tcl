@@ -1,5 +1,5 @@
 source flow/load.tcl
-read_db $build/post_cts.odb
+read_db $build/decaps.odb
 source flow/modes.tcl
 source $platform/setRC.tcl
 # estimates that follow the extraction rules, where the router can take them

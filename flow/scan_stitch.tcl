@@ -190,9 +190,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 puts "scan_stitch: $lockups lockup latches"
 
-# constant nets left without a reader lose their tie cells
+# constant nets left without a reader lose their tie cells, the spare groups' aside
 foreach inst [$block getInsts] {
-  if {[string match TIE* [[$inst getMaster] getName]]} {
+  if {[string match TIE* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     set used 0
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {

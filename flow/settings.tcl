@@ -73,7 +73,36 @@ set scan_second_stage second_stage
 set lockup_cell DLLx1_ASAP7_75t_R
 set scan_out_gate AND2x2_ASAP7_75t_R
 set scan_out_buffer BUFx3_ASAP7_75t_R
+set scan_enable_buffer BUFx2_ASAP7_75t_R
 set scan_band 5.0
+
+# Spare groups for a metal-only fix, each tied low through its own tie cell: two inverters and a buffer
+# for a polarity or a delay stage, NAND2, NOR2, AOI21, OAI21 and AOI22 for a missing or wrong term, an
+# XOR for a bit or a polarity by mode, two flops for a missing register stage, and a tie-high for a
+# wrong reset value or constant. The grid keeps every row within spare_reach of a group, and the offset
+# half-pitch grid quadruples the groups over the control port, the queue manager and the packer, whose regions come
+# from the 2.0 placement (die coordinates in um).
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_cells {
+  {inv INVx2_ASAP7_75t_R 2}
+  {buf BUFx2_ASAP7_75t_R 1}
+  {nand2 NAND2x1_ASAP7_75t_R 2}
+  {nor2 NOR2x1_ASAP7_75t_R 2}
+  {aoi21 AOI21x1_ASAP7_75t_R 1}
+  {oai21 OAI21x1_ASAP7_75t_R 1}
+  {aoi22 AOI22x1_ASAP7_75t_R 1}
+  {xor2 XOR2x1_ASAP7_75t_R 1}
+  {flop DFFHQNx1_ASAP7_75t_R 2}
+  {tiehi TIEHIx1_ASAP7_75t_R 1}
+}
+set spare_pitch {32.4 28.35}
+set spare_reach 24.0
+set spare_dense_regions {
+  {control_port 112 2 176 22}
+  {queue_manager 20 46 86 100}
+  {packer 68 22 138 60}
+}
+set spare_datapath_region {ldpc_encoder 152 24 227 122}
 
 # clock root cells placed on the centre line, top first
 set clock_root_cells {u_clk.u_mux.u_join u_clk.u_mux.u_core_buffer u_clk.u_gate_*.u_icg}
@@ -103,6 +132,16 @@ set pin_tree_leaf_inverter INVx5_ASAP7_75t_SL
 # a clock pin that the tree builder leaves with logic on it (clk_scan, a latch and a NAND) gets a buffer
 set clock_pin_buffer BUFx4_ASAP7_75t_SL
 
+# Decaps before routing: within decap_clock_reach um of each clock tree cell in its own row and the rows
+# either side, then in every 10 um tile where the encoders own most of at least decap_tile_registers
+# registers. Their capacitance and leakage, which the kit's Liberty lacks, are estimated in the
+# specification.
+set decap_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+  DECAPx1_ASAP7_75t_R}
+set decap_clock_reach 1.5
+set decap_tile 10
+set decap_tile_registers 8
+
 # routing
 set signal_layers M2-M7
 set clock_layers M6-M7
@@ -112,7 +151,7 @@ set clock_layers M6-M7
 # hold at FF and costs about 25 ps of setup at SS. The ECO aims 2 ps above the 10 ps margin, because sign-off
 # takes the port budgets from another reference register of the clock tree, and its hold at the control port
 # in shift read 0.9 and 1.2 ps worse than the flow's on the first two 2.0 layouts.
-set eco_scenes {full_SS full_FF reduced_SS reduced_FF shift_SS shift_FF}
+set eco_scenes {full_SS full_FF reduced_SS reduced_FF shift_SS shift_FF capture_SS capture_FF}
 set eco_hold_margin 12
 set eco_hold_buffer BUFx2_ASAP7_75t_R
 set eco_buffer_hold 8

@@ -8,7 +8,7 @@ foreach macro $macro_masters {
   read_lef $platform/lef/$macro.lef
 }
 
-# the routed block whose views are written, the 1.0 database unless VIEW_BUILD names another
+# the routed block whose views are written, this build unless VIEW_BUILD names another
 if {[info exists ::env(VIEW_BUILD)]} {
   set build $::env(VIEW_BUILD)
 }
@@ -53,7 +53,7 @@ rename set_driving_cell {}
 rename constraint_driving_cell set_driving_cell
 
 # timing model of a functional mode, and the constraints of every mode from the typical corner
-if {$mode ne "shift"} {
+if {$mode ni {shift capture}} {
   write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $views/${design}_${mode}_$corner.lib
 }
 if {$corner eq "TT"} {

@@ -10,7 +10,9 @@ alone, and behind both.
 
 The clock unit's own flops (the mux legs, the divider and the status flops) and the reset
 synchronizers under u_clk run on ungated clocks by design. They stay in the denominator and
-are reported on their own line. Gates whose enable is tied high (the always-open root gate)
+are reported on their own line. Spare flops (spare_*) whose clock pin still hangs on their
+group's tie cell are counted apart; one that a fix has clocked counts like any other flop.
+Gates whose enable is tied high (the always-open root gate)
 still count, and the flops behind at least one gate with a live enable are reported as a
 second figure. Latches (the mux legs' gates, the scan lock-up latch) and macros are not flops
 and are left out.
@@ -85,16 +87,21 @@ def main():
     gated = 0
     live = 0
     clock_unit = 0
+    spares = 0
     ungated = collections.Counter()
     levels = collections.Counter()
     roots = collections.Counter()
     for name, (master, pins) in instances.items():
         if not FLOP.match(master):
             continue
-        total += 1
         if "CLK" not in pins:
             fail(f"flop {name} has no clock connection")
+        tie = drivers.get(pins["CLK"])
+        if name.startswith("spare_") and tie and instances[tie[0]][0].startswith("TIELO"):
+            spares += 1
+            continue
         gates, root = walk_clock(pins["CLK"], instances, drivers)
+        total += 1
         roots[root] += 1
         if gates:
             gated += 1
@@ -116,6 +123,7 @@ def main():
     for unit, count in ungated.most_common():
         print(f"ungated outside the clock unit: {unit} {count}")
     print(f"FIGURE flops_total {total}")
+    print(f"FIGURE flops_spare {spares}")
     print(f"FIGURE flops_gated {gated}")
     print(f"FIGURE flops_gated_live_enable {live}")
     print(f"FIGURE flops_root_gate_only {levels[(True, False)]}")

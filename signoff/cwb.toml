@@ -23,6 +23,10 @@ built = "build/cwb/views/cwb_*.sdc"
 committed = "views/cwb_pin_order.csv"
 built = "build/cwb/views/cwb_pin_order.csv"
 
+[[rebuilt]]
+committed = "views/cwb_spare_map.csv"
+built = "build/cwb/views/cwb_spare_map.csv"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.v"]
@@ -47,10 +51,14 @@ sdc = ["constraints/cwb_reduced.sdc"]
 name = "shift"
 sdc = ["constraints/cwb_shift.sdc"]
 
-# the functional ports keep toggling in shift and are timed against the tester clock
+[[mode]]
+name = "capture"
+sdc = ["constraints/cwb_capture.sdc"]
+
+# the functional ports keep toggling in shift and capture and are timed against the tester clock
 [[timing.port]]
 name = ["in_*", "cw_*", "ncp_*", "s_axi_*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_pct = [0, 55]
 output_pct = [0, 55]
 
@@ -85,7 +93,7 @@ reason = "each leg of the clock mux synchronizes the other leg's enable"
 [[crossing]]
 scheme = "reset"
 from = ["clk_rst_n", "core_rst_n", "ctl_rst_n"]
-modes = ["full", "reduced"]
+modes = ["full", "reduced", "capture"]
 reason = "outside reset pins, released through the reset synchronizers"
 
 [[crossing]]
@@ -198,3 +206,17 @@ build = "make fault-lock-crossed"
 command = "make check-lock-crossed"
 says = "lock between the mux legs"
 needs = ["build/cwb/synth/cwb.v", "build/cwb/synth/stages/*"]
+
+[[fault]]
+name = "spare_untied"
+build = "make fault-spare-untied"
+command = "make check-spare-untied"
+says = "is not tied to its group's tie cell"
+needs = ["build/cwb/repair.odb"]
+
+[[fault]]
+name = "spare_wired_in"
+build = "make fault-spare-wired"
+command = "make check-spare-wired"
+says = "Found difference for PO: s_axi_bvalid"
+needs = ["build/cwb/repair.v", "build/cwb/synth/stages/*"]

@@ -1,9 +1,9 @@
 FAULTS := build/faults
 
 .PHONY: fault-gates-bypassed fault-slvt fault-chain-cut fault-link-flipped fault-clock-tree fault-gate-inverted \
-  fault-mux-gate fault-lock-crossed \
+  fault-mux-gate fault-lock-crossed fault-spare-untied fault-spare-wired \
   check-gates-bypassed check-slvt check-chain-cut check-link-flipped check-clock-tree check-gate-inverted \
-  check-mux-gate check-lock-crossed
+  check-mux-gate check-lock-crossed check-spare-untied check-spare-wired
 
 # Each fault-NAME target writes a damaged copy of a built file under $(FAULTS)/NAME. The matching
 # check-NAME target runs the own check on that copy where it exists, else on the built block, and
@@ -89,3 +89,24 @@ fault-lock-crossed:
 check-lock-crossed:
 	$(call EQUIV_RUN,$(call on_copy,lock_crossed,$(BUILD)/synth)/cwb.v,$(BUILD)/synth/stages,$(FAULTS)/equiv_work); \
 	  status=$$?; rm -rf $(FAULTS)/lock_crossed; exit $$status
+
+# plan check with one spare input moved from its tie cell to scan_en
+fault-spare-untied:
+	mkdir -p $(FAULTS)/spare_untied
+	$(call PNR_RUN,tests/faults/untie_spare.tcl,$(FAULTS)/spare_untied/untie.log) || { tail -5 $(FAULTS)/spare_untied/untie.log; exit 1; }
+	grep "^untie_spare:" $(FAULTS)/spare_untied/untie.log
+
+check-spare-untied:
+	mkdir -p $(FAULTS)
+	FLOW_STAGE=$(call on_copy,spare_untied,repair,../faults/spare_untied/repair) \
+	  $(call PNR_RUN,flow/check_plan.tcl,$(FAULTS)/check_plan_spare.log); \
+	  status=$$?; grep "^check_plan:" $(FAULTS)/check_plan_spare.log; rm -rf $(FAULTS)/spare_untied; exit $$status
+
+# proof of the placed netlist with a spare inverter wired in ahead of s_axi_bvalid
+fault-spare-wired:
+	mkdir -p $(FAULTS)/spare_wired
+	$(PYTHON) tests/faults/wire_spare.py $(BUILD)/repair.v s_axi_bvalid spare_05_inv_1 $(FAULTS)/spare_wired/repair.v
+
+check-spare-wired:
+	$(call EQUIV_RUN,$(call on_copy,spare_wired,$(BUILD))/repair.v,$(BUILD)/synth/stages,$(FAULTS)/equiv_work,scan); \
+	  status=$$?; rm -rf $(FAULTS)/spare_wired; exit $$status
