@@ -15,6 +15,9 @@ buffer_ports -inputs -outputs
 # Inputs under case analysis get no buffer from buffer_ports, and the functional constraints hold
 # scan_en low, but it switches in capture, so it gets its input buffer here.
 insert_buffer -net scan_en -buffer_cell $scan_enable_buffer -buffer_name scan_en_input -net_name scan_en_buffered
+
+# The repair would take the held scan_en tree for a constant and leave its slews alone.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
 

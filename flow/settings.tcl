@@ -150,15 +150,17 @@ set clock_layers M6-M7
 # flat timing at a top than alone, with room for the chip's own clock; a delay buffer gives about 8 ps of
 # hold at FF and costs about 25 ps of setup at SS. The ECO aims 2 ps above the 10 ps margin, because sign-off
 # takes the port budgets from another reference register of the clock tree, and its hold at the control port
-# in shift read 0.9 and 1.2 ps worse than the flow's on the first two 2.0 layouts.
+# in shift read 0.9 and 1.2 ps worse than the flow's on the first two 2.0 layouts. Setup slack is listed up to
+# eco_setup_guard and taken as that figure where an endpoint is not listed. It is wide enough for the five
+# buffers that an SE pin next to the scan_en port needs in capture, the only mode that times it.
 set eco_scenes {full_SS full_FF reduced_SS reduced_FF shift_SS shift_FF capture_SS capture_FF}
 set eco_hold_margin 12
 set eco_hold_buffer BUFx2_ASAP7_75t_R
 set eco_buffer_hold 8
 set eco_buffer_setup 25
 set eco_setup_reserve 10
-set eco_setup_guard 60
+set eco_setup_guard 200
 
-# fill after routing, without decaps, which can break spacing to the wires
+# fill after routing; the decaps went in before it
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
   FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

@@ -17,3 +17,8 @@ power:
 	NETLIST=$(FINAL_DIR)/cwb.v DEF=$(FINAL_DIR)/cwb.def bash tests/power/run.sh
 
 layout-figures: clock-gating slvt-share scan-shift power
+
+# decap cells, which the Liberty leaves out
+.PHONY: decap-estimate
+decap-estimate:
+	$(PYTHON) scripts/decap_estimate.py --output flow/decap_estimate.csv

@@ -40,10 +40,25 @@ if {![file exists $spef] || [file mtime $spef] < [file mtime $def_file]} {
 }
 read_spef $spef
 
-# each window
+# decaps have no Liberty view, so their leakage is added from the estimate by count
+set decaps [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match DECAP* $master]} {
+    dict incr decaps $master
+  }
+}
+dict for {master count} $decaps {
+  puts "DECAP $master $count"
+}
+
+# each window, and the spare cells' share of it
 foreach {window vcd} $vcd_files {
   read_vcd -scope $scope $vcd
   puts "WINDOW $window"
   report_activity_annotation
   report_power -digits 6
+  puts "SPARES $window"
+  report_power -instances [get_cells spare_*] -digits 9
+  puts "END SPARES"
 }
