@@ -220,3 +220,18 @@ build = "make fault-spare-wired"
 command = "make check-spare-wired"
 says = "Found difference for PO: s_axi_bvalid"
 needs = ["build/cwb/repair.v", "build/cwb/synth/stages/*"]
+
+[[fault]]
+name = "gate_enable_tied_low"
+build = "make fault-enable-tied"
+command = "make check-enable-tied"
+says = "not reached from scan_en"
+needs = ["build/cwb/final/cwb.v"]
+
+[[fault]]
+name = "capture_clock_late"
+build = "make fault-capture-clock"
+command = "make check-capture-clock"
+says = "capture mismatch at SS"
+needs = ["build/cwb/final/cwb.v", "build/cwb/sdf/cwb_SS.sdf"]
+release = true

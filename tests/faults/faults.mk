@@ -1,9 +1,9 @@
 FAULTS := build/faults
 
 .PHONY: fault-gates-bypassed fault-slvt fault-chain-cut fault-link-flipped fault-clock-tree fault-gate-inverted \
-  fault-mux-gate fault-lock-crossed fault-spare-untied fault-spare-wired \
+  fault-mux-gate fault-lock-crossed fault-spare-untied fault-spare-wired fault-enable-tied fault-capture-clock \
   check-gates-bypassed check-slvt check-chain-cut check-link-flipped check-clock-tree check-gate-inverted \
-  check-mux-gate check-lock-crossed check-spare-untied check-spare-wired
+  check-mux-gate check-lock-crossed check-spare-untied check-spare-wired check-enable-tied check-capture-clock
 
 # Each fault-NAME target writes a damaged copy of a built file under $(FAULTS)/NAME. The matching
 # check-NAME target runs the own check on that copy where it exists, else on the built block, and
@@ -110,3 +110,22 @@ fault-spare-wired:
 check-spare-wired:
 	$(call EQUIV_RUN,$(call on_copy,spare_wired,$(BUILD))/repair.v,$(BUILD)/synth/stages,$(FAULTS)/equiv_work,scan); \
 	  status=$$?; rm -rf $(FAULTS)/spare_wired; exit $$status
+
+# scan_en fan-out with the test enable of one register gate tied low
+fault-enable-tied:
+	mkdir -p $(FAULTS)/enable_tied
+	$(PYTHON) tests/faults/tie_gate_enable.py $(BUILD)/final/cwb.v $(FAULTS)/enable_tied/cwb.v
+
+check-enable-tied:
+	$(PYTHON) scripts/scan_enable.py $(call on_copy,enable_tied,$(FINAL_DIR))/cwb.v; \
+	  status=$$?; rm -rf $(FAULTS)/enable_tied; exit $$status
+
+# scan capture at SS with one clock buffer of a group of scan flops 3 ns late
+fault-capture-clock:
+	mkdir -p $(FAULTS)/capture_clock
+	$(PYTHON) tests/faults/late_clock.py $(BUILD)/final/cwb.v $(BUILD)/sdf/cwb_SS.sdf $(FAULTS)/capture_clock/cwb_SS.sdf
+
+# one pattern at SS alone, which keeps the check to a few minutes
+check-capture-clock:
+	NETLIST=$(FINAL_DIR)/cwb.v SDF_DIR=$(call on_copy,capture_clock,$(BUILD)/sdf) CORNERS=SS PATTERNS=1 \
+	  bash tests/scan_capture/run.sh; status=$$?; rm -rf $(FAULTS)/capture_clock; exit $$status
