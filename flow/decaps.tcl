@@ -145,8 +145,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Encoders' datapath: tiles where the LDPC and BCH encoders hold most of the registers. Each gap keeps
-# room for two hold buffers, so that the ECO finds sites near its endpoints.
+# Encoders' datapath: tiles where the LDPC and BCH encoders hold most of the registers. Decaps go within
+# decap_datapath_reach of the cells at either end of a gap, so that open whitespace at the edge of the
+# datapath keeps plain fill, and each gap keeps room for two hold buffers for the ECO.
 set tile [expr {round($decap_tile * $dbu)}]
 set registers [dict create]
 foreach inst [$block getInsts] {
@@ -159,6 +160,7 @@ foreach inst [$block getInsts] {
 }
 set datapath_tiles 0
 set keep [expr {2 * [[$db findMaster $eco_hold_buffer] getWidth]}]
+set datapath_reach [expr {round($decap_datapath_reach * $dbu)}]
 dict for {key flags} $registers {
   set encoder [tcl::mathop::+ {*}$flags]
   if {$encoder < $decap_tile_registers || 2 * $encoder < [llength $flags]} {
@@ -166,9 +168,23 @@ dict for {key flags} $registers {
   }
   incr datapath_tiles
   lassign $key i j
+  set x1 [expr {$i * $tile}]
+  set x2 [expr {($i + 1) * $tile}]
   foreach y [dict keys $gaps] {
-    if {$y >= $j * $tile && $y < ($j + 1) * $tile} {
-      pack $y [expr {$i * $tile}] [expr {($i + 1) * $tile}] [expr {$i * $tile}] datapath $keep
+    if {$y < $j * $tile || $y >= ($j + 1) * $tile} {
+      continue
+    }
+    foreach gap [dict get $gaps $y] {
+      lassign $gap g1 g2
+      if {$g2 <= $x1 || $g1 >= $x2} {
+        continue
+      }
+      if {$g2 - $g1 <= 2 * $datapath_reach + $keep} {
+        pack $y [expr {max($g1, $x1)}] [expr {min($g2, $x2)}] $g1 datapath $keep
+      } else {
+        pack $y [expr {max($g1, $x1)}] [expr {min($g1 + $datapath_reach, $x2)}] $g1 datapath
+        pack $y [expr {max($g2 - $datapath_reach, $x1)}] [expr {min($g2, $x2)}] $g2 datapath
+      }
     }
   }
 }

@@ -7,14 +7,15 @@ foreach flavor $vt_flavors {
 foreach macro $macro_masters {
   read_lef $platform/lef/$macro.lef
 }
-# a checkpoint of the 1.0 flow (FLOW_STAGE) or another routed DEF (PICTURE_DEF)
+# a checkpoint of the flow (FLOW_STAGE) or another routed DEF (PICTURE_DEF)
 if {[info exists ::env(PICTURE_DEF)]} {
   read_def $::env(PICTURE_DEF)
 } else {
   read_def $build/$::env(FLOW_STAGE).def
 }
 
-# cells, macros, blockages and pins, without wires or the grid
+# cells, macros, blockages and pins, without wires or the grid, with the decaps and the spare groups
+# highlighted
 set resolution 0.2
 if {[info exists ::env(PICTURE_RESOLUTION)]} {
   set resolution $::env(PICTURE_RESOLUTION)
@@ -35,5 +36,7 @@ gui::show [subst -nocommands {
   gui::set_display_controls "Layers/M5" visible true
   gui::set_display_controls "Shape Types/Pins" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
+  select -type Inst -name decap_* -highlight 2
+  select -type Inst -name spare_* -highlight 0
   save_image -resolution $resolution $image
 }] false

@@ -133,12 +133,13 @@ set pin_tree_leaf_inverter INVx5_ASAP7_75t_SL
 set clock_pin_buffer BUFx4_ASAP7_75t_SL
 
 # Decaps before routing: within decap_clock_reach um of each clock tree cell in its own row and the rows
-# either side, then in every 10 um tile where the encoders own most of at least decap_tile_registers
-# registers. Their capacitance and leakage, which the kit's Liberty lacks, are estimated in the
-# specification.
+# either side, then within decap_datapath_reach um of the cells in every 10 um tile where the encoders
+# own most of at least decap_tile_registers registers. Their capacitance and leakage, which the kit's
+# Liberty lacks, are estimated in the specification.
 set decap_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
   DECAPx1_ASAP7_75t_R}
 set decap_clock_reach 1.5
+set decap_datapath_reach 1.5
 set decap_tile 10
 set decap_tile_registers 8
 
