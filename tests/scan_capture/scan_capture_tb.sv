@@ -234,9 +234,11 @@ module scan_capture_tb;
     $display("scan capture: %0d patterns, seed %0d, longest chain %0d", patterns, seed, longest);
 
     // Entry as the integration notes give it: clk_rst_n and the other resets asserted for 24 cycles of
-    // the running clk_full, which resets the clock unit's own flops outside the chains, then clk_full
-    // stopped low, test_mode set with clk_scan low, and the resets released.
+    // the running clk_full, then clk_full stopped low, test_mode set with clk_scan low, and the resets
+    // released. clk_full starts once the netlist has settled from its inputs at time zero, so that no
+    // timing check sees that settling.
     cycle = 0;
+    #(2 * PERIOD);
     repeat (24) begin
       #(FULL_PERIOD / 2) clk_full = 1'b1;
       #(FULL_PERIOD / 2) clk_full = 1'b0;
