@@ -324,17 +324,20 @@ without cell delays.
      - The path from ``scan_en`` to the gates' SE pins is untimed in every mode, and capture is not a timed mode.
        At 10 ns it is very likely met.
      - low
-     - Not changed, and listed.
-     - scan shift simulation of the routed netlist (shift only)
+     - Closed in 2.1. Capture is a fourth sign-off mode with ``scan_en`` timed as a tester input against
+       clk_scan, so every SE pin and test enable is a setup and hold endpoint at SS and FF, and the flow's hold
+       ECO reads it.
+     - sign-off slack in capture; scan capture simulation of the routed netlist at SS and FF
    * - R2-11
      - A pass of the cut proof shows the logic below the cut equal for any waveform of the cut nets; it is sound
        only if every cut driver is proven elsewhere and the cut sits at named pins. A register gate whose SE is
        tied low instead of ``scan_en`` is not caught, since ``scan_en`` is held low.
      - low
      - The proof's limits are written in the tools notes and its run record, and the cut sits at named cells,
-       which the script finds by name or fails. No check that every register gate's test enable is on
-       ``scan_en`` was added, and it is listed.
-     - ``runs/proof_2.rst``; the scan shift simulation of the routed netlist shifts every chain
+       which the script finds by name or fails. From 2.1 a check on the routed netlist requires every scan
+       flop's SE and every register gate's test enable in the non-inverted fan-out of ``scan_en``, and fails
+       with one test enable tied low.
+     - ``runs/proof_2.rst``; ``make scan-enable`` and its fault ``gate_enable_tied_low``
    * - R2-12
      - Two crossing reasons in the sign-off configuration were wrong at power-up: the lock and the clk_red
        enable read by ``clock_select`` can act while clk_core runs, with ``clk_rst_n`` low.

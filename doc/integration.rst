@@ -5,11 +5,52 @@ One Thornbill-CWB block serves one RF port, and the chip carries sixteen of them
 port's traffic manager on its west side and the port's symbol mapper on its east side, with its control port,
 clocks, resets and scan pins on the south side.
 
-Changes against 1.1
+Changes against 2.0
 -------------------
 
-Release 2.0 keeps the function, ports, pin order, clocks, modes and targets of 1.1 (commit ``b5504ee``). What a
-chip integration of 1.1 must change:
+Release 2.1 changes only the base layers and the test timing of release 2.0 (commit ``4aef534``). The RTL,
+function, ports, pins, pin order, outline and macro placement are those of 2.0, and the LEF and the pin order
+view are unchanged. What a chip integration of 2.0 must change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - 2.0
+     - 2.1
+   * - test constraints
+     - ``cwb_shift.sdc`` only; capture untimed
+     - ``cwb_capture.sdc`` in addition: ``test_mode`` high, clk_scan through the scan leg, ``scan_en`` driven by
+       the tester against clk_scan with 55% of the period outside, and a two-cycle setup path from ``scan_en``
+       to ``scan_out``. The chip's capture mode must take it, and the tester must not strobe ``scan_out`` in a
+       cycle in which ``scan_en`` changes.
+   * - spare cells
+     - none
+     - 48 groups of 15 cells, fixed and tied off, listed in the spare map ``views/cwb_spare_map.csv``, for a
+       metal-only fix as below
+   * - decaps
+     - none
+     - 14,512 decap cells (2,308 um2) next to the clock tree and in the encoders' datapath, about 35.1 pF
+       between the supplies at TT by estimate. The kit has no Liberty view of them, so the chip's power grid
+       analysis must add that capacitance from the specification.
+   * - Liberty
+     - models of the 2.0 database
+     - new models of the 2.1 database: clk_core insertion 324.7 ps in full mode (317.4 in 2.0), arcs and pin
+       capacitances of the new layout, the same pins
+   * - standard-cell power, full load and idle
+     - 11.48 mW and 0.57 mW (run ``layout_6``)
+     - 11.41 mW and 0.553 mW (run ``layout_11``), with the spares' leakage (0.08 uW) and the decaps'
+       estimated leakage (0.11 uW)
+   * - cells in the GDS and netlist
+     - 52,895 placed cells
+     - 52,553 placed cells, 720 spare cells (``spare_*``) and 14,512 decaps (``decap_*``)
+
+Changes from 1.1 to 2.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 kept the function, ports, pin order, clocks, modes and targets of 1.1 (commit ``b5504ee``). What a
+chip integration of 1.1 had to change:
 
 .. list-table::
    :header-rows: 1
@@ -217,6 +258,14 @@ clk_ctl flops would miss that edge while the clk_core flops take it.
 To leave shift, stop clk_scan low, assert ``clk_rst_n``, set ``test_mode`` and ``scan_en`` to 0, and release
 ``clk_rst_n``. The block then starts as after power-up.
 
+Capture runs with the resets released, so that the capture pulse takes the functional paths. The tester drives
+``scan_en``, ``scan_in`` and the functional inputs at one fixed offset of at most 55% of the clk_scan period after
+the rising edge, and lowers ``scan_en`` in the cycle before the capture pulse. Because ``scan_out`` is gated by
+``scan_en``, it must not be strobed in a cycle in which ``scan_en`` changes. The constraints time the path from
+``scan_en`` to ``scan_out`` over two cycles for that reason. After the capture pulse ``scan_en`` rises in the
+same cycle, and the next cycle has no clk_scan pulse. Its strobe gives the first bit of every chain, and the
+shift pulses of the unload and the next load follow.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 78
@@ -226,7 +275,7 @@ To leave shift, stop clk_scan low, assert ``clk_rst_n``, set ``test_mode`` and `
    * - chains
      - 8, chain k running from ``scan_in[k]`` to ``scan_out[k]``
    * - chain length
-     - 1,444 flops on chains 0 to 6 and 1,442 on chain 7, 11,550 scan flops in all (run ``layout_6``)
+     - 1,444 flops on chains 0 to 6 and 1,442 on chain 7, 11,550 scan flops in all (run ``layout_11``)
    * - chain order
      - Stitched by location after global placement. The clk_core flops are cut west to east into eight strips
        that fill the chains to equal length, each chain runs north through the west half of its strip and back
@@ -325,10 +374,41 @@ adds to it and must come out of the chip's share of the IR budget.
 
 Signals inside the block use M1 to M7.
 
+Metal-only fixes
+----------------
+
+The base layers hold 48 groups of spare cells, each of two inverters, a buffer, two NAND2, two NOR2, an AOI21,
+an OAI21, an AOI22, an XOR2, two flops and a tie-high, tied off by the group's own tie-low cell. The
+specification gives the mix and the grid. The spare map (``views/cwb_spare_map.csv``) lists every spare with its
+group, instance, cell, lower left corner in um, orientation, the input pins that still hang on the group's tie
+and its output. No point of the rows lies more than 24 um from a group, and the control port, the queue manager
+and the packer have four times the groups of the rest.
+
+A fix that changes metal and vias only is made on the routed database as follows.
+
+1. Write the change in the RTL and synthesize it, so that the new netlist shows which terms, registers or
+   stages differ from the routed netlist.
+2. Choose the spares from the map, nearest first to the cells that the change touches. A flop's clock pin is
+   connected to a leaf net of the clock tree of its domain near the group (a ``clknet_*`` net of clk_core or
+   clk_ctl, or the output of the register gate of the registers it joins), never to a root net.
+3. In a copy of the routed database, take each used input off the group's tie net and connect it to its
+   functional net, and connect the spare's output where the change needs it, taking the old driver off that
+   load. No cell is added, moved, resized or removed, and the fill stays as it is, so the base layers do not
+   change. The spares keep their names and their dont_touch mark.
+4. Route the changed nets incrementally: ``global_route -start_incremental``, ``odb::dbWire_destroy`` on each
+   net whose pins changed, ``global_route -end_incremental``, then ``detailed_route``. The router may also move
+   wires of neighbouring nets.
+5. Extract the parasitics again and time all four modes at SS and FF one session each
+   (``flow/timing_report.tcl``), run the equivalence proof of the new netlist against the new RTL, and run
+   sign-off with the new synthesis as ``files.synth`` and a ``[frozen]`` entry that keeps the base layers, the
+   pins, the pin order and the outline of this database.
+6. Rebuild the views. The spare map then lists the used spares with their nets, and the tie nets lose the
+   inputs that the fix took.
+
 Hand-off views
 --------------
 
-The views are those of release 2.0. ``make views`` builds them into ``build/cwb/views``, and ``make
+The views are those of release 2.1. ``make views`` builds them into ``build/cwb/views``, and ``make
 views-commit`` copies the small ones into ``views/``. Each timing view is written in
 a session with one mode and one corner loaded, the extracted parasitics read, and the ports' driving cells
 left out of the constraints.
@@ -371,7 +451,7 @@ left out of the constraints.
      - all
      - routed database with fill, and its DEF
    * - SDC
-     - ``cwb_full.sdc``, ``cwb_reduced.sdc``, ``cwb_shift.sdc``, committed in ``views/``
+     - ``cwb_full.sdc``, ``cwb_reduced.sdc``, ``cwb_shift.sdc``, ``cwb_capture.sdc``, committed in ``views/``
      - one file per mode, TT session
      - the mode's constraints as read, written from the typical-corner session with the clocks propagated and
        without the ports' driving cells
@@ -379,8 +459,13 @@ left out of the constraints.
      - ``cwb_pin_order.csv``, committed in ``views/``
      - all
      - routed DEF, tabulated by ``scripts/pin_order.py``
+   * - spare map
+     - ``cwb_spare_map.csv``, committed in ``views/``
+     - all
+     - routed database, tabulated by ``flow/spare_map.tcl``: group, instance, cell, place, orientation, free
+       inputs and output of every spare
 
-Sign-off checks that the committed views (the LEF, the six Liberty files, the three SDCs and the pin order)
+Sign-off checks that the committed views (the LEF, the six Liberty files, the four SDCs, the pin order and the spare map)
 equal the ones built, so ``make views-commit`` must follow every change to the routed block.
 
 The SRAM macros come with typical-corner timing views only. Timing, power and IR figures that rest on them,
@@ -388,7 +473,10 @@ including the Liberty views of the block, are estimates, and the macro timing is
 
 The views have the following limits.
 
-- No Liberty model is written for shift. Its constraints are in ``cwb_shift.sdc``.
+- No Liberty model is written for shift or capture, the test modes. Their constraints are in ``cwb_shift.sdc``
+  and ``cwb_capture.sdc``.
+- The decaps have no Liberty view in the kit, so the models and the SPEF carry no decap capacitance on the
+  supply. The specification gives the estimate (35.1 pF at TT).
 - The bounds on the paths from the reset inputs to the handshake outputs (``in_ready``, ``cw_valid``,
   ``ncp_valid`` and the AXI ready and valid outputs) are constraints of the block and are not in the models.
   The chip's constraints must bound those paths.
@@ -418,9 +506,9 @@ when the content of its inputs changes.
    * - ``make signoff``
      - The block from a clean checkout to GDS, the hand-off views, the whole sign-off (``signoff/cwb.toml``) and
        the own checks of the routed block: clock insertion and skew in each mode, flops behind clock gates by
-       level, SLVT share, idle power, scan shift, the mode switch at RTL and on the routed netlist at SS and FF,
-       and the four-state reset. ``SIGNOFF_FLAGS=--release`` applies sign-off's release bars. It ends with
-       make's status 2 while a check fails.
+       level, SLVT share, idle power, scan shift, the fan-out of ``scan_en``, scan capture at SS and FF, the mode
+       switch at RTL and on the routed netlist at SS and FF, and the four-state reset. ``SIGNOFF_FLAGS=--release``
+       applies sign-off's release bars. It ends with make's status 2 while a check fails.
    * - ``make synth``, ``make synth-circ1``
      - Synthesis with two circulants a cycle, and with one for its cell count alone.
    * - ``make place``, ``make cts``, ``make route``, ``make final``
@@ -433,6 +521,16 @@ when the content of its inputs changes.
        clk_red legs at SS and FF.
    * - ``make own-checks``, ``make mode-switch``, ``make mode-switch-netlist``, ``make reset-x``
      - The own checks of the routed block, one at a time.
+   * - ``make scan-capture``
+     - Scan capture on the routed netlist with its delays at SS and FF, whose unloaded bits must equal those
+       of the same patterns without delays. ``NETLIST`` and ``SDF_DIR`` name another netlist and its SDF
+       folder, and ``PATTERNS`` sets the number of patterns (8).
+   * - ``make scan-enable``
+     - The fan-out of ``scan_en``, which must reach the SE pin of every scan flop and register gate without
+       inversion, with the clock unit's root gates on ``test_mode``.
+   * - ``make decap-estimate``
+     - The decap cells' capacitance and leakage at TT, SS and FF by circuit simulation of the kit's cell
+       netlists, written to ``flow/decap_estimate.csv``, which the idle power check reads.
    * - ``make views``, ``make views-commit``
      - The hand-off views in ``build/cwb/views``, and the copy of the small ones into ``views/``, which
        sign-off holds equal to the built ones.

@@ -6,7 +6,7 @@ frames from the traffic manager, queues them per channel and profile, packs them
 code (16,200 bits), BCH and LDPC encodes them, and sends them to the symbol mapper as one 16-bit stream. A
 next-codeword pointer (NCP) record goes out ahead of each codeword. The block serves four OFDM channels with
 eight profiles each. It is built flat as one level, top module ``cwb``, on ASAP7, and is closed at 1,024 MHz in
-three modes (full, reduced and scan shift) on one routed database. Its ports, registers and formats are
+three functional modes (full, reduced and scan shift) and the scan capture test mode on one routed database. Its ports, registers and formats are
 specified in the interface description.
 
 Data flow
@@ -306,7 +306,7 @@ Clocks and modes
      - Source
      - Full (ps)
      - Reduced (ps)
-     - Shift (ps)
+     - Shift and capture (ps)
    * - clk_full
      - PLL output A, port
      - 976.5625
@@ -340,8 +340,11 @@ Clocks and modes
 
 clk_full (1,024 MHz, five times the 204.8 MHz sample rate) serves the 1.8 GHz plant, and clk_red (614.4 MHz,
 three times) serves the 1.2 GHz plant at lower power. They are asynchronous to each other. The mode is set by
-case analysis on ``clk_sel`` (0 full, 1 reduced), ``test_mode`` and ``scan_en``. In shift the divider is
-bypassed, so every register shifts on clk_scan.
+case analysis on ``clk_sel`` (0 full, 1 reduced), ``test_mode`` and ``scan_en``. In shift and capture the
+divider is bypassed, so every register is clocked by clk_scan. Shift holds ``scan_en`` high by case analysis.
+Capture, the test mode, leaves it to the tester, which drives it against clk_scan with 55% of the period
+outside, so that every scan flop's SE pin and every register gate's test enable is a timed endpoint and the
+functional paths are timed under clk_scan at both corners.
 
 clk_core and clk_ctl are synchronous, and a clk_ctl rising edge coincides with every second clk_core rising
 edge. Paths between them are timed as single-cycle paths of clk_core. A clk_ctl register that clk_core logic
@@ -352,8 +355,11 @@ receiver keeps a copy of the bit and acts once when the two differ.
 Setup uncertainty is 3% of each clock's period and hold uncertainty is 8 ps. Timing is closed at the slow
 corner (SS, 0.63 V, 100 C) with 5% on-chip variation, and hold also at the fast corner. The only paths between
 clk_full and clk_red are in the synchronizers of the glitch-free mux. Those, ``clk_sel`` and the reset inputs
-are bounded by a maximum delay with hold not checked, because they are asynchronous. No multicycle path is
-declared.
+are bounded by a maximum delay with hold not checked, because they are asynchronous. The one multicycle path
+is in capture: the tester sets ``scan_en`` a whole cycle before it strobes ``scan_out``, as a load-unload
+procedure does, so the path from ``scan_en`` through the ``scan_out`` gates has two cycles for setup, with hold
+kept at the launch edge. The scan capture simulation asserts that ``scan_out`` is never compared in a cycle in
+which ``scan_en`` changed.
 
 Glitch-free mux
 ~~~~~~~~~~~~~~~
@@ -489,7 +495,8 @@ after that, before the capacity unit takes the request. The control reset counts
 unit must be clocked through it and the cycle after it to realign its acknowledge toggle.
 
 Synthesis infers register-level clock gates (the kit's ICGx1) below the root gates, from the enables of the
-registers, with at most nine register bits a gate in the 2.0 netlist. The root gates are the ones that the idle limit relies on. In shift every gate is opened by its test enable. The flag also drives STATUS.idle and, with the credit
+registers, with at most nine register bits a gate in the 2.0 netlist. The root gates are the ones that the idle limit relies on. In shift every gate is opened by its test enable, and
+in capture by ``scan_en`` high outside the capture cycle. The flag also drives STATUS.idle and, with the credit
 counters, STATUS.switch_ready.
 
 Floorplan
@@ -531,7 +538,8 @@ Release 2.0 derives the outline again from its own netlist, with register-level 
 um2 of scan growth over 11,550 scan flops and the macros give a core of 32,041 um2 at 54%, fixed at 226.422 x
 141.480 um in a die of 228.582 x 145.800 um (33,327 um2, aspect 1.57). Placement starts at 54.01%. Release 1.1,
 without register-level gates, had a die of 233.766 x 150.120 um (35,093 um2). The edges, pin order and macro
-arrangement are those of 1.1, placed by the same scripts at the new size.
+arrangement are those of 1.1, placed by the same scripts at the new size. Release 2.1 keeps the 2.0 outline,
+pins and macro placement. Its placement starts at 54.28% with the spare groups and 54.01% without them.
 
 Regions
 ~~~~~~~
@@ -628,8 +636,8 @@ than the launching register, so an enable path has a period less the gate delay,
 branches and their variation, about 60 to 75 ps.
 
 The same tree carries clk_core in every mode, from the clk_full pin in full mode, from the clk_red pin in
-reduced mode and from the clk_scan pin through the scan leg of the mux in shift, so insertion and skew are held
-to their limits in all three. Skew of clk_core is held to 80 ps. The divider flop and the flops of the mux are clocked at the mux output,
+reduced mode and from the clk_scan pin through the scan leg of the mux in shift and capture, so insertion and
+skew are held to their limits in all four modes. Skew of clk_core is held to 80 ps. The divider flop and the flops of the mux are clocked at the mux output,
 ahead of the balanced tree, and are left out of the clk_core skew figure for that reason. Clocked inside the
 balanced tree, the divider would put clk_ctl at least 449 ps from the pin. clk_core logic that needs the
 clk_ctl phase takes it from a toggle flop inside the tree. The reset synchronizers are inside the tree.
@@ -674,8 +682,141 @@ corner in full mode, within the block from its supply pins. Each macro is counte
 
 The macro powers are estimates.
 
-Scan
-----
+Spare cells
+-----------
+
+Spare gates and flops sit in the base layers from release 2.1, so that a functional fix after tape-out can be
+made in metal only. They are placed in groups of 15 cells, abutted in one row, each group tied off by its own
+tie-low cell. The mix serves the fixes that the block's control logic is most likely to need: a wrong term in a
+state machine's next-state logic or in an enable, a wrong reset value or register bit, and a missing delay or
+register stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use
+   * - TIELOx1
+     - 1
+     - ties every input of the group low; its output net is the group's tie
+   * - INVx2
+     - 2
+     - inverted term or polarity, a second one for an inverted select
+   * - BUFx2
+     - 1
+     - delay stage, or a buffer for a rewired long net
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - missing or wrong term of an enable or next-state equation
+   * - AOI21x1, OAI21x1, AOI22x1
+     - 1 each
+     - and-or term, such as a hold or load condition of a register
+   * - XOR2x1
+     - 1
+     - bit flip, parity, or a polarity that depends on a mode
+   * - DFFHQNx1
+     - 2
+     - missing register stage or a register bit, clocked from a nearby clock net
+   * - TIEHIx1
+     - 1
+     - constant one for a wrong reset value or a constant input
+
+All are RVT, the threshold of most of the block's logic, and the flops are the plain flop that the design
+uses before scan. A group is 6.37 um wide and 1.76 um2 in area. Every input, the flops' clock pins included,
+is on the group's tie, every output is open, and the cells are fixed, marked dont_touch and named
+``spare_GROUP_KIND_N``, so that a script finds them by name. They are placed after the scan swap and before
+global placement, so they take no part in scan, timing repair, resizing, the hold ECO or fill.
+
+The groups stand on a grid of 7 by 5 points over the core (32.3 x 28.3 um), with a grid of half that pitch over
+the regions of the control port (x = 112 to 176, y = 2 to 22 um), the queue manager (x = 20 to 86, y = 46 to 100
+um) and the packer (x = 68 to 138, y = 22 to 60 um), taken from the placement of release 2.0. A point on a
+macro, a halo or a pin channel is dropped, and a group goes to the nearest free run of sites of a point kept.
+Groups are then added where a point of the rows lies more than 24 um from a group's centre. Release 2.1 has 48
+groups (22 on the grid, 6 over the control port, 10 over the queue manager, 8 over the packer and 2 added for
+reach), 720 cells and 84.7 um2, 0.93% of the standard-cell area. The farthest point of a row lies 21.4 um from
+a group. Over the control logic there are 4.26 groups per 1,000 um2, against 0.82 over the LDPC encoder. The
+plan check holds the group count, each group's cells, the tie-offs, the open outputs, the fixed placement and
+the reach.
+
+A spare flop has no partner in the RTL. The equivalence proof compares the outputs and the macros' pins with
+the registers free, so a spare whose output drives nothing takes no part in it, and a spare that a fix wires
+in becomes part of the logic that is compared. The gated-flop figure counts a spare flop whose clock is still
+tied apart from the design's flops. The spare map (``views/cwb_spare_map.csv``) lists each spare with its
+group, cell, place and free inputs, and is written from the routed block.
+
+Decoupling capacitance
+----------------------
+
+Decap cells of the kit (DECAPx1 to DECAPx10, RVT) are placed after the clock tree's hold repair and before
+routing, fixed, first within 1.5 um of every clock tree cell (the tree's buffers, the pin trees' inverters, the
+mux, the root gates and the register gates) in its own row and the rows on either side, then within 1.5 um of
+the cells at either end of each gap in every 10 um tile in which the LDPC and BCH encoders own most of at least 8
+registers, so that open whitespace at the edge of the datapath keeps plain fill. Each gap in those tiles keeps
+room for two hold buffers. The rest of the free sites get plain fill after routing.
+
+The kit's Liberty has no view of its decap cells, so their capacitance and leakage are estimated by circuit
+simulation of the kit's extracted cell netlists with its transistor models (``scripts/decap_estimate.py``,
+``flow/decap_estimate.csv``): the small-signal capacitance between the rails at 1 GHz and the leakage at the
+Liberty corners. The same method gives 77% of INVx1's Liberty input capacitance and 62 to 84% of two cells'
+Liberty leakage, so the estimates are likely low by about a quarter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 16 14 14 14
+
+   * - Cell
+     - Width (um)
+     - Count in 2.1
+     - C, TT (fF)
+     - C, SS (fF)
+     - Leakage, TT (pW)
+   * - DECAPx10
+     - 1.188
+     - 3,239
+     - 5.36
+     - 4.65
+     - 16.4
+   * - DECAPx6
+     - 0.756
+     - 2,321
+     - 3.25
+     - 2.82
+     - 9.9
+   * - DECAPx4
+     - 0.540
+     - 1,994
+     - 2.19
+     - 1.91
+     - 6.6
+   * - DECAPx2
+     - 0.324
+     - 3,394
+     - 1.13
+     - 0.99
+     - 3.3
+   * - DECAPx1
+     - 0.216
+     - 3,564
+     - 0.56
+     - 0.49
+     - 1.6
+   * - all, 2,308 um2
+     -
+     - 14,512
+     - 35,110
+     - 30,506
+     - 106,000
+
+The decaps add 35.1 pF at TT (30.5 pF at SS), 16.0 pF of it next to the clock tree and 19.1 pF in the encoder
+tiles, and 0.11 uW of leakage, which the idle power check counts. At full load the standard cells draw 11.41 mW
+(run ``layout_11``), so one clk_core cycle at 1,024 MHz and 0.7 V takes 15.9 pC from the supply, almost all of
+it in the logic's response to the rising edge, and the switched capacitance is 22.7 pF a cycle. Within a 5%
+droop (35 mV) the decaps give up 1.2 pC, about 8% of that charge, so they do not carry a cycle. They serve the
+fast part of an edge next to the cells that switch most at once, the 1,470 clock tree cells and the encoders'
+datapath, while the grid and the chip's supply carry the rest and the IR drop check covers the average.
+
 
 Flops are swapped for scan flops after the floorplan and stitched by location after global placement into 8
 chains, from ``scan_in[7:0]`` to ``scan_out[7:0]``. The reset synchronizers and the clock unit's own flops stay
@@ -684,6 +825,11 @@ clk_core tree and the clk_ctl tree does so through a lockup latch. The resets in
 no ASAP7 scan flop has an asynchronous reset. The ASAP7 scan flops have only an inverted output, so every flop
 in a chain inverts the shifted value, and the scan shift simulation allows for it. ``scan_out`` is gated by
 ``scan_en``, so it is constant outside shift.
+
+``scan_en`` enters through its own input buffer and a buffer tree to the SE pin of every scan flop, the test
+enable of every register gate and the ``scan_out`` gates. The functional constraints hold it low, so the
+flow's port buffering passes it by, and the buffer is inserted by name. A check on the routed netlist traces
+the tree and requires every SE pin and every register gate's test enable in its non-inverted fan-out.
 
 Port timing budgets
 -------------------
@@ -741,8 +887,9 @@ stream is budgeted like the stream's data, and inputs and outputs of one interfa
 
 The figure inside the block is the period less the outside share and the setup uncertainty (29.3 ps, 48.8 ps,
 58.6 ps and 97.7 ps for clk_core and clk_ctl in full and reduced mode). For example, an ingress input in full
-mode has 976.6 - 439.5 - 29.3 = 507.8 ps from the port to its first register. In shift the scan ports are timed
-against clk_scan with 55% of 10 ns (5,500 ps) outside and 4,200 ps inside.
+mode has 976.6 - 439.5 - 29.3 = 507.8 ps from the port to its first register. In shift and capture the scan
+ports and the functional ports are timed against clk_scan with 55% of 10 ns (5,500 ps) outside and 4,200 ps
+inside, ``scan_en`` among them in capture.
 
 Targets
 -------
@@ -753,8 +900,8 @@ Targets
 
    * - Target
      - Limit
-   * - setup and hold, full, reduced and shift, one routed database
-     - met at the slow and fast corners
+   * - setup and hold, full, reduced, shift and capture, one routed database
+     - met at the slow and fast corners, 10 ps of hold kept
    * - full codewords, sustained
      - at most 1,013 cycles each
    * - clk_core insertion from the block pin, mux included

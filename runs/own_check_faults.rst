@@ -5,8 +5,10 @@ Every own check of the block was run once on a damaged input and rejected it. Th
 the routed block (``build/cwb``), damaged by the scripts in ``tests/faults``, or the RTL with a patch from
 that folder. Each check passes on the undamaged input.
 
-Eight of the checks are ``[[fault]]`` entries in ``signoff/cwb.toml``, so the faults check of every
-sign-off plants them again in a copy of the project and its build. The equivalence entry runs only at a
+Fourteen of the checks are ``[[fault]]`` entries in ``signoff/cwb.toml``, so the faults check of every
+sign-off plants them again in a copy of the project and its build (the mux proof's two from 2.0, and four from
+2.1: the plan check's spare tie-offs, the proof with a spare wired in, the ``scan_en`` fan-out and the scan
+capture simulation). The 2.1 rows below are from the 2.1 layouts. The equivalence entry runs only at a
 release, because its proof takes about 100 s on four cores and the faults check runs it twice (once on the
 clean copy). The faults were written on the routed block of ``layout_2``, where the equivalence entry, then
 planted at every run, passed with the others. On ``layout_3`` the whole sign-off ``full3`` passed six of the
@@ -25,6 +27,10 @@ mode-switch   RTL whose clock legs start without the other's stop   ``clk_core p
 reset-x       RTL without the reset of the write response flag      ``control output unknown at 88867.1 ps: 100000x01111``          write_response_unreset
 flow-check    placed database with the link RAM mirrored to MX      ``MISS u_qm.u_link.u_macro (MX) does not face the middle ...``  link_ram_flipped
 equiv         synthesized netlist, s_axi_bvalid driven by a NAND2   difference at output ``s_axi_bvalid``                           bvalid_gate_inverted
+flow-check    placed database, a spare NAND input moved to scan_en  ``spare_05_nand2_1/A is not tied to its group's tie cell``        spare_untied
+equiv         placed netlist, a spare inverter before s_axi_bvalid  ``Found difference for PO: s_axi_bvalid``                        spare_wired_in
+scan-enable   netlist, one register gate's test enable tied low     ``not reached from scan_en``                                    gate_enable_tied_low
+scan-capture  SS SDF, a clock buffer of 15 flops 3 ns late          ``capture mismatch at SS``                                      capture_clock_late
 ============  ====================================================  ==============================================================  ======================
 
 The clock line is from the check that reads the block's parasitics from a SPEF. The same fault also raised

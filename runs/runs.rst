@@ -10,7 +10,8 @@ decided something is in the file named in the last column. The ECO runs (``mux_e
 the flow's own timing reports on the clock-changed database before its hold round, and n/r where a figure was
 not read; ``eco_sign_*`` are whole sign-offs of the ECO configuration. From ``layout_4`` on (release 2.0) the
 ``layout_*`` rows give the flow's own figures after the hold ECO and the ``sign_*`` rows sign-off's on the same
-database.
+database. From ``layout_7`` on (release 2.1) hold is the worst over all four modes, and the area leaves out the
+spare cells and decaps as well.
 
 ==========  =====================  =====  =====  =====  ========  =====  ==========  ================
 run         stage reached          WNS    TNS    hold   overflow  DRC    area (um2)  record
@@ -40,4 +41,14 @@ sign_5      sign-off, PASS         +74.2  0      +9.82  n/r       0      9,023  
 layout_6    GDS, own checks        +70.0  0      +12.0  n/r       0      9,028       layout_6.rst
 sign_6      sign-off, PASS         +74.2  0      +10.9  n/r       0      9,028       layout_6.rst
 release_3   clean clone, release   +74.2  0      +10.9  n/r       0      9,028       release_3.rst
+capture_1   scan capture, 2.0      n/a    n/a    n/a    n/a       n/a    n/a         capture_1.rst
+layout_7    GDS, own checks        +62.3  0      +12.0  n/r       0      9,013       layout_7.rst
+sign_7      sign-off, FAIL         +70.6  0      +11.8  n/r       0      9,013       layout_7.rst
+layout_8    GDS, capture hold      +72.1  0      -25.7  n/r       0      n/r         layout_7.rst
+layout_9    GDS, dropped           +0.2   0      +12.0  n/r       0      n/r         layout_7.rst
+layout_10   GDS, own checks        +72.7  0      +12.0  n/r       0      8,992       layout_7.rst
+sign_8      sign-off, stopped      n/r    n/r    n/r    n/r       0      8,992       layout_7.rst
+layout_11   GDS, own checks        +70.4  0      +12.0  n/r       0      8,993       layout_11.rst
+sign_9      sign-off, PASS         +74.6  0      +12.0  n/r       0      8,993       layout_11.rst
+capture_2   scan capture, 2.1      n/a    n/a    n/a    n/a       n/a    n/a         layout_11.rst
 ==========  =====================  =====  =====  =====  ========  =====  ==========  ================

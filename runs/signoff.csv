@@ -4,19 +4,20 @@ cwb,bench_idle_end_ns,17871
 cwb,bench_idle_start_ns,15919
 cwb,bench_load_end_ns,13760
 cwb,bench_load_start_ns,1897
-cwb,cell_area_um2,9028.13
+cwb,cell_area_um2,9077.89
 cwb,core_area_um2,32034.2
 cwb,die_area_um2,33327.3
-cwb,excepted_endpoints,128
-cwb,exceptions,27
-cwb,hold_slack_ns,0.010854
+cwb,excepted_endpoints,174
+cwb,exceptions,35
+cwb,hold_slack_ns,0.011985
 cwb,max_delays_ns,19.3672
+cwb,multicycles,3
 cwb,period_ns,0.976562
-cwb,power_mw,66.6145
-cwb,setup_slack_ns,0.074165
+cwb,power_mw,66.5505
+cwb,setup_slack_ns,0.07463
 cwb,synth_cells,47545
-cwb,timed_endpoints,75963
-cwb,wire_length_um,426034
+cwb,timed_endpoints,113977
+cwb,wire_length_um,426657
 cwb_eco,bench_codeword_cycles,1013
 cwb_eco,bench_idle_end_ns,17871
 cwb_eco,bench_idle_start_ns,15919
