@@ -57,10 +57,11 @@ ci: model-check function mode-switch reset-x ci-layout
 own-checks: layout-figures clock-report scan-capture
 
 # The whole sign-off, with SIGNOFF_FLAGS=--release for the release bars, then the own checks of the
-# routed block. Every check runs before the verdict.
+# routed block. Every check runs before the verdict. The placed netlist and the SDF files are built first,
+# because sign-off's faults check plants its faults in copies of them.
 SIGNOFF_FLAGS ?=
 
-signoff: final views
+signoff: final views $(BUILD)/repair.v $(BUILD)/sdf/cwb_SS.sdf $(BUILD)/sdf/cwb_FF.sdf
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks mode-switch mode-switch-netlist reset-x || status=1; \
