@@ -51,4 +51,6 @@ sign_8      sign-off, stopped      n/r    n/r    n/r    n/r       0      8,992  
 layout_11   GDS, own checks        +70.4  0      +12.0  n/r       0      8,993       layout_11.rst
 sign_9      sign-off, PASS         +74.6  0      +12.0  n/r       0      8,993       layout_11.rst
 capture_2   scan capture, 2.1      n/a    n/a    n/a    n/a       n/a    n/a         layout_11.rst
+release_4   clean clone, FAIL      +74.6  0      +12.0  n/r       0      8,993       release_4.rst
+release_5   clean clone, release   +74.6  0      +12.0  n/r       0      8,993       release_5.rst
 ==========  =====================  =====  =====  =====  ========  =====  ==========  ================
