@@ -152,15 +152,23 @@ Traffic manager
 
 The traffic manager sends whole frames, one at a time, and starts a frame of channel c only while ``in_room[c]``
 is 1. No frame may hold more than MAX_FRAME_CELLS cells of 64 bytes, so MAX_FRAME_CELLS must be set at least to
-ceil(longest frame / 64). With the sum of CELL_LIMIT over the four channels at most 256 cells, a channel whose
-mapper has no room cannot take the buffer from the others. The reset values (64 cells each and 32 cells per
-frame) give every channel a share of a quarter of the buffer and frames of up to 2,048 bytes. ``in_room`` is
-registered and follows the accepted beats a few cycles later, so a frame started directly after another of the
-same channel is checked against a count that may not yet hold the last cells of the earlier frame. Keeping the
-sum of CELL_LIMIT a few cells below 256 covers this.
+ceil(longest frame / 64). The sum of CELL_LIMIT over the four channels must not exceed 224 cells. Each of the 32
+queues keeps an empty cell for its next frame, so at most 225 of the 256 cells hold data, and a beat is taken only
+while a free cell is ready for the cell after it. Within that sum a channel whose mapper has no room cannot take
+the buffer from the others (review finding SR5). The reset values (56 cells a channel and 32 cells a frame) give
+every channel a quarter of the 224 cells and frames of up to 2,048 bytes. A frame's cells are counted in
+``in_room`` one cycle after the beat that opens each cell is taken, and no beat is taken in the cycle after a
+frame's last beat, so ``in_room`` already counts every cell of the earlier frames when the next frame can start.
+A frame may follow another of the same channel directly.
 
-``in_ready`` can fall for a cycle at any time, because an ingress write gives way to a packer read of the same
-bank.
+``in_ready`` is 0 for one cycle after every beat that completes a cell (the eighth beat of a cell or the last
+beat of a frame), while the cell's link entry is written, even when free cells are prefetched. A long frame is
+therefore taken at most 8 beats in 9 cycles (58.3 Gb/s at 1,024 MHz), and a frame of n beats takes at least
+n + ceil(n / 8) cycles. ``in_ready`` can also fall for a cycle at any time, because an ingress write gives way to
+a packer read of the same bank, and the packer reads one bank word every 4 cycles. Full mode needs at most the
+data part of a full codeword every 1,013 cycles, 1,779 bytes or 14.05 bits a cycle (14.4 Gb/s). The frame length
+that suits the ingress worst, 65 bytes (9 beats in 11 cycles, 47.3 bits a cycle), still takes more than twice
+that with every fourth cycle lost to a packer read.
 
 Symbol mapper
 -------------
@@ -295,6 +303,44 @@ shift pulses of the unload and the next load follow.
    * - shift clock
      - clk_scan at 100 MHz, through the scan leg of the glitch-free mux and the divider bypass, so clk_core
        and clk_ctl both run on it
+
+Memory test
+~~~~~~~~~~~
+
+The block has no memory BIST, no test collar around its eleven SRAM macros and no memory test port, and the
+scan chains do not reach the macro arrays. The chip's test program must test the macros through the functional
+ports, or the chip must add a BIST controller, which needs a change to the block's memory wrappers
+(``sram_256x64``, ``sram_256x32`` and ``sram_256x128``) to give it access. Neither is part of this release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Macro
+     - Count
+     - Access from the ports
+   * - range table
+     - 2
+     - Every bit is written and read back whole through the range entries of the control port (2,048 entries of
+       32 bits), so a march test can run from the AXI master. March C- takes 10 accesses an entry, 20,480 in all.
+       The tables have no reset and must be written again before traffic.
+   * - data bank
+     - 8
+     - Reached only by traffic. Frame bytes are written into cells and read back into the data field of the
+       codewords, which carries them unchanged, so a stuck bit shows as a wrong codeword word. The free list
+       chooses the cells, so frames with fixed payloads (all zeros, all ones and alternating bits, each also
+       inverted) must pass at least 256 cells through the buffer to visit every address, and coupling between
+       neighbouring cells is not covered in a controlled order.
+   * - link RAM
+     - 1
+     - Reached only by traffic. Its entries (next cell, byte count, flags and frame length) decide the order and
+       length of the frames in the codewords, so a fault shows as a wrong or missing frame. Its bits follow the
+       frame lengths and the free list, so the test needs frames of many lengths, and whether each bit is set
+       both ways has not been analysed.
+
+The expected codewords of such a functional test come from the reference model of the testbench. In scan
+capture the macros' read data is not controlled by the patterns, so the test program must hold the memory
+enables off or mask what the macro outputs reach.
 
 Physical
 --------

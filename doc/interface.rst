@@ -281,7 +281,10 @@ transfer, unless a core reset cuts the transfer (see Resets).
 
 No port offers or accepts a transfer while the logic behind it is in reset. The stream ports also refuse
 transfers while ``switching`` is high during a clock switch. ``in_ready`` is further 0 when no free cell is
-left, and in a cycle in which the packer reads the data bank that the next ingress word would be written to.
+left, in a cycle in which the packer reads the data bank that the next ingress word would be written to, and for
+one cycle after each beat that completes a cell (the eighth beat of a cell or the last beat of a frame). These
+are the only causes, so a long frame is taken at most 8 beats in 9 cycles, 58.3 Gb/s at 1,024 MHz against the
+14.4 Gb/s of data that full mode can send.
 
 Ingress
 -------

@@ -93,8 +93,11 @@ is 40 blocks of 360 bits. A block is complete every 22.5 cycles and carries at m
 circulant accumulated per cycle (``CIRC_PER_CYCLE`` = 1) is enough. ``CIRC_PER_CYCLE`` = 2 adds a second rotator
 and accumulator input and changes only the area.
 
-The packer reads 2 bytes per cycle from the buffer, which is one bank word every 4 cycles. A packer read takes
-priority over an ingress write to the same bank, so ingress keeps about three quarters of its 65.5 Gb/s peak.
+The ingress takes one 64-bit beat a cycle, 65.5 Gb/s, but pauses for one cycle after each beat that completes a
+cell, while the cell's link entry is written, so its peak is 8 beats in 9 cycles (58.3 Gb/s). The packer reads 2
+bytes per cycle from the buffer, which is one bank word every 4 cycles. A packer read takes priority over an
+ingress write to the same bank, so ingress keeps at least three quarters of that peak, several times the 14.4 Gb/s
+of frame data that a full codeword every 1,013 cycles carries.
 
 Codeword construction
 ---------------------
@@ -609,22 +612,43 @@ size the register-level gates into other thresholds, and the trunks run on M6 an
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 52 16 16 16
 
    * - Stage of clk_core, slow corner
      - Insertion budget
+     - 2.0
+     - 2.1
    * - block pin to the buffer after the mux
      - 100 ps
-   * - root clock gate
+     - 118.8 ps
+     - 116.3 ps
+   * - root clock gate, with any tree buffer ahead of it
      - 30 ps
+     - 42.3 ps
+     - 61.1 ps
    * - trunk and branches to the register-level gates
      - 150 ps
+     - 109.4 ps
+     - 102.8 ps
    * - register-level gate, or the buffer level that balances the ungated registers
      - 40 ps
+     - 47.0 ps
+     - 44.5 ps
    * - spare
      - 30 ps
+     - 32.6 ps
+     - 25.3 ps
    * - limit, from the block pin
      - 350 ps
+     - 317.4 ps
+     - 324.7 ps
+
+The measured columns split the latest clk_core path in full mode at SS on each release's routed database (``make
+clock-path``, run ``stages_1``). The first row is over its budget on both, because the two leg inverters, the leg
+gate and the join of the mux take 81 ps before the two buffers. On 2.1 the tree builder also put a BUFx8 (24.2 ps)
+between the buffer after the mux and the root gate of the queue manager, which the 2.0 tree did not have, so the
+root gate row rose to 61.1 ps. The trunk's 47 ps under its budget covers both rows, and the limit of 350 ps is met
+with 25.3 ps to spare. The rows are budgets for the tree, and only the limit is a requirement.
 
 The farthest registers are at the north corners, about 210 um from a clock root near y = 50. At an estimated
 0.38 to 0.51 ps/um for a repeated SLVT line on upper metal, that costs 80 to 108 ps of the trunk and branch

@@ -187,6 +187,15 @@ $(eval $(call stage_table,clk_red,1627.604))
 clock-stages: $(foreach leg,clk_full clk_red,$(BUILD)/stages_$(leg)_SS.txt $(BUILD)/stages_$(leg)_FF.txt)
 	tail -n 4 $^
 
+# stages of the latest clk_core path in full mode at SS, against the rows of the clock plan
+$(BUILD)/clock_path.txt: $(BUILD)/final.odb $(BUILD)/final/cwb.spef flow/clock_path.tcl flow/clock_report.tcl flow/load_corner.tcl
+	$(call PNR_RUN,flow/clock_path.tcl,$(BUILD)/clock_path.log) || { tail -5 $(BUILD)/clock_path.log; exit 1; }
+	grep -E '^(clock_path|FIGURE clock_stage)' $(BUILD)/clock_path.log > $@
+
+.PHONY: clock-path
+clock-path: $(BUILD)/clock_path.txt
+	cat $<
+
 # the small picture of the routed block that the README shows
 picture: $(BUILD)/final/cwb.def flow/picture.tcl
 	FLOW_STAGE=final/cwb PICTURE=doc/layout.png PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(BUILD)/picture.log 2>&1

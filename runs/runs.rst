@@ -53,4 +53,5 @@ sign_9      sign-off, PASS         +74.6  0      +12.0  n/r       0      8,993  
 capture_2   scan capture, 2.1      n/a    n/a    n/a    n/a       n/a    n/a         layout_11.rst
 release_4   clean clone, FAIL      +74.6  0      +12.0  n/r       0      8,993       release_4.rst
 release_5   clean clone, release   +74.6  0      +12.0  n/r       0      8,993       release_5.rst
+stages_1    clock stages, 2.0/2.1  n/a    n/a    n/a    n/a       n/a    n/a         stages_1.rst
 ==========  =====================  =====  =====  =====  ========  =====  ==========  ================
