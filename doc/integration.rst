@@ -552,9 +552,10 @@ when the content of its inputs changes.
    * - ``make signoff``
      - The block from a clean checkout to GDS, the hand-off views, the whole sign-off (``signoff/cwb.toml``) and
        the own checks of the routed block: clock insertion and skew in each mode, flops behind clock gates by
-       level, SLVT share, idle power, scan shift, the fan-out of ``scan_en``, scan capture at SS and FF, the mode
-       switch at RTL and on the routed netlist at SS and FF, and the four-state reset. ``SIGNOFF_FLAGS=--release``
-       applies sign-off's release bars. It ends with make's status 2 while a check fails.
+       level, SLVT share, idle power, scan shift, the fan-out of ``scan_en``, the clock stage split, scan capture
+       at SS and FF, the mode switch at RTL and on the routed netlist at SS and FF, and the four-state reset.
+       ``SIGNOFF_FLAGS=--release`` applies sign-off's release bars. It ends with make's status 2 while a check
+       fails.
    * - ``make synth``, ``make synth-circ1``
      - Synthesis with two circulants a cycle, and with one for its cell count alone.
    * - ``make place``, ``make cts``, ``make route``, ``make final``
@@ -562,9 +563,9 @@ when the content of its inputs changes.
        corner before and after the hold ECO (``make eco-report``).
    * - ``make flow-check``, ``make early-check``, ``make equiv``
      - The floorplan and scan plan check, the early sign-off of the placed block, and the equivalence proof.
-   * - ``make clock-report``, ``make clock-stages``
-     - Clock insertion and skew in each mode, and the rise and fall delay of each stage of the clk_full and
-       clk_red legs at SS and FF.
+   * - ``make clock-report``, ``make clock-stages``, ``make clock-path``
+     - Clock insertion and skew in each mode, the rise and fall delay of each stage of the clk_full and clk_red
+       legs at SS and FF, and the latest clk_core path in full mode at SS split into the rows of the clock plan.
    * - ``make own-checks``, ``make mode-switch``, ``make mode-switch-netlist``, ``make reset-x``
      - The own checks of the routed block, one at a time.
    * - ``make scan-capture``
