@@ -11,7 +11,8 @@ SIGNOFF ?= signoff
 CONFIG := signoff/cwb.toml
 JOBS ?= 8
 
-.PHONY: cases model-check bench function ci ci-layout early-check signoff own-checks mode-switch mode-switch-netlist reset-x views
+.PHONY: cases model-check bench function ci ci-layout early-check signoff own-checks mode-switch mode-switch-netlist reset-x \
+  bench-x views
 
 # reference model and cases
 cases:
@@ -43,6 +44,12 @@ mode-switch-netlist: $(MODE_SWITCH_INPUTS)
 
 reset-x:
 	bash tests/reset_x/run.sh
+
+# one case of the testbench in the four-state simulator
+BENCH_CASE ?= reset_core
+
+bench-x:
+	bash tests/bench_x/run.sh $(BENCH_CASE)
 
 # constraints and taps of the placed block in every mode and corner
 early-check: $(BUILD)/repair.def

@@ -529,6 +529,35 @@ frame. An AXI access cut by a control reset gets no response, and the master mus
 ready outputs return. A transfer offered in the first cycle after a reset has ended is taken as soon as the
 ready rises, and nothing is lost.
 
+End of a reset
+~~~~~~~~~~~~~~
+
+Near the end of a reset, edges are counted from the rise of the reset input, edge 1 being the first edge of the
+port's clock after it. The stream ports and ``cw_credit`` count clk_core edges, and after ``clk_rst_n`` the edges
+of the PLL output that ``clk_sel`` selects, also while clk_core has not restarted yet. The control port counts
+``clk_ctl_out`` edges, which after ``clk_rst_n`` start once the clocks run again.
+
+A beat or an AXI request that is already offered when the reset input rises, or that is offered on any later
+edge, waits for its ready output, and a word or record waits in the same way for ``cw_ready`` or
+``ncp_ready``. Each transfer takes place at the first edge at which valid and ready are both 1, and nothing is
+lost. A control reset does not reach the stream ports, so beats, words, records and credit pulses go on through
+its end unchanged.
+
+After a core or clock reset the credit counters are loaded from CREDIT_INIT on the first clk_core edge at which
+the core and the control unit are both out of reset, and a credit pulse is counted only if it is sampled on that
+edge or later. That is edge 3 after ``core_rst_n`` rises, and edge 16 after ``clk_rst_n`` rises in full mode,
+so pulses on the edges before are lost.
+
+A range access gets SLVERR, with no write applied and read data 0, if the core samples its request on edge 1 or
+2 after ``core_rst_n`` rises, and OKAY from edge 3 on. At an idle control port the core samples the request on
+the clk_core edge after the third clk_ctl edge that follows the offer. An access offered three or more clk_ctl
+edges before the rise therefore gets SLVERR, and one offered two or fewer edges before it, or after it, gets
+OKAY. After a control or clock reset an access waits for the ready outputs, which rise only once the core is
+out of reset, so it gets OKAY.
+
+The reset inputs are asynchronous, so an input that rises close to a clock edge can be taken on the next edge
+instead, and each boundary above then moves one edge later.
+
 Concurrent requests
 -------------------
 

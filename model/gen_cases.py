@@ -20,10 +20,16 @@ Cases:
                   only an open frame
   backpressure    cw_ready and ncp_ready stalls and ingress gaps over full and shortened codewords, in_room watched
   reset_core      core reset in mid traffic, then a frame offered in the first cycle after it; a second core reset
-                  with the ingress quiet, after which in_ready must rise before any beat is offered
+                  with the ingress quiet, after which in_ready must rise before any beat is offered; then rounds of
+                  a core reset that cuts a codeword and a frame, with a beat, a credit pulse, the ready inputs and
+                  an AXI access at each offset from 0 to 6, and range accesses offered 1 to 4 clk_ctl edges before
+                  the rise
   reset_ctl       control reset with a codeword committed and stalled, a frame open and a range write not yet taken,
-                  then a register read at once; a second one while a range write is being applied
-  reset_clk       clk_rst_n in mid traffic, then a register read at once
+                  then a register read at once; a second one while a range write is being applied; then rounds of
+                  a control reset that meets a stalled codeword and an open frame, with the frame's next beat, a
+                  credit pulse, the ready inputs and an AXI access at each offset from 0 to 6
+  reset_clk       clk_rst_n in mid traffic, then a register read at once; then rounds as in reset_core, and two
+                  more with the credit pulse on the edges before and at the load of the counters
   clock_switch    full to reduced and back, a beat offered across each switch, traffic in both modes, clk_rst_n in
                   reduced mode
   registers       reset values, in_room at the reset CELL_LIMIT, read and write of every register, partial write
@@ -46,6 +52,14 @@ How the cases use the commands:
     a limit or lets a held channel drain.
   - A posted write (setting 6) is followed at once by the reset that cuts it. Whether the core took it before
     the reset is stated by the case, and a read after the reset checks it.
+  - Setting 11 places transfers around the end of the next reset, at an offset in edges of each port's clock
+    after the reset input rises (the testbench's settings comment defines the edges). The reset is followed by
+    the AXI command that the setting places, marked with arg8 bit 1 and carrying its expected response, and then
+    by the beat placed at the offset. Its ready holds start at the setting, which the rounds put ahead of their
+    traffic, so that the reset meets a record or a codeword held by its ready input. The outcomes at each offset are those of the Resets section of doc/interface.rst, and a pulse
+    that the reset loses is left out of the model.
+  - Each round ends with a read of the pulsed channel's CREDIT and a read-back of the register or range entry
+    that the placed AXI command used, so a write shows whether it was applied whole or not at all.
 """
 
 import pathlib
@@ -87,7 +101,12 @@ SET_ROOM_CHECK = 7
 SET_CREDIT_LATER = 8
 SET_AXI_TIMING = 9
 SET_WRITE_BEHIND_READ = 10
+SET_RELEASE = 11
 CREDIT_RETURN_OFF = 0xFFFFFF
+
+# arg8 of an AXI command: SLVERR expected, and taken by the reset before it (setting 11)
+EXPECT_ERROR = 0b01
+MARKED = 0b10
 
 RESET_CORE = 1
 RESET_CTL = 2
@@ -139,6 +158,7 @@ class Case:
         self.ingress_gap = 0
         self.credit_delay = [CREDIT_RETURN_OFF] * CHANNELS
         self.cycles = 0
+        self.pulse_after_reset = 0
         for c in range(CHANNELS):
             self.setting(SET_CREDIT_RETURN, (c << 24) | CREDIT_RETURN_OFF)
 
@@ -303,8 +323,35 @@ class Case:
         self.since_settle = []
         self.segment_done = False
         self.model.reset(kind)
+        if self.pulse_after_reset:
+            self.model.credit_pulse(self.pulse_after_reset)
+            self.pulse_after_reset = 0
         self.emit(OP_RESET, arg8=kind, arg32=cycles, data64=picoseconds)
         self.cycles += cycles + 20
+
+    def release(self, offset, beat=True, access=False, lead=0, hold=0, pulse=None, counted=False):
+        """Transfers placed around the end of the next reset: the beat that follows it and the marked AXI command
+        right after it at offset, or the AXI command lead clk_ctl edges before the rise, the ready inputs in hold
+        (bit 0 cw_ready, bit 1 ncp_ready) held at 0 until offset, and one credit pulse on channel pulse."""
+        value = offset | int(beat) << 4 | int(access) << 5 | hold << 6 | lead << 16
+        if pulse is not None:
+            value |= 1 << 8 | int(counted) << 9 | pulse << 12
+            self.pulse_after_reset = (1 << pulse) if counted else 0
+        self.setting(SET_RELEASE, value)
+
+    def release_write(self, address, data, applied):
+        """The marked write of a release: applied whole with OKAY, or not at all with SLVERR."""
+        if applied:
+            self.model.write(address, data)
+        self.emit(OP_WRITE, arg8=MARKED | (0 if applied else EXPECT_ERROR), arg16=address, arg32=data)
+        self.cycles += 12
+
+    def release_read(self, address, answered):
+        """The marked read of a release: the entry with OKAY, or 0 with SLVERR."""
+        value = self.model.read(address) if answered else 0
+        self.emit(OP_READ, arg8=MARKED | (0 if answered else EXPECT_ERROR), arg16=address, arg32=value,
+                  data64=0xFFFFFFFF)
+        self.cycles += 12
 
     def switch(self, select, offer=True):
         self.open_segment()
@@ -380,6 +427,56 @@ def frame_sizes(generator, total, low, high):
         sizes.append(size)
         total -= size
     return sizes + [total]
+
+
+# Transfers around the end of a reset: offsets 0 to 6 of the port's clock after the reset input rises, and range
+# accesses that go up before the rise of a core reset. The outcomes are those of doc/interface.rst (Resets). A
+# pulse at offset k is sampled on edge k + 1 and counts from the edge that loads the counters, and a range access
+# that goes up RANGE_ERROR_LEAD clk_ctl edges or more before the rise meets the core still in reset.
+RELEASE_OFFSETS = range(7)
+RANGE_LEADS = (4, 3, 2, 1)
+RANGE_ERROR_LEAD = 3
+CORE_LOAD_EDGE = 3
+CLOCK_LOAD_EDGE = 16
+
+# the access of each round, with the ready inputs held at 0 until the offset (bit 0 cw_ready, bit 1 ncp_ready)
+RELEASE_ACCESSES = [("register", "write", 0b11), ("register", "read", 0b01), ("range", "write", 0b10),
+                    ("range", "read", 0b00)]
+
+# short symbols, so that the codewords of the rounds stay short
+ROUND_SYMBOL = [(120, 10), (40, 0), (100, 12)]
+
+
+def release_rounds(case, kind, round_setup, pulse_channel, register, ranges):
+    """One round for each offset and access. round_setup(case) leaves traffic under way and returns the beats
+    that follow the reset, as (channel, profile, payload, begin). The accesses go to the register and to the
+    16 entries of the (channel, profile) ranges in turn."""
+    load_edge = {RESET_CORE: CORE_LOAD_EDGE, RESET_CTL: 0, RESET_CLK: CLOCK_LOAD_EDGE}[kind]
+    rounds = [(offset, 0, access) for offset in RELEASE_OFFSETS for access in RELEASE_ACCESSES]
+    if kind == RESET_CORE:
+        rounds += [(0, lead, access) for lead in RANGE_LEADS for access in RELEASE_ACCESSES if access[0] == "range"]
+    if kind == RESET_CLK:
+        rounds += [(load_edge - 1 + step, 0, RELEASE_ACCESSES[1]) for step in (-1, 0)]
+    for number, (offset, lead, access) in enumerate(rounds):
+        case.release(offset, access=True, lead=lead, hold=access[2], pulse=pulse_channel,
+                     counted=offset + 1 >= load_edge)
+        channel, profile, payload, begin = round_setup(case)
+        case.reset(kind, 24 if kind != RESET_CLK else 30)
+        space, direction, _ = access
+        address = register if space == "register" else range_address(*ranges, number % 16)
+        answered = lead < RANGE_ERROR_LEAD
+        if direction == "write":
+            value = 0x3700_0000 | number << 8 | offset << 4 | lead if space == "range" else 57 + number % 64
+            case.release_write(address, value, applied=answered)
+        else:
+            case.release_read(address, answered)
+        case.frame(channel, profile, payload, begin=begin)
+        if not case.model.enable:
+            case.wait(200)
+            case.enable()
+        case.settle()
+        case.read(credit(pulse_channel), 0xFF)
+        case.read(address)
 
 
 # cases
@@ -755,6 +852,21 @@ def case_reset_core():
     case.frame(0, 0, case.payload(500))
     case.settle()
     case.read(position(0), 0x1FFF)
+
+    # Transfers around the end of a core reset that cuts a codeword and a frame. The ranges of profile 7 of
+    # channel 3 are read and written by the rounds only.
+    case.program(0, 3, ROUND_SYMBOL)
+    case.program(1, 4, ROUND_SYMBOL)
+    for r in range(16):
+        case.write(range_address(3, 7, r), 0x0001_0000 | r)
+
+    def core_round(case):
+        case.frames(0, 3, [600])
+        cut = case.payload(320)
+        case.frame(1, 4, cut, end=False)
+        return 1, 4, case.payload(150), True
+
+    release_rounds(case, RESET_CORE, core_round, 3, cell_limit(3), (3, 7))
     return case
 
 
@@ -800,6 +912,23 @@ def case_reset_ctl():
     case.reset(RESET_CTL, 20)
     case.read(range_address(0, 5, 2))
     case.read(CONTROL, 0x1)
+
+    # Transfers around the end of a control reset that meets a committed codeword and an open frame, which
+    # both go on through it. The frame's next beat is the one placed at the offset.
+    case.program(0, 1, ROUND_SYMBOL)
+    case.credit_return(0, 40)
+    for r in range(16):
+        case.write(range_address(3, 7, r), 0x0002_0000 | r)
+
+    def control_round(case):
+        case.enable()
+        case.frames(0, 1, [500])
+        frame = case.payload(300)
+        case.frame(0, 1, frame[:200], end=False)
+        case.wait(300)
+        return 0, 1, frame[200:], False
+
+    release_rounds(case, RESET_CTL, control_round, 3, cell_limit(3), (3, 7))
     return case
 
 
@@ -826,6 +955,21 @@ def case_reset_clk():
     case.read(credit(2), 0xFF)
     case.read(position(2), 0x1FFF)
     case.read(STATUS, 0x1F)
+
+    # transfers around the end of a clock reset that cuts a codeword and a frame
+    case.program(2, 4, ROUND_SYMBOL)
+    case.program(3, 5, ROUND_SYMBOL)
+    for r in range(16):
+        case.write(range_address(1, 7, r), 0x0003_0000 | r)
+
+    def clock_round(case):
+        case.enable()
+        case.frames(2, 4, [500])
+        cut = case.payload(200)
+        case.frame(3, 5, cut, end=False)
+        return 3, 5, case.payload(150), True
+
+    release_rounds(case, RESET_CLK, clock_round, 1, cell_limit(1), (1, 7))
     return case
 
 

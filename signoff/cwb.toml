@@ -172,6 +172,12 @@ command = "make reset-x"
 says = "control output unknown"
 
 [[fault]]
+name = "ready_bubble_after_cell"
+patch = "tests/faults/ready_bubble.patch"
+command = "make bench-x BENCH_CASE=reset_core"
+says = "BENCH FAIL in_ready at 0 with none of the listed causes"
+
+[[fault]]
 name = "link_ram_flipped"
 build = "make fault-link-flipped"
 command = "make check-link-flipped"
