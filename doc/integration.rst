@@ -252,27 +252,50 @@ their typical-only views.
 Scan
 ----
 
-``test_mode`` is changed only while ``clk_rst_n`` is asserted, the PLL clock has stopped and clk_scan is low, so
+``test_mode`` is changed only while ``clk_rst_n`` is asserted, both PLL clocks are stopped and clk_scan is low, so
 that the scan leg of the mux never overlaps a functional leg.
 
-To enter shift, assert ``clk_rst_n`` for at least 18 cycles of the selected clock, hold clk_scan low, set
-``test_mode`` to 1 and then release ``clk_rst_n``. Give one clk_scan pulse with ``scan_en`` at 1 before the
-first load. The chains then shift on clk_scan with ``scan_en`` at 1.
+A tester enters shift and runs capture at the block's pins as follows.
 
-The set-up pulse is needed where the divider flop may hold a one, as straight after power-up with the PLLs
-idle: the divider bypass then holds clk_ctl high until the first clk_scan edge clears the divider, and the
-clk_ctl flops would miss that edge while the clk_core flops take it.
+1. Hold ``clk_rst_n``, ``core_rst_n`` and ``ctl_rst_n`` low, with ``test_mode``, ``scan_en``, ``clk_sel`` and
+   clk_scan low.
+2. Run clk_full for at least 18 cycles and stop it low, then run clk_red for at least 18 cycles and stop it
+   low. Both stay low until the test ends.
+3. Set ``test_mode`` to 1, and then release the three resets.
+4. Set ``scan_en`` to 1 and give one clk_scan pulse before the first load.
+5. Shift each load on clk_scan with ``scan_en`` at 1.
+6. In the cycle before a capture pulse, lower ``scan_en`` and apply the functional inputs. After the capture
+   pulse, raise ``scan_en`` in the same cycle and give no clk_scan pulse in the next cycle. Its strobe gives the
+   first bit of every chain, and the shift pulses of the unload and the next load follow.
+
+Both PLL clocks must run in step 2, the one that is not selected as well. The flops of each mux leg
+have no reset and are clocked by that leg's own PLL clock alone, so a leg whose clock has not run since power-up
+keeps its power-up state. Its stop notice and enable reach ``switching`` and the clock select of STATUS through
+clk_core flops outside the chains. ``switching`` holds off the ingress accept and the egress offers, so an idle
+clk_red leaves the captured bits of the ingress, the free list and the NCP record unknown. The 18 cycles stop
+each leg (it stops 17 cycles of clk_full or 11 cycles of clk_red after the reset) and cover the 12 cycles that
+the power-up lock needs. The capture simulation runs the two clocks one after the other. Running them together,
+as at a functional power-up, relies on the power-up lock of the mux and was not simulated with delays.
+
+The set-up pulse of step 4 is needed where the divider flop may hold a one, as straight after power-up: the
+divider bypass then holds clk_ctl high until the first clk_scan edge clears the divider, and the clk_ctl flops
+would miss that edge while the clk_core flops take it.
+
+Capture runs with the resets released, so that the capture pulse takes the functional paths. The tester drives
+``scan_en``, ``scan_in`` and the functional inputs at one fixed offset of at most 55% of the clk_scan period after
+the rising edge. Because ``scan_out`` is gated by ``scan_en``, it must not be strobed in a cycle in which
+``scan_en`` changes. The constraints time the path from ``scan_en`` to ``scan_out`` over two cycles for that
+reason.
 
 To leave shift, stop clk_scan low, assert ``clk_rst_n``, set ``test_mode`` and ``scan_en`` to 0, and release
 ``clk_rst_n``. The block then starts as after power-up.
 
-Capture runs with the resets released, so that the capture pulse takes the functional paths. The tester drives
-``scan_en``, ``scan_in`` and the functional inputs at one fixed offset of at most 55% of the clk_scan period after
-the rising edge, and lowers ``scan_en`` in the cycle before the capture pulse. Because ``scan_out`` is gated by
-``scan_en``, it must not be strobed in a cycle in which ``scan_en`` changes. The constraints time the path from
-``scan_en`` to ``scan_out`` over two cycles for that reason. After the capture pulse ``scan_en`` rises in the
-same cycle, and the next cycle has no clk_scan pulse. Its strobe gives the first bit of every chain, and the
-shift pulses of the unload and the next load follow.
+The test program must mask the captured bits of the 422 scan flops listed in
+``tests/scan_capture/unknown_bits.csv`` (chain, position counted from ``scan_out``, flop and reason). Each of them
+takes the read data of a memory macro in the capture cycle: 256 from the eight data banks, 128 from the two
+range tables and 38 from the link memory. The memories' contents are unknown to a tester, because the block has
+neither memory BIST nor test access, and the shift pulses write to the memories. In the capture simulation
+every other captured bit is known after this procedure. The list follows the chain order of the 2.1 netlist.
 
 .. list-table::
    :header-rows: 1
@@ -570,7 +593,8 @@ when the content of its inputs changes.
      - The own checks of the routed block, one at a time.
    * - ``make scan-capture``
      - Scan capture on the routed netlist with its delays at SS and FF, whose unloaded bits must equal those
-       of the same patterns without delays. ``NETLIST`` and ``SDF_DIR`` name another netlist and its SDF
+       of the same patterns without delays. No run may leave a bit unknown outside
+       ``tests/scan_capture/unknown_bits.csv``. ``NETLIST`` and ``SDF_DIR`` name another netlist and its SDF
        folder, and ``PATTERNS`` sets the number of patterns (8).
    * - ``make scan-enable``
      - The fan-out of ``scan_en``, which must reach the SE pin of every scan flop and register gate without

@@ -69,7 +69,7 @@ def to_port(net, chain, instances, fanout):
     return inversions
 
 
-def trace(chain, instances, fanout):
+def trace(chain, instances, fanout, order):
     net = f"scan_in[{chain}]"
     flops = 0
     latches = 0
@@ -83,6 +83,7 @@ def trace(chain, instances, fanout):
         if SCAN_FLOP.match(master):
             flops += 1
             inversions += 1
+            order.append(name)
             net = pins["QN"]
         else:
             latches += 1
@@ -96,6 +97,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--plusargs", help="write +length<k> and +invert<k> for the shift simulation here")
+    parser.add_argument("--order", help="write each scan flop as: chain, position from scan_out, instance")
     args = parser.parse_args()
 
     for path in [args.netlist] + default_lefs():
@@ -104,7 +106,8 @@ def main():
     try:
         instances, _ = read_netlist(args.netlist, lef_directions(default_lefs()))
         fanout = loads(instances)
-        chains = [trace(chain, instances, fanout) for chain in range(args.chains)]
+        orders = [[] for _ in range(args.chains)]
+        chains = [trace(chain, instances, fanout, orders[chain]) for chain in range(args.chains)]
     except ValueError as error:
         fail(str(error))
 
@@ -117,6 +120,11 @@ def main():
     if args.plusargs:
         with open(args.plusargs, "w") as out:
             out.write("\n".join(plusargs) + "\n")
+    if args.order:
+        with open(args.order, "w") as out:
+            for chain, order in enumerate(orders):
+                for position, name in enumerate(reversed(order)):
+                    out.write(f"{chain} {position} {name}\n")
     print(f"PASS {args.chains} chains traced")
 
 

@@ -2,10 +2,12 @@
 """Compare the unloaded bits of the scan capture runs with delays against the run without."""
 
 import argparse
+import csv
 import re
 import sys
 
 UNLOAD = re.compile(r"^unload (\d+) (\d+) ([01x]+)$")
+LIST_COLUMNS = ["chain", "position", "flop", "signal", "reason"]
 SHOWN = 10
 
 
@@ -31,15 +33,77 @@ def read_unloads(path, patterns, chains):
     return unloads
 
 
+def read_order(path):
+    """Return {(chain, position): flop} from the chain order that scan_chains.py writes."""
+    order = {}
+    with open(path) as lines:
+        for line in lines:
+            words = line.split()
+            if len(words) != 3:
+                raise ValueError(f"{path}: unparsed line {line.strip()[:80]}")
+            order[(int(words[0]), int(words[1]))] = words[2]
+    if not order:
+        raise ValueError(f"{path}: no scan flop")
+    return order
+
+
+def read_list(path, order):
+    """Return {(chain, position)} of the listed bits, with their flops checked against the chains."""
+    where = {flop: key for key, flop in order.items()}
+    listed = set()
+    problems = []
+    with open(path, newline="") as table:
+        rows = csv.DictReader(table)
+        if rows.fieldnames != LIST_COLUMNS:
+            raise ValueError(f"{path}: columns must be {','.join(LIST_COLUMNS)}")
+        for line, row in enumerate(rows, start=2):
+            try:
+                key = (int(row["chain"]), int(row["position"]))
+            except (TypeError, ValueError):
+                raise ValueError(f"{path} line {line}: chain and position must be numbers")
+            flop = row["flop"]
+            if not row["signal"] or not row["reason"]:
+                problems.append(f"{path} line {line}: {flop} has no signal or reason")
+            elif flop not in where:
+                problems.append(f"{path} line {line}: {flop} is not in the scan chains")
+            elif where[flop] != key:
+                problems.append(f"{path} line {line}: {flop} is chain {where[flop][0]} position "
+                                f"{where[flop][1]}, not chain {key[0]} position {key[1]}")
+            elif key in listed:
+                problems.append(f"{path} line {line}: chain {key[0]} position {key[1]} listed twice")
+            listed.add(key)
+    if problems:
+        raise ValueError("\n".join(problems))
+    return listed
+
+
+def unlisted(name, unloads, listed, order):
+    """Print the unknown bits of one run that the list leaves out, and return their count."""
+    found = []
+    for (pattern, chain), bits in sorted(unloads.items()):
+        for position, value in enumerate(bits):
+            if value == "x" and (chain, position) not in listed:
+                found.append((pattern, chain, position))
+    print(f"FIGURE capture_unlisted_unknown_{name} {len(found)}")
+    for pattern, chain, position in found[:SHOWN]:
+        print(f"unlisted unknown bit in run {name}: pattern {pattern} chain {chain} bit {position} "
+              f"({order.get((chain, position), 'no flop')})")
+    return len(found)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reference", help="log of the run without delays")
     parser.add_argument("corners", nargs="+", metavar="CORNER=LOG")
     parser.add_argument("--patterns", type=int, required=True)
     parser.add_argument("--chains", type=int, default=8)
+    parser.add_argument("--order", required=True, help="chain order: chain, position from scan_out, flop")
+    parser.add_argument("--unknown-list", required=True, help="bits that may be unknown, with their reasons")
     args = parser.parse_args()
 
     try:
+        order = read_order(args.order)
+        listed = read_list(args.unknown_list, order)
         reference = read_unloads(args.reference, args.patterns, args.chains)
         runs = []
         for item in args.corners:
@@ -52,9 +116,10 @@ def main():
     # A bit unknown without delays cannot be judged, and is counted apart. Any other difference,
     # an unknown bit with delays among them, is a mismatch.
     print(f"FIGURE capture_patterns {args.patterns}")
+    print(f"FIGURE capture_unknown_listed {len(listed)}")
     unknown = sum(bits.count("x") for bits in reference.values())
     print(f"FIGURE capture_unknown_zero_delay {unknown}")
-    status = 0
+    status = 1 if unlisted("zero_delay", reference, listed, order) else 0
     for corner, unloads in runs:
         compared = 0
         unknown_here = 0
@@ -79,6 +144,8 @@ def main():
         for pattern, chain, index, want, got in mismatches[:SHOWN]:
             print(f"capture mismatch at {corner}: pattern {pattern} chain {chain} bit {index}, {got} against {want}")
         if mismatches:
+            status = 1
+        if unlisted(corner, unloads, listed, order):
             status = 1
     sys.exit(status)
 

@@ -9,6 +9,7 @@ sdf_dir=${SDF_DIR:-build/cwb/sdf}
 corners=${CORNERS:-SS FF}
 patterns=${PATTERNS:-8}
 seed=${SEED:-1}
+unknown_list=${UNKNOWN_LIST:-tests/scan_capture/unknown_bits.csv}
 zero_sim=${SIM_NETLIST:-$root/tools/sim_netlist.sh}
 sdf_sim=${SIM_SDF:-$root/tools/sim_sdf.sh}
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
@@ -28,7 +29,7 @@ for corner in $corners; do
     *) failed "corner must be SS or FF, not $corner" ;;
   esac
 done
-for input in "$netlist" $(for corner in $corners; do echo "$sdf_dir/cwb_$corner.sdf"; done); do
+for input in "$netlist" "$unknown_list" $(for corner in $corners; do echo "$sdf_dir/cwb_$corner.sdf"; done); do
   [ -s "$input" ] || failed "missing $input"
 done
 for sim in "$zero_sim" "$sdf_sim"; do
@@ -36,7 +37,7 @@ for sim in "$zero_sim" "$sdf_sim"; do
 done
 
 # chains, memories and the two netlist copies
-python3 scripts/scan_chains.py "$netlist" --plusargs "$out/plusargs.txt" > "$out/chains.log" || {
+python3 scripts/scan_chains.py "$netlist" --plusargs "$out/plusargs.txt" --order "$out/order.txt" > "$out/chains.log" || {
   cat "$out/chains.log"
   failed "chains not traced"
 }
@@ -75,19 +76,29 @@ judge() {
   fi
 }
 
+# timed NAME COMMAND...: one simulation, its wall time in NAME.seconds
+timed() {
+  local name=$1 begin=$SECONDS status=0
+  shift
+  "$@" > "$out/$name.log" 2>&1 || status=$?
+  echo $((SECONDS - begin)) > "$out/$name.seconds"
+  return "$status"
+}
+
 # The run without delays and one run a corner go side by side, one simulator thread each, since this
 # bench runs no faster on more.
+export SIM_THREADS=1
 start=$SECONDS
 pids=()
-SIM_THREADS=1 "$zero_sim" "$out/zero.f" scan_capture_tb "${plusargs[@]}" > "$out/zero.log" 2>&1 &
+timed zero "$zero_sim" "$out/zero.f" scan_capture_tb "${plusargs[@]}" &
 pids+=($!)
 for corner in $corners; do
   case $corner in
     SS) delays=max ;;
     FF) delays=min ;;
   esac
-  SIM_THREADS=1 "$sdf_sim" "$out/sdf.f" scan_capture_tb dut "$sdf_dir/cwb_$corner.sdf" "$delays" "${plusargs[@]}" \
-    > "$out/$corner.log" 2>&1 &
+  timed "$corner" "$sdf_sim" "$out/sdf.f" scan_capture_tb dut "$sdf_dir/cwb_$corner.sdf" "$delays" \
+    "${plusargs[@]}" &
   pids+=($!)
 done
 statuses=()
@@ -96,7 +107,11 @@ for pid in "${pids[@]}"; do
   wait "$pid" || status=$?
   statuses+=("$status")
 done
-echo "scan_capture: runs took $((SECONDS - start)) s"
+times="without delays $(cat "$out/zero.seconds") s"
+for corner in $corners; do
+  times+=", $corner $(cat "$out/$corner.seconds") s"
+done
+echo "scan_capture: runs took $((SECONDS - start)) s ($times)"
 judge "zero delay" "$out/zero.log" "${statuses[0]}"
 
 # SS with the late delays of its SDF and FF with the early ones
@@ -125,8 +140,9 @@ for corner in $corners; do
   logs+=("$corner=$log")
 done
 
-# unloaded bits against the run without delays
-python3 tests/scan_capture/compare.py "$out/zero.log" "${logs[@]}" --patterns "$patterns" || reasons+=("unloaded bits differ or unreadable")
+# unloaded bits against the run without delays, and unknown bits against the list
+python3 tests/scan_capture/compare.py "$out/zero.log" "${logs[@]}" --patterns "$patterns" --order "$out/order.txt" \
+  --unknown-list "$unknown_list" || reasons+=("unloaded bits differ, are unknown outside $unknown_list, or are unreadable")
 
 if [ "${#reasons[@]}" -ne 0 ]; then
   for reason in "${reasons[@]}"; do

@@ -11,8 +11,12 @@ module scan_capture_tb;
   localparam realtime STROBE_OFFSET = 4.5;
 
   localparam realtime FULL_PERIOD = 0.9765625;
+  localparam realtime RED_PERIOD = 1.6276042;
+  localparam int FULL_CYCLES = 24;
+  localparam int RED_CYCLES = 18;
 
   logic clk_full = 1'b0;
+  logic clk_red = 1'b0;
   logic clk_scan = 1'b0;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
@@ -45,7 +49,7 @@ module scan_capture_tb;
 
   cwb dut (
     .clk_full      (clk_full),
-    .clk_red       (1'b0),
+    .clk_red       (clk_red),
     .clk_scan      (clk_scan),
     .clk_sel       (1'b0),
     .test_mode     (test_mode),
@@ -233,15 +237,21 @@ module scan_capture_tb;
     fill_memories();
     $display("scan capture: %0d patterns, seed %0d, longest chain %0d", patterns, seed, longest);
 
-    // Entry as the integration notes give it: clk_rst_n and the other resets asserted for 24 cycles of
-    // the running clk_full, then clk_full stopped low, test_mode set with clk_scan low, and the resets
-    // released. clk_full starts once the netlist has settled from its inputs at time zero, so that no
-    // timing check sees that settling.
+    // Entry as the integration notes give it: with every reset asserted, clk_full runs for 24 cycles and
+    // then clk_red for 18, both stop low, test_mode is set with clk_scan low, and the resets are released.
+    // A PLL clock that never runs here leaves its mux leg, and so switching, in the unknown power-up state.
+    // The clocks take turns because the legs start unknown in this bench, and unknown pulses of both legs at
+    // once made runt pulses on clk_core that fail width checks at SS. They start once the netlist has
+    // settled from its inputs at time zero, so that no timing check sees that settling.
     cycle = 0;
     #(2 * PERIOD);
-    repeat (24) begin
+    repeat (FULL_CYCLES) begin
       #(FULL_PERIOD / 2) clk_full = 1'b1;
       #(FULL_PERIOD / 2) clk_full = 1'b0;
+    end
+    repeat (RED_CYCLES) begin
+      #(RED_PERIOD / 2) clk_red = 1'b1;
+      #(RED_PERIOD / 2) clk_red = 1'b0;
     end
     #(4 * PERIOD);
     test_mode = 1'b1;
