@@ -362,8 +362,8 @@ ports, or the chip must add a BIST controller, which needs a change to the block
        both ways has not been analysed.
 
 The expected codewords of such a functional test come from the reference model of the testbench. In scan
-capture the macros' read data is not controlled by the patterns, so the test program must hold the memory
-enables off or mask what the macro outputs reach.
+capture the macros' read data is not controlled by the patterns, and the flops that take it are masked (see
+Scan).
 
 Physical
 --------
