@@ -391,3 +391,78 @@ without cell delays.
      - none
      - No change, apart from R2-2.
      - ``make mode-switch`` shift sequences
+
+Review of 2.1
+-------------
+
+The control logic of release 2.1 was read against the interface document and the requirements. No defect was
+found in the RTL. The findings were gaps in the tests and errors in the documents, and the tests that they
+called for were run on the 2.1 RTL and netlist without a change to the design, so the 2.1 database stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - No transfer was offered close to the end of a reset. After a core or clock reset the testbench waited for
+       STATUS[4] before a range access and for ``in_ready`` before a beat, so a range access issued as the core
+       leaves its reset, and every other first access at a port, was never run.
+     - medium
+     - Test added, no RTL change. Each reset gets rounds with the beat, a register and a range access, a
+       credit pulse and held ``cw_ready`` and ``ncp_ready`` at every edge from 0 to 6 after its input rises, and
+       range accesses up to 4 clk_ctl edges before the rise of ``core_rst_n``. Every round passed. The interface
+       gives the edge at which each outcome changes (SLVERR up to the core's second edge, credits counted from
+       the counters' load).
+     - cases ``reset_core``, ``reset_ctl`` and ``reset_clk`` (run ``resets_1``)
+   * - R3-2
+     - Nothing checked that ``in_ready`` falls only for the causes that the interface lists, so an added bubble
+       would pass every case.
+     - low
+     - Test added. Every run fails on a cycle of ``in_ready`` at 0 that no listed cause allows, as the ports
+       can tell. The check cannot place a bubble inside a possible packer read.
+     - every bench run; fault ``ready_bubble_after_cell``
+   * - R3-3
+     - The pause of ``in_ready`` for one cycle after each beat that completes a cell was intended in the RTL but
+       listed in no document, so an integrator could not know the ingress peak of 8 beats in 9 cycles.
+     - low
+     - Documents. The interface lists it among the causes, and the integration notes and the specification give
+       the peak (58.3 Gb/s) against the 14.4 Gb/s of frame data that full mode can send.
+     - R3-2's check
+   * - R3-4
+     - The integration notes gave CELL_LIMIT a reset value of 64 and allowed a sum of 256, against 56 and 224 in
+       the RTL, the interface and the specification. A traffic manager set up from them could let one channel
+       without credit take every free cell, the failure of SR5. Their sentence on ``in_room`` contradicted the
+       interface's ingress section.
+     - medium
+     - Documents corrected to 56 and 224, and to the interface's rule that ``in_room`` counts every cell of the
+       earlier frames when the next frame can start.
+     - case ``registers`` (reset values), case ``credits`` (a channel held at its limit)
+   * - R3-5
+     - 57 bits stayed unknown in the scan capture simulation, untraced.
+     - medium
+     - Traced. 52 came from the clk_red leg of the mux, never clocked in the bench, through ``switching``: the
+       bench and the entry procedure now run both PLL clocks under reset before ``test_mode`` rises. 5 came
+       from range table read data. The 422 flops that take memory read data in capture are listed for the test
+       program to mask, because holding the read data in test mode needs a new layout. The check fails on any
+       other unknown bit.
+     - ``make scan-capture`` (run ``capture_3``: 0 unknown bits at SS and FF)
+   * - R3-6
+     - The documents did not say how the eleven SRAM macros are tested in production.
+     - medium
+     - Documents. The integration notes state that the block has no memory BIST or test access, and give the
+       march test of the range tables through the control port and the functional test of the data banks and
+       the link RAM through traffic, with their limits.
+     - not testable in the block
+   * - R3-7
+     - On 2.0 the first two stages of the clk_core tree exceeded their rows of the clock plan, and the 2.1 tree
+       was not measured.
+     - low
+     - Measured on both trees by a script. On 2.1 the pin stage is 116.3 ps (budget 100) and the root gate
+       61.1 ps with a tree buffer ahead of it (budget 30), covered by the trunk's 47 ps under its budget. The
+       total of 324.7 ps meets the 350 ps limit, and the plan rows stand as budgets.
+     - ``make clock-path`` (run ``stages_1``)

@@ -5,6 +5,15 @@ One Thornbill-CWB block serves one RF port, and the chip carries sixteen of them
 port's traffic manager on its west side and the port's symbol mapper on its east side, with its control port,
 clocks, resets and scan pins on the south side.
 
+Changes in 2.1.1
+----------------
+
+Release 2.1.1 keeps the RTL, constraints, layout and views of 2.1, so a chip integration of 2.1 needs no
+change. It corrects the traffic manager section below (CELL_LIMIT's reset value of 56 cells and a sum of at
+most 224, and ``in_room``), states the one-cycle pause of ``in_ready`` after each cell, gives the scan entry as a
+procedure that runs both PLL clocks under reset, lists the flops that the test program must mask in capture,
+and says how the memory macros can be tested in production.
+
 Changes against 2.0
 -------------------
 
