@@ -56,4 +56,5 @@ release_5   clean clone, release   +74.6  0      +12.0  n/r       0      8,993  
 stages_1    clock stages, 2.0/2.1  n/a    n/a    n/a    n/a       n/a    n/a         stages_1.rst
 resets_1    bench, reset edges     n/a    n/a    n/a    n/a       n/a    n/a         resets_1.rst
 capture_3   unknown bits traced    n/a    n/a    n/a    n/a       n/a    n/a         capture_3.rst
+release_6   clean clone, release   +74.6  0      +12.0  n/r       0      8,993       release_6.rst
 ==========  =====================  =====  =====  =====  ========  =====  ==========  ================
