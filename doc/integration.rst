@@ -605,6 +605,9 @@ when the content of its inputs changes.
        of the same patterns without delays. No run may leave a bit unknown outside
        ``tests/scan_capture/unknown_bits.csv``. ``NETLIST`` and ``SDF_DIR`` name another netlist and its SDF
        folder, and ``PATTERNS`` sets the number of patterns (8).
+   * - ``make capture-mask``
+     - The list of the scan flops that capture memory read data (``tests/scan_capture/unknown_bits.csv``), written
+       again from the routed netlist and its chain order.
    * - ``make scan-enable``
      - The fan-out of ``scan_en``, which must reach the SE pin of every scan flop and register gate without
        inversion, with the clock unit's root gates on ``test_mode``.

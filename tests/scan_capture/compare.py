@@ -47,16 +47,24 @@ def read_order(path):
     return order
 
 
+def table_start(path):
+    """Line number of the first row below the comment lines and the column names."""
+    with open(path) as table:
+        comments = sum(1 for text in table if text.startswith("#"))
+    return comments + 2
+
+
 def read_list(path, order):
     """Return {(chain, position)} of the listed bits, with their flops checked against the chains."""
     where = {flop: key for key, flop in order.items()}
     listed = set()
     problems = []
     with open(path, newline="") as table:
-        rows = csv.DictReader(table)
+        lines = [text for text in table if not text.startswith("#")]
+        rows = csv.DictReader(lines)
         if rows.fieldnames != LIST_COLUMNS:
             raise ValueError(f"{path}: columns must be {','.join(LIST_COLUMNS)}")
-        for line, row in enumerate(rows, start=2):
+        for line, row in enumerate(rows, start=table_start(path)):
             try:
                 key = (int(row["chain"]), int(row["position"]))
             except (TypeError, ValueError):
