@@ -59,3 +59,8 @@ Own checks
 
 Every figure equals that of ``layout_11`` and its own checks, apart from scan capture, which equals
 ``capture_3``. ``make ci`` passed on a clean clone of the same commit with an empty home folder in 6 min.
+
+After the release run, commit ``4739ee9`` gave the capture mask list a comment line that names its generator,
+which the capture check skips, and a make target that writes the list again. On that commit ``make
+scan-capture`` on this run's build passed with the same figures (0 unknown bits, 0 mismatches in 92,400 bits at
+SS and FF), and ``make ci`` passed on a clean clone with an empty home folder in 7.8 min.
