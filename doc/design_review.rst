@@ -466,3 +466,102 @@ called for were run on the 2.1 RTL and netlist without a change to the design, s
        61.1 ps with a tree buffer ahead of it (budget 30), covered by the trunk's 47 ps under its budget. The
        total of 324.7 ps meets the 350 ps limit, and the plan rows stand as budgets.
      - ``make clock-path`` (run ``stages_1``)
+
+Review of the memory self-test
+------------------------------
+
+The plan of the memory self-test and test-mode bypass of release 2.2 was reviewed before its RTL was written,
+against the requirements and the specification, by working cases through it: a run at each mode's clock, a core,
+control and clock reset in mid-run, a start with cells queued and with a frame arriving, a range write during a
+run, a clock switch during a run, capture with the bypass, the range-read budget with the added muxes, the March
+C- coverage with the two backgrounds and the first-fail record. Twelve faults were found, and the plan was fixed
+before the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M-1
+     - A run reloads the credit counters from CREDIT_INIT while the symbol mapper still holds codewords. With
+       four codewords owed on channel 0 and the queues empty, the block is idle, the start was accepted, the
+       pulses during the run were lost, and the pulses after it raised the counter above the mapper's room.
+     - high
+     - A request is refused unless STATUS.switch_ready is 1, which also needs every counter at CREDIT_INIT.
+     - case ``mbist_interlocks`` (refusal with a credit owed)
+   * - M-2
+     - A run with CONTROL.enable at 1 let a beat that waited out the run be packed against range tables that
+       held the test pattern, which decodes as a valid symbol, so wrong codewords left with no error.
+     - high
+     - A request is refused while CONTROL.enable is 1. The range tables are written again before enable is set.
+     - case ``mbist_interlocks`` (refusal with enable at 1); cases ``mbist_full`` and ``mbist_reduced`` (tables
+       rewritten, traffic after a run)
+   * - M-3
+     - The memory-group root gates, closed in idle, opened only through the held core reset, two edges after the
+       first operations, so the first writes of element 0 were lost and a good part failed a second run.
+     - high
+     - The controller sits on the always-open root. The memory and capacity-unit roots open from the request,
+       and the first operation reaches the macros at edge 8, after the gates have passed edges.
+     - cases ``mbist_full``, ``mbist_reduced`` (back-to-back runs pass; run length 5,130 edges)
+   * - M-4
+     - The observation word had eight XOR gates, so write data bits 8 and 9 stood in for the enables and were
+       lost in capture.
+     - medium
+     - Ten XOR gates a macro: the enable into bit 8 and the write enable into bit 9, taken ahead of the disable.
+     - scan capture (no unknown bit, no mask)
+   * - M-5
+     - A refused request after a passing run left done at 1 and fail at 0, which a poll took as a pass, and a read
+       right after the write could return the last run's done.
+     - medium
+     - The request clears done, refused, switched, the fail flags and MBIST_FAIL at edge 0, and busy is set at
+       once. The register rows give the effect of each reset.
+     - case ``mbist_interlocks`` (refused request clears the record)
+   * - M-6
+     - The start crossing was undefined: two writes in the pending window or a control reset after an odd count of
+       writes could leave a request that nobody wrote.
+     - medium
+     - The start is a one-cycle pulse of clk_ctl, taken on its first clk_core edge, with no toggle left behind. A
+       control reset clears it, and a request during a run is ignored. A write with bit 0 clear or its strobe low
+       does nothing.
+     - cases ``mbist_full`` (writes that request nothing, a request during a run), ``mbist_interlocks``
+       (control reset in mid-run)
+   * - M-7
+     - The data-bank test muxes were said to sit after the registers without a figure of their cost.
+     - medium
+     - No register drives those macro pins: each is an arbitration mux whose registers sit one mux earlier, so
+       the test input is one more leg of that mux. The added delay is measured in the release's run record.
+     - run record of the release (path delays into the macros)
+   * - M-8
+     - The run flag, a scan flop, could reach the core reset synchronizer in capture, so a pattern could reset the
+       core at the capture edge.
+     - medium
+     - The hold is taken only while ``test_mode`` is 0.
+     - scan capture; four-state reset simulation
+   * - M-9
+     - The range tables took their operations one cycle after the banks, so the last compare came at the done
+       edge and a bank fail could win a tie over an earlier range-table fail.
+     - low
+     - Every macro takes operation k at the same edge, and done rises at edge 5,130, two edges after the last
+       compare.
+     - case ``mbist_faults`` (records of a range table)
+   * - M-10
+     - All eleven macros run at once with no IR figure.
+     - low
+     - The static IR analysis already counts every macro at its full-mode figure at once (0.18% against 3%), which
+       leaves room for several times those currents in a run. The figures are estimates.
+     - sign-off ir of the release
+   * - M-11
+     - A clock switch during a run left no record that the run was not at one clock throughout.
+     - low
+     - MBIST_STATUS.switched.
+     - case ``mbist_reduced`` (switch during a run)
+   * - M-12
+     - The interface lacked the new ``in_ready`` causes, the reset effects of the new registers and the new
+       meaning of STATUS[4].
+     - low
+     - The interface lists them.
+     - bench ``in_ready`` check with the new causes; case ``mbist_interlocks``

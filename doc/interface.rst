@@ -281,10 +281,11 @@ transfer, unless a core reset cuts the transfer (see Resets).
 
 No port offers or accepts a transfer while the logic behind it is in reset. The stream ports also refuse
 transfers while ``switching`` is high during a clock switch. ``in_ready`` is further 0 when no free cell is
-left, in a cycle in which the packer reads the data bank that the next ingress word would be written to, and for
-one cycle after each beat that completes a cell (the eighth beat of a cell or the last beat of a frame). These
-are the only causes, so a long frame is taken at most 8 beats in 9 cycles, 58.3 Gb/s at 1,024 MHz against the
-14.4 Gb/s of data that full mode can send.
+left, in a cycle in which the packer reads the data bank that the next ingress word would be written to, for
+one cycle after each beat that completes a cell (the eighth beat of a cell or the last beat of a frame), in the
+four cycles of a pending memory self-test request and throughout a self-test run. These are the only causes, so
+a long frame is taken at most 8 beats in 9 cycles, 58.3 Gb/s at 1,024 MHz against the 14.4 Gb/s of data that
+full mode can send.
 
 Ingress
 -------
@@ -416,7 +417,7 @@ Register map
      - RO
      - live
      - [0] idle, [1] switch_ready, [2] clock select in force (0 full, 1 reduced), [3] switching, [4] core in
-       reset
+       reset, also while a memory self-test run holds it
    * - 0x0008
      - CONTROL
      - RW
@@ -452,6 +453,24 @@ Register map
      - RO
      - 0
      - [31:0] codewords committed on channel c, wrapping
+   * - 0x0060
+     - MBIST_CONTROL
+     - WO
+     - 0
+     - [0] start, a write of 1 requests a memory self-test run; reads 0
+   * - 0x0064
+     - MBIST_STATUS
+     - RO
+     - 0
+     - [0] busy (request pending or run in progress), [1] done, [2] fail (any macro), [3] refused, [4] switched
+       (a clock switch took place during the run), [26:16] fail of macro 0 to 10 (data banks 0 to 7, link RAM,
+       range tables 0 and 1)
+   * - 0x0068
+     - MBIST_FAIL
+     - RO
+     - 0
+     - first failing read of the last run: [7:0] address, [14:8] bit, [19:16] macro, [22:20] element, [24]
+       background (0 solid, 1 checkerboard), [31] valid
    * - 0x2000 to 0x3FFC
      - RANGE
      - RW
@@ -459,9 +478,11 @@ Register map
      - range entry (c, p, r) at 0x2000 + ((8c + p) x 64 + r) x 4
 
 The STATUS, CREDIT, POSITION and CODEWORDS values are read from core flops and can be a few clk_core cycles old.
-STATUS.switch_ready is STATUS.idle with all credit counters equal to their CREDIT_INIT values. A range entry
-reads back whole as last written. The range tables have no reset, so the entries that a profile's walk reaches
-must be written before the profile is used.
+STATUS.switch_ready is STATUS.idle with all credit counters equal to their CREDIT_INIT values. MBIST_STATUS and
+MBIST_FAIL are core flops of the self-test controller. They are cleared by a core or clock reset and by a request
+that the core takes, and a control reset leaves them as they are. A range entry reads back whole as last
+written. The range tables have no reset, so the entries that a profile's walk reaches must be written before the
+profile is used.
 
 Range entries
 ~~~~~~~~~~~~~
@@ -596,8 +617,17 @@ Concurrent requests
        committed codeword is always sent whole.
    * - ``clk_sel`` changed while STATUS.switch_ready is 1
      - The switch runs, and STATUS[2] shows the new select once it is done and STATUS[3] is back at 0.
-   * - ``clk_sel`` changed again before STATUS[2] shows the previous change, or while switch_ready is 0
+   * - ``clk_sel`` changed again before STATUS[2] shows the previous change, or while switch_ready is 0 outside a
+       memory self-test run
      - Not allowed. Traffic and credits in flight are not protected.
+   * - ``clk_sel`` changed during a memory self-test run
+     - The switch runs, the run goes on at the new clock, and MBIST_STATUS.switched is set.
+   * - Memory self-test request while STATUS.switch_ready is 0 or CONTROL.enable is 1
+     - Refused after its four pending cycles. Traffic goes on, and nothing is lost.
+   * - Range access during a memory self-test run
+     - SLVERR, as during a core reset. A write is not applied and a read returns 0.
+   * - Control reset during a memory self-test run
+     - The run goes on to the end, and its results are kept.
    * - ``clk_sel`` changed while ``clk_rst_n`` is asserted, or a switch in progress when it falls
      - Allowed. The core and control resets are still clocked before the clocks stop, and the selected leg
        starts when the reset is released.

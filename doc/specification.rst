@@ -298,6 +298,190 @@ Simulation uses models of the three macros written for the project, because the 
 written word into the stored one instead of replacing it. The macro timing views are typical only, so they are
 derated by 10% and every figure that rests on them is an estimate.
 
+Memory built-in self-test
+-------------------------
+
+The block tests its eleven SRAM macros at speed with a memory built-in self-test (MBIST) controller on clk_core,
+started and read over the control port. All eleven macros have 256 words, so they are tested together, each with
+the data width of its type, from one address counter. The controller runs in full and in reduced mode at the
+clock of the mode. It has no test-mode function of its own: in shift and capture it is ordinary scan logic.
+
+Algorithm
+~~~~~~~~~
+
+Each run applies March C- with two data backgrounds, first the solid background and then the checkerboard. With
+D the background word and ~D its complement, the six elements are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Element
+     - Address order
+     - Operations at each address
+   * - 0
+     - up
+     - write D
+   * - 1
+     - up
+     - read D, write ~D
+   * - 2
+     - up
+     - read ~D, write D
+   * - 3
+     - down
+     - read D, write ~D
+   * - 4
+     - down
+     - read ~D, write D
+   * - 5
+     - down
+     - read D
+
+Up runs from address 0 to 255 and down from 255 to 0. The solid background D is all zeros. In the checkerboard
+background bit i of the word at address a is 1 where i + a is odd, so that neighbouring bits of a word and the
+same bit of neighbouring words hold opposite values. One operation is issued per cycle on every macro at once,
+so one background takes 10 x 256 = 2,560 cycles and a run 5,120 operation cycles.
+
+March C- detects stuck-at, transition and address decoder faults and the coupling faults between cells of
+different words. Between neighbouring bits of one word, every write of the march changes every bit of the word
+at once. A coupling fault is taken to act after the write that triggers it. The solid background then detects a
+coupling that forces the victim to the opposite of the aggressor's new value, and the checkerboard one that
+forces it to the same value, so the two backgrounds together cover both. The macros have no layout view, so
+whether logical neighbours are physical neighbours cannot be checked, and they are assumed to be.
+
+Each read is compared in the cycle after it, as the macro returns the word, against the expected word. A
+miscompare sets the macro's fail flag, which stays set to the end of the run, and the run goes on to the end
+whatever it finds. The first failing read is recorded: the macro, the address, the lowest failing bit of that
+macro's word, the element and the background. Where several macros fail on the same operation, the one with the
+lowest number is recorded, with the lowest bit that fails in any macro of its type on that operation, because the
+macros of one type share one bit index. The macros are numbered 0 to 7 for the data banks, 8 for the link RAM,
+and 9 and 10 for range-table RAMs 0 and 1. Every macro receives operation k at the same clk_core edge, so a tie
+means the same operation.
+
+Run sequence and time
+~~~~~~~~~~~~~~~~~~~~~
+
+A write of MBIST_CONTROL with bit 0 set raises a request for one clk_ctl cycle, and the core takes it on the
+first clk_core edge of that cycle, which is the edge at which ``s_axi_bvalid`` of the write rises, called edge 0
+below. This is the one event between the two domains that crosses as a pulse rather than a toggle, so that a
+control reset can clear a request but never raise one. A write with ``s_axi_wstrb[0]`` low, or with bit 0 clear,
+does nothing. Edges are counted on clk_core.
+
+1. At edge 0 the request is taken: busy is set, and done, refused, switched, the fail flags and MBIST_FAIL are
+   cleared. ``in_ready`` is 0 from edge 1 to edge 4, as during a clock switch, so the last beat taken before the
+   check is one taken at edge 0. The memory and capacity-unit root clock gates are opened.
+2. At edge 4 the controller checks that STATUS.switch_ready is 1 (the block is idle and every credit counter
+   equals its CREDIT_INIT) and that CONTROL.enable is 0. If not, the request is refused: busy falls, refused is
+   set, ``in_ready`` follows its usual rule again from edge 5, and traffic goes on as if there had been no request.
+3. If both hold, the run starts. The rest of the core is held in the core reset from edge 5 (see Interlocks).
+4. The macros take operation 1 at edge 8 and operation 5,120 at edge 5,127. The last read is compared at edge
+   5,128.
+5. At edge 5,130 busy falls and done rises, with the fail flags and MBIST_FAIL final. The hold ends at the same
+   edge, and the core leaves its reset as if ``core_rst_n`` had risen just before edge 5,130, which is then edge
+   1 of the End of a reset rules of the interface description.
+
+A run takes 5,130 clk_core cycles from edge 0 to edge 5,130, 5.01 us in full mode and 8.35 us in reduced mode, plus
+the few clk_ctl cycles of the write and of the polling reads. A read of MBIST_STATUS whose address is accepted
+after the response of the start write has been taken shows busy, or the outcome of the request.
+
+Interlocks
+~~~~~~~~~~
+
+The controller and its result registers have their own copy of the core reset, which a run does not hold. Every
+other flop of the core, the always-open root's flops included, is held in the core reset while a run is in
+progress, through the core reset synchronizer, so that the block is in the same state after a run as after a core
+reset. This also closes every port and keeps the root clock gates open. The hold is taken only while
+``test_mode`` is 0, so that no scan pattern can reach the reset synchronizer through the controller.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Event
+     - Outcome
+   * - Request while STATUS.switch_ready is 0 (cells queued, a frame being received, a codeword in flight, a
+       range access pending, the control reset asserted, credits owed by the symbol mapper) or CONTROL.enable is 1
+     - Refused at edge 4. Beats offered from edge 1 to edge 4 wait for ``in_ready``, and nothing is lost.
+   * - Request while a request is pending or a run is in progress
+     - Ignored.
+   * - Register access during a run
+     - Served as usual. STATUS.idle and STATUS.switch_ready read 0 and STATUS[4] (core in reset) reads 1. The fail
+       flags and MBIST_FAIL show the run so far.
+   * - Range access during a run
+     - SLVERR, as during a core reset. A write is not applied and a read returns 0. A range access that the core
+       takes in the pending cycles either makes the request refused or ends as one cut by a core reset.
+   * - Core reset or clock reset during a request or a run
+     - The request or the run stops. Busy, done and refused all read 0, and the block leaves the reset as after
+       any core reset. The macros may hold a partly written pattern, so software must treat the range tables as
+       lost.
+   * - Control reset during a run
+     - The run goes on to the end, and its result registers are kept.
+   * - ``clk_sel`` changed during a run
+     - The switch is carried out. The run pauses while clk_core is stopped and goes on at the new clock.
+       MBIST_STATUS.switched is set, so that software knows that the run was not at one clock throughout.
+   * - ``test_mode`` raised during a run
+     - Not allowed. Shift and capture are entered with ``clk_rst_n`` asserted, which stops the run.
+
+After a run every word of every macro holds the checkerboard background. The core is as after a core reset: queues
+empty, credit counters loaded from CREDIT_INIT, positions and codeword counts at 0, so the symbol mapper must be
+brought to the same start as after a core reset of the block. The range tables must be written again before
+CONTROL.enable is set, because the run has overwritten them. The data banks and the link RAM need nothing, since
+the queue manager rebuilds its free list after any core reset.
+
+Test muxes
+~~~~~~~~~~
+
+The controller drives every macro through a test mux ahead of the macro's inputs, selected by its run flag.
+
+* The range-table RAMs are driven from the capacity unit's RAM port registers (address, enable, write, table
+  select). The test mux sits ahead of these registers, so the register-to-macro paths are unchanged. These
+  registers take the controller's reset, not the held core reset. The write data, which is merged after the
+  range word register, takes the mux after the merge.
+* The pins of the data banks and the link RAM are not driven by a register: each is the output of an
+  arbitration mux between the ingress, the reader and the free list, whose registers sit one mux earlier. The
+  controller joins each such mux as one more leg, first in priority, with its run flag as a static select.
+* The read data reaches the functional logic and the controller's comparators in parallel.
+
+The range-table read keeps its 6 cycles from the address register to the compare against the codeword budget,
+since no register is added. The delays that the muxes and the bypass add are given in the run record of the
+release.
+
+All eleven macros are active in every cycle of a run. The static IR analysis counts every macro at its full-mode
+figure at once, and gives 0.18% against the 3% limit, so even several times those macro currents in a run stay
+well inside it. The macro figures are estimates.
+
+Scan and test mode
+~~~~~~~~~~~~~~~~~~
+
+In test_mode each SRAM wrapper disables its macro (no read or write, in shift and in capture) and replaces the
+read data with an observation word made from the macro's own inputs: the write data with address bits [7:0]
+added modulo 2 into bits [7:0], the enable into bit 8 and the write enable into bit 9, both taken at the wrapper's
+inputs ahead of the disable. No flop then captures macro read data, and every address, data and control input of
+each macro is observed by the flops that take the read data. The bypass is one AND-OR gate on each read data bit,
+with the ten XOR gates of the observation word on its other input. In capture it is timed with the rest of the
+logic at clk_scan. With ``test_mode`` at 0 the bypass passes the macro's read data.
+
+The controller's flops, the fail flags and the record are scan flops in the chains like any other, and the
+comparators are combinational. The capture simulation has no masked flop.
+
+Cost
+~~~~
+
+The controller, the comparators (one XOR a read data bit), the three bit-index trees, the fail flags, the record,
+the test muxes and the bypass add 5,585 cells and 510 um2 to the synthesized 2.1 netlist (53,141 cells against 47,556). Utilization at the
+start of placement rises from 54.28% to 55.89% in the 2.1 outline, against the 54% of the outline's sizing, and
+stays within the 2 points that the plan check allows. The outline is not derived again, because it is fixed at
+RTL freeze. A synthesis without the controller is 85 um2 above 2.1, which is the bypass. A bit index for every
+macro, as first built, gave 56.04% and was replaced by one index a macro type, which saved 48 um2 (run
+``area_1``).
+
+The controller runs on the always-open root. Its flags, the fail flags and the record are clocked through five
+clock gates of its own, each with six to eight flops, and its sequencer registers through gates that synthesis
+infers. Every gate is enabled only while a request is pending or a run is in progress, or the controller is in
+reset, so the controller adds no clock power in idle beyond the gates' own clock pins. Only the flop that takes the
+request's first edge sees every clock.
+
 Clocks and modes
 ----------------
 
@@ -477,8 +661,10 @@ control reset is not asserted. The flag ``idle`` is registered in clk_core.
 
    * - Root gate
      - Enable
-   * - queue manager, capacity unit, packer, BCH, LDPC, egress, memory groups (banks, link, range)
+   * - queue manager, packer, BCH, LDPC, egress
      - not idle, or core reset asserted, or wake
+   * - capacity unit, memory groups (banks, link, range)
+     - as above, or a memory self-test request pending or run in progress
    * - free (idle monitor, credit counters, ``in_room``)
      - always
 
