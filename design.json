@@ -27,6 +27,9 @@
     "rtl/cwb_ldpc_accumulator.sv",
     "rtl/cwb_ldpc_parity.sv",
     "rtl/cwb_ldpc_rotator.sv",
+    "rtl/cwb_mbist.sv",
+    "rtl/cwb_mbist_compare.sv",
+    "rtl/cwb_mbist_lowest.sv",
     "rtl/cwb_packer.sv",
     "rtl/cwb_packer_gearbox.sv",
     "rtl/cwb_qm_ingress.sv",

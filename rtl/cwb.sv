@@ -172,6 +172,36 @@ module cwb #(
   logic        ldpc_busy;
   logic        egress_busy;
 
+  // memory self-test
+  logic              mbist_rst_n;
+  logic              mbist_start;
+  logic              mbist_pending;
+  logic              mbist_active;
+  logic              mbist_hold;
+  logic              mbist_select;
+  logic              mbist_issue_ce;
+  logic              mbist_issue_we;
+  logic [7:0]        mbist_issue_addr;
+  logic              mbist_port_ce;
+  logic              mbist_port_we;
+  logic [7:0]        mbist_port_addr;
+  logic              mbist_port_even;
+  logic              mbist_port_odd;
+  logic [7:0][63:0]  bank_rdata;
+  logic [31:0]       link_rdata;
+  logic [1:0][127:0] range_rdata;
+  logic              mbist_busy;
+  logic              mbist_done;
+  logic              mbist_refused;
+  logic              mbist_switched;
+  logic [10:0]       mbist_fail;
+  logic              mbist_record_valid;
+  logic [7:0]        mbist_record_address;
+  logic [6:0]        mbist_record_bit;
+  logic [3:0]        mbist_record_macro;
+  logic [2:0]        mbist_record_element;
+  logic              mbist_record_background;
+
   cwb_clock_reset u_clk (
     .clk_full        (clk_full),
     .clk_red         (clk_red),
@@ -183,6 +213,8 @@ module cwb #(
     .ctl_rst_n       (ctl_rst_n),
     .idle            (idle),
     .wake            (in_valid),
+    .mbist_hold      (mbist_hold),
+    .mbist_active    (mbist_active),
     .clk_core        (clk_core),
     .clk_ctl         (clk_ctl),
     .clk_ctl_out     (clk_ctl_out),
@@ -202,7 +234,8 @@ module cwb #(
     .ctl_port_rst_n  (ctl_port_rst_n),
     .switching       (switching),
     .clock_select    (clock_select),
-    .core_in_reset   (core_in_reset)
+    .core_in_reset   (core_in_reset),
+    .mbist_rst_n     (mbist_rst_n)
   );
 
   cwb_idle_monitor u_idle (
@@ -255,6 +288,18 @@ module cwb #(
     .status_credit          (credit),
     .status_position        (cap_position),
     .status_codewords       (codewords),
+    .mbist_start            (mbist_start),
+    .mbist_busy             (mbist_busy),
+    .mbist_done             (mbist_done),
+    .mbist_refused          (mbist_refused),
+    .mbist_switched         (mbist_switched),
+    .mbist_fail             (mbist_fail),
+    .mbist_record_valid     (mbist_record_valid),
+    .mbist_record_address   (mbist_record_address),
+    .mbist_record_bit       (mbist_record_bit),
+    .mbist_record_macro     (mbist_record_macro),
+    .mbist_record_element   (mbist_record_element),
+    .mbist_record_background (mbist_record_background),
     .rng_req_toggle         (rng_req_toggle),
     .rng_req_write          (rng_req_write),
     .rng_req_addr           (rng_req_addr),
@@ -273,7 +318,8 @@ module cwb #(
     .clk_link        (gclk_link),
     .rst_n           (core_rst_n_sync),
     .port_rst_n      (core_port_rst_n),
-    .switching       (switching),
+    .switching       (switching | mbist_pending),
+    .test_mode       (test_mode),
     .in_valid        (in_valid),
     .in_ready        (in_ready),
     .in_data         (in_data),
@@ -301,7 +347,15 @@ module cwb #(
     .rd_data         (rd_data),
     .rd_nbytes       (rd_nbytes),
     .rd_end          (rd_end),
-    .qm_empty        (qm_empty)
+    .qm_empty        (qm_empty),
+    .mbist_select    (mbist_select),
+    .mbist_ce        (mbist_port_ce),
+    .mbist_we        (mbist_port_we),
+    .mbist_addr      (mbist_port_addr),
+    .mbist_even      (mbist_port_even),
+    .mbist_odd       (mbist_port_odd),
+    .bank_rdata      (bank_rdata),
+    .link_rdata      (link_rdata)
   );
 
   cwb_capacity u_cap (
@@ -309,6 +363,7 @@ module cwb #(
     .clk_range       (gclk_range),
     .rst_n           (core_rst_n_sync),
     .ctl_rst_n       (ctl_rst_n_sync),
+    .test_mode       (test_mode),
     .cap_req_valid   (cap_req_valid),
     .cap_req_ready   (cap_req_ready),
     .cap_req_channel (cap_req_channel),
@@ -328,7 +383,52 @@ module cwb #(
     .rng_ack_toggle  (rng_ack_toggle),
     .rng_ack_rdata   (rng_ack_rdata),
     .rng_ack_err     (rng_ack_err),
-    .busy            (capacity_busy)
+    .busy            (capacity_busy),
+    .mbist_rst_n     (mbist_rst_n),
+    .mbist_select    (mbist_select),
+    .mbist_ce        (mbist_issue_ce),
+    .mbist_we        (mbist_issue_we),
+    .mbist_addr      (mbist_issue_addr),
+    .mbist_even      (mbist_port_even),
+    .mbist_odd       (mbist_port_odd),
+    .range_rdata     (range_rdata)
+  );
+
+  // the controller runs on the always-open root, on a copy of the core reset that its run does not hold
+  cwb_mbist u_mbist (
+    .clk               (gclk_free),
+    .rst_n             (mbist_rst_n),
+    .test_mode         (test_mode),
+    .start             (mbist_start),
+    .switch_ready      (switch_ready),
+    .ctl_enable        (ctl_enable),
+    .switching         (switching),
+    .pending           (mbist_pending),
+    .active            (mbist_active),
+    .hold              (mbist_hold),
+    .select            (mbist_select),
+    .issue_ce          (mbist_issue_ce),
+    .issue_we          (mbist_issue_we),
+    .issue_addr        (mbist_issue_addr),
+    .port_ce           (mbist_port_ce),
+    .port_we           (mbist_port_we),
+    .port_addr         (mbist_port_addr),
+    .port_even         (mbist_port_even),
+    .port_odd          (mbist_port_odd),
+    .bank_rdata        (bank_rdata),
+    .link_rdata        (link_rdata),
+    .range_rdata       (range_rdata),
+    .busy              (mbist_busy),
+    .done              (mbist_done),
+    .refused           (mbist_refused),
+    .switched          (mbist_switched),
+    .fail              (mbist_fail),
+    .record_valid      (mbist_record_valid),
+    .record_address    (mbist_record_address),
+    .record_bit        (mbist_record_bit),
+    .record_macro      (mbist_record_macro),
+    .record_element    (mbist_record_element),
+    .record_background (mbist_record_background)
   );
 
   cwb_packer u_pk (

@@ -3,6 +3,7 @@ module cwb_capacity (
   input  logic             clk_range,
   input  logic             rst_n,
   input  logic             ctl_rst_n,
+  input  logic             test_mode,
 
   input  logic             cap_req_valid,
   output logic             cap_req_ready,
@@ -25,7 +26,16 @@ module cwb_capacity (
   output logic [31:0]      rng_ack_rdata,
   output logic             rng_ack_err,
 
-  output logic             busy
+  output logic             busy,
+
+  input  logic             mbist_rst_n,
+  input  logic             mbist_select,
+  input  logic             mbist_ce,
+  input  logic             mbist_we,
+  input  logic [7:0]       mbist_addr,
+  input  logic             mbist_even,
+  input  logic             mbist_odd,
+  output logic [1:0][127:0] range_rdata
 );
 
   localparam int BITS = 18;
@@ -198,6 +208,7 @@ module cwb_capacity (
   logic         range_write_now;
   logic         symbol_ended;
   logic [127:0] merged;
+  logic [127:0] ram_wdata;
 
   assign issue_now = issuing && !symbol_ended;
   assign range_read_now = state == IDLE && access_taken;
@@ -215,10 +226,15 @@ module cwb_capacity (
     end
   end
 
+  // the self-test drives the port ahead of its registers, which therefore take the controller's reset
+  // and keep running while a run holds the core in reset
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!mbist_rst_n) begin
       ram_ce <= 1'b0;
       ram_we <= 1'b0;
+    end else if (mbist_select) begin
+      ram_ce <= mbist_ce;
+      ram_we <= mbist_we;
     end else begin
       ram_ce <= issue_now || range_read_now || range_write_now;
       ram_we <= range_write_now;
@@ -226,7 +242,9 @@ module cwb_capacity (
   end
 
   always_ff @(posedge clk) begin
-    if (issue_now) begin
+    if (mbist_select) begin
+      ram_addr <= mbist_addr;
+    end else if (issue_now) begin
       ram_addr <= {walk_channel[0], walk_profile, issue_index};
       ram_sel <= walk_channel[1];
       ram_walk <= 1'b1;
@@ -237,23 +255,30 @@ module cwb_capacity (
     end
   end
 
+  // a run tests both tables at once
+  assign ram_wdata = mbist_select ? {64{mbist_odd, mbist_even}} : merged;
+
   sram_256x128 u_range_0 (
-    .clk   (clk_range),
-    .ce    (ram_ce && !ram_sel && rst_n),
-    .we    (ram_we),
-    .addr  (ram_addr),
-    .wdata (merged),
-    .rdata (rdata_0)
+    .clk       (clk_range),
+    .test_mode (test_mode),
+    .ce        (ram_ce && (mbist_select || (!ram_sel && rst_n))),
+    .we        (ram_we),
+    .addr      (ram_addr),
+    .wdata     (ram_wdata),
+    .rdata     (rdata_0)
   );
 
   sram_256x128 u_range_1 (
-    .clk   (clk_range),
-    .ce    (ram_ce && ram_sel && rst_n),
-    .we    (ram_we),
-    .addr  (ram_addr),
-    .wdata (merged),
-    .rdata (rdata_1)
+    .clk       (clk_range),
+    .test_mode (test_mode),
+    .ce        (ram_ce && (mbist_select || (ram_sel && rst_n))),
+    .we        (ram_we),
+    .addr      (ram_addr),
+    .wdata     (ram_wdata),
+    .rdata     (rdata_1)
   );
+
+  assign range_rdata = {rdata_1, rdata_0};
 
   // read data capture
   logic         read_valid;

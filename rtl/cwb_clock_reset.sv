@@ -9,6 +9,8 @@ module cwb_clock_reset (
   input  logic ctl_rst_n,
   input  logic idle,
   input  logic wake,
+  input  logic mbist_hold,
+  input  logic mbist_active,
   output logic clk_core,
   output logic clk_ctl,
   output logic clk_ctl_out,
@@ -28,7 +30,8 @@ module cwb_clock_reset (
   output logic ctl_port_rst_n,
   output logic switching,
   output logic clock_select,
-  output logic core_in_reset
+  output logic core_in_reset,
+  output logic mbist_rst_n
 );
 
   logic red_enable;
@@ -40,6 +43,7 @@ module cwb_clock_reset (
   logic switch_pending;
   logic [1:0] wake_hold;
   logic datapath_enable;
+  logic memory_enable;
 
   // clock selection
   cwb_glitch_free_mux u_mux (
@@ -59,6 +63,7 @@ module cwb_clock_reset (
   cwb_reset_sync u_halt_sync (
     .clk        (clk_core),
     .raw_rst_n  (clk_rst_n),
+    .hold       (1'b0),
     .rst_n      (halt_n),
     .port_rst_n ()
   );
@@ -76,16 +81,28 @@ module cwb_clock_reset (
   );
 
   // domain resets
+  // a self-test run holds the core in reset through mbist_hold, and the controller keeps running on
+  // its own copy of the core reset
   cwb_reset_sync u_core_reset (
     .clk        (clk_core),
     .raw_rst_n  (core_rst_n & clk_rst_n),
+    .hold       (mbist_hold),
     .rst_n      (core_rst_n_sync),
     .port_rst_n (core_port_rst_n)
+  );
+
+  cwb_reset_sync u_mbist_reset (
+    .clk        (clk_core),
+    .raw_rst_n  (core_rst_n & clk_rst_n),
+    .hold       (1'b0),
+    .rst_n      (mbist_rst_n),
+    .port_rst_n ()
   );
 
   cwb_reset_sync u_ctl_reset (
     .clk        (clk_ctl),
     .raw_rst_n  (ctl_rst_n & clk_rst_n),
+    .hold       (1'b0),
     .rst_n      (ctl_rst_n_sync),
     .port_rst_n (ctl_port_rst_n)
   );
@@ -119,6 +136,9 @@ module cwb_clock_reset (
 
   assign datapath_enable = ~idle | ~core_rst_n_sync | wake | wake_hold[0] | wake_hold[1];
 
+  // the memories and the range port registers open with a self-test request, ahead of its hold
+  assign memory_enable = datapath_enable | mbist_active;
+
   // the idle monitor, the credit counters and in_room see every edge, so no credit pulse or limit write is lost in idle
   cwb_clock_gate u_gate_free (
     .clk         (clk_core),
@@ -136,7 +156,7 @@ module cwb_clock_reset (
 
   cwb_clock_gate u_gate_cap (
     .clk         (clk_core),
-    .enable      (datapath_enable),
+    .enable      (memory_enable),
     .test_enable (test_mode),
     .gclk        (gclk_cap)
   );
@@ -171,21 +191,21 @@ module cwb_clock_reset (
 
   cwb_clock_gate u_gate_bank (
     .clk         (clk_core),
-    .enable      (datapath_enable),
+    .enable      (memory_enable),
     .test_enable (test_mode),
     .gclk        (gclk_bank)
   );
 
   cwb_clock_gate u_gate_link (
     .clk         (clk_core),
-    .enable      (datapath_enable),
+    .enable      (memory_enable),
     .test_enable (test_mode),
     .gclk        (gclk_link)
   );
 
   cwb_clock_gate u_gate_range (
     .clk         (clk_core),
-    .enable      (datapath_enable),
+    .enable      (memory_enable),
     .test_enable (test_mode),
     .gclk        (gclk_range)
   );

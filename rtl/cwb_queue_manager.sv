@@ -6,6 +6,7 @@ module cwb_queue_manager (
   input  logic            rst_n,
   input  logic            port_rst_n,
   input  logic            switching,
+  input  logic            test_mode,
 
   input  logic            in_valid,
   output logic            in_ready,
@@ -38,7 +39,16 @@ module cwb_queue_manager (
   output logic [3:0]      rd_nbytes,
   output logic            rd_end,
 
-  output logic            qm_empty
+  output logic            qm_empty,
+
+  input  logic            mbist_select,
+  input  logic            mbist_ce,
+  input  logic            mbist_we,
+  input  logic [7:0]      mbist_addr,
+  input  logic            mbist_even,
+  input  logic            mbist_odd,
+  output logic [7:0][63:0] bank_rdata,
+  output logic [31:0]     link_rdata
 );
 
   // a full codeword of data
@@ -89,11 +99,12 @@ module cwb_queue_manager (
   logic        bank_read;
   logic [2:0]  bank_read_select;
   logic [7:0]  bank_read_addr;
-  logic [7:0][63:0] bank_rdata;
   logic [7:0]  bank_read_here;
   logic [7:0]  bank_write_here;
   logic [7:0]  bank_ce;
+  logic [7:0]  bank_we;
   logic [7:0][7:0] bank_addr;
+  logic [63:0] bank_data;
 
   logic        ingress_link_write;
   logic [7:0]  ingress_link_addr;
@@ -112,7 +123,6 @@ module cwb_queue_manager (
   logic        link_we;
   logic [7:0]  link_addr;
   logic [31:0] link_wdata;
-  logic [31:0] link_rdata;
   logic [7:0]  open_cell;
   logic        open_cell_valid;
 
@@ -238,89 +248,106 @@ module cwb_queue_manager (
     .link_read_next     (link_rdata[7:0])
   );
 
-  // data banks, word k of every cell in bank k
+  // data banks, word k of every cell in bank k, and the self-test ahead of the ports
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       bank_read_here[k] = bank_read && bank_read_select == 3'(k);
       bank_write_here[k] = bank_write && bank_write_select == 3'(k) && !bank_read_here[k];
-      bank_ce[k] = bank_read_here[k] || bank_write_here[k];
-      bank_addr[k] = bank_read_here[k] ? bank_read_addr : bank_write_addr;
+      if (mbist_select) begin
+        bank_ce[k] = mbist_ce;
+        bank_we[k] = mbist_we;
+        bank_addr[k] = mbist_addr;
+      end else begin
+        bank_ce[k] = bank_read_here[k] || bank_write_here[k];
+        bank_we[k] = bank_write_here[k];
+        bank_addr[k] = bank_read_here[k] ? bank_read_addr : bank_write_addr;
+      end
     end
   end
 
+  assign bank_data = mbist_select ? {32{mbist_odd, mbist_even}} : bank_wdata;
+
   sram_256x64 u_bank_0 (
-    .clk   (clk_bank),
-    .ce    (bank_ce[0]),
-    .we    (bank_write_here[0]),
-    .addr  (bank_addr[0]),
-    .wdata (bank_wdata),
-    .rdata (bank_rdata[0])
+    .clk       (clk_bank),
+    .test_mode (test_mode),
+    .ce        (bank_ce[0]),
+    .we        (bank_we[0]),
+    .addr      (bank_addr[0]),
+    .wdata     (bank_data),
+    .rdata     (bank_rdata[0])
   );
 
   sram_256x64 u_bank_1 (
-    .clk   (clk_bank),
-    .ce    (bank_ce[1]),
-    .we    (bank_write_here[1]),
-    .addr  (bank_addr[1]),
-    .wdata (bank_wdata),
-    .rdata (bank_rdata[1])
+    .clk       (clk_bank),
+    .test_mode (test_mode),
+    .ce        (bank_ce[1]),
+    .we        (bank_we[1]),
+    .addr      (bank_addr[1]),
+    .wdata     (bank_data),
+    .rdata     (bank_rdata[1])
   );
 
   sram_256x64 u_bank_2 (
-    .clk   (clk_bank),
-    .ce    (bank_ce[2]),
-    .we    (bank_write_here[2]),
-    .addr  (bank_addr[2]),
-    .wdata (bank_wdata),
-    .rdata (bank_rdata[2])
+    .clk       (clk_bank),
+    .test_mode (test_mode),
+    .ce        (bank_ce[2]),
+    .we        (bank_we[2]),
+    .addr      (bank_addr[2]),
+    .wdata     (bank_data),
+    .rdata     (bank_rdata[2])
   );
 
   sram_256x64 u_bank_3 (
-    .clk   (clk_bank),
-    .ce    (bank_ce[3]),
-    .we    (bank_write_here[3]),
-    .addr  (bank_addr[3]),
-    .wdata (bank_wdata),
-    .rdata (bank_rdata[3])
+    .clk       (clk_bank),
+    .test_mode (test_mode),
+    .ce        (bank_ce[3]),
+    .we        (bank_we[3]),
+    .addr      (bank_addr[3]),
+    .wdata     (bank_data),
+    .rdata     (bank_rdata[3])
   );
 
   sram_256x64 u_bank_4 (
-    .clk   (clk_bank),
-    .ce    (bank_ce[4]),
-    .we    (bank_write_here[4]),
-    .addr  (bank_addr[4]),
-    .wdata (bank_wdata),
-    .rdata (bank_rdata[4])
+    .clk       (clk_bank),
+    .test_mode (test_mode),
+    .ce        (bank_ce[4]),
+    .we        (bank_we[4]),
+    .addr      (bank_addr[4]),
+    .wdata     (bank_data),
+    .rdata     (bank_rdata[4])
   );
 
   sram_256x64 u_bank_5 (
-    .clk   (clk_bank),
-    .ce    (bank_ce[5]),
-    .we    (bank_write_here[5]),
-    .addr  (bank_addr[5]),
-    .wdata (bank_wdata),
-    .rdata (bank_rdata[5])
+    .clk       (clk_bank),
+    .test_mode (test_mode),
+    .ce        (bank_ce[5]),
+    .we        (bank_we[5]),
+    .addr      (bank_addr[5]),
+    .wdata     (bank_data),
+    .rdata     (bank_rdata[5])
   );
 
   sram_256x64 u_bank_6 (
-    .clk   (clk_bank),
-    .ce    (bank_ce[6]),
-    .we    (bank_write_here[6]),
-    .addr  (bank_addr[6]),
-    .wdata (bank_wdata),
-    .rdata (bank_rdata[6])
+    .clk       (clk_bank),
+    .test_mode (test_mode),
+    .ce        (bank_ce[6]),
+    .we        (bank_we[6]),
+    .addr      (bank_addr[6]),
+    .wdata     (bank_data),
+    .rdata     (bank_rdata[6])
   );
 
   sram_256x64 u_bank_7 (
-    .clk   (clk_bank),
-    .ce    (bank_ce[7]),
-    .we    (bank_write_here[7]),
-    .addr  (bank_addr[7]),
-    .wdata (bank_wdata),
-    .rdata (bank_rdata[7])
+    .clk       (clk_bank),
+    .test_mode (test_mode),
+    .ce        (bank_ce[7]),
+    .we        (bank_we[7]),
+    .addr      (bank_addr[7]),
+    .wdata     (bank_data),
+    .rdata     (bank_rdata[7])
   );
 
-  // link RAM: ingress writes first, then the reader, then the free list
+  // link RAM: the self-test, then ingress writes, then the reader, then the free list
   assign reader_link_grant = reader_link_request && !ingress_link_write;
   assign free_write_grant = free_write_request && !ingress_link_write && !reader_link_request;
   assign free_read_grant = free_read_request && !ingress_link_write && !reader_link_request && !free_write_request;
@@ -330,7 +357,12 @@ module cwb_queue_manager (
     link_we = 1'b0;
     link_addr = ingress_link_addr;
     link_wdata = ingress_link_wdata;
-    if (ingress_link_write) begin
+    if (mbist_select) begin
+      link_ce = mbist_ce;
+      link_we = mbist_we;
+      link_addr = mbist_addr;
+      link_wdata = {16{mbist_odd, mbist_even}};
+    end else if (ingress_link_write) begin
       link_we = 1'b1;
     end else if (reader_link_request) begin
       link_addr = reader_link_addr;
@@ -346,12 +378,13 @@ module cwb_queue_manager (
   end
 
   sram_256x32 u_link (
-    .clk   (clk_link),
-    .ce    (link_ce),
-    .we    (link_we),
-    .addr  (link_addr),
-    .wdata (link_wdata),
-    .rdata (link_rdata)
+    .clk       (clk_link),
+    .test_mode (test_mode),
+    .ce        (link_ce),
+    .we        (link_we),
+    .addr      (link_addr),
+    .wdata     (link_wdata),
+    .rdata     (link_rdata)
   );
 
   // queue table

@@ -26,6 +26,19 @@ module cwb_register_file (
   input  logic [3:0][12:0] status_position,
   input  logic [3:0][31:0] status_codewords,
 
+  output logic             mbist_start,
+  input  logic             mbist_busy,
+  input  logic             mbist_done,
+  input  logic             mbist_refused,
+  input  logic             mbist_switched,
+  input  logic [10:0]      mbist_fail,
+  input  logic             mbist_record_valid,
+  input  logic [7:0]       mbist_record_address,
+  input  logic [6:0]       mbist_record_bit,
+  input  logic [3:0]       mbist_record_macro,
+  input  logic [2:0]       mbist_record_element,
+  input  logic             mbist_record_background,
+
   output logic             rng_req_toggle,
   output logic             rng_req_write,
   output logic [10:0]      rng_req_addr,
@@ -106,10 +119,28 @@ module cwb_register_file (
       5'd12, 5'd13, 5'd14, 5'd15: register_value = {23'd0, ctl_cell_limit[channel]};
       5'd16, 5'd17, 5'd18, 5'd19: register_value = {19'd0, status_position[channel]};
       5'd20, 5'd21, 5'd22, 5'd23: register_value = status_codewords[channel];
+      5'd25: register_value = {5'd0, mbist_fail, 11'd0, mbist_switched, mbist_refused, |mbist_fail, mbist_done,
+                               mbist_busy};
+      5'd26: begin
+        if (mbist_record_valid) begin
+          register_value = {1'b1, 6'd0, mbist_record_background, 1'b0, mbist_record_element, mbist_record_macro,
+                            1'b0, mbist_record_bit, mbist_record_address};
+        end
+      end
       default: register_value = '0;
     endcase
     if (!register_space) begin
       register_value = '0;
+    end
+  end
+
+  // the self-test start is a pulse of one clk_ctl cycle rather than a toggle, so that a control reset
+  // can clear a request but never raise one
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mbist_start <= 1'b0;
+    end else begin
+      mbist_start <= register_write && word == 5'd24 && access_wstrb[0] && access_wdata[0];
     end
   end
 

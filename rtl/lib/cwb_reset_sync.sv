@@ -1,6 +1,7 @@
 module cwb_reset_sync (
   input  logic clk,
   input  logic raw_rst_n,
+  input  logic hold,
   output logic rst_n,
   output logic port_rst_n
 );
@@ -19,8 +20,9 @@ module cwb_reset_sync (
     end
   end
 
+  // hold asserts the reset on the next edge and releases it as the first stage would
   always_ff @(posedge clk) begin
-    second_stage <= first_stage;
+    second_stage <= first_stage && !hold;
   end
 
   assign rst_n = second_stage;

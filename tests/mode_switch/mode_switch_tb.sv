@@ -41,6 +41,13 @@ module mode_switch_tb;
   logic switching;
   logic clock_select;
   logic core_in_reset;
+  logic mbist_hold;
+  logic mbist_active;
+  logic mbist_rst_n;
+
+  // no self-test run here
+  assign mbist_hold = 1'b0;
+  assign mbist_active = 1'b0;
 
   cwb_clock_reset dut (.*);
 
