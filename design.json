@@ -77,6 +77,7 @@
   "bench": {
     "top": "cwb_tb",
     "files": [
+      "tb/cwb_memory_fault.sv",
       "rtl/models/AO21x2_ASAP7_75t_SL.v",
       "rtl/models/BUFx12f_ASAP7_75t_SL.v",
       "rtl/models/BUFx4_ASAP7_75t_SL.v",
@@ -99,16 +100,19 @@
     "plusargs": [
       "+case=workload +figures",
       "+case=shortening",
-      "+case=long_frames",
+      "+case=long_frames,mbist_interlocks",
       "+case=open_frame",
-      "+case=ncp_pointers",
+      "+case=ncp_pointers,mbist_faults",
       "+case=credits",
       "+case=backpressure",
       "+case=reset_core",
       "+case=reset_ctl",
       "+case=reset_clk",
-      "+case=clock_switch",
-      "+case=registers"
+      "+case=clock_switch,mbist_reduced",
+      "+case=registers,mbist_full"
+    ],
+    "defines": [
+      "CWB_MEMORY_FAULTS"
     ]
   },
   "spec": "doc/specification.rst",

@@ -29,6 +29,9 @@ GF_POLY = (1 << 14) | (1 << 5) | (1 << 3) | (1 << 1) | 1
 
 ID_VALUE = 0x43574231
 RANGE_BASE = 0x2000
+MBIST_CONTROL = 0x0060
+MBIST_STATUS = 0x0064
+MBIST_FAIL = 0x0068
 
 
 # GF(2^14) and the BCH generator
@@ -225,6 +228,166 @@ class Symbol:
             offset = 0
 
 
+# memory self-test
+
+MACRO_WORDS = 256
+MACRO_WIDTHS = (64,) * 8 + (32, 128, 128)
+LINK_MACRO = 8
+RANGE_MACROS = (9, 10)
+
+# March C-: address order, then each operation as (read, complement of the background)
+MARCH_ELEMENTS = (
+    (1, ((False, False),)),
+    (1, ((True, False), (False, True))),
+    (1, ((True, True), (False, False))),
+    (-1, ((True, False), (False, True))),
+    (-1, ((True, True), (False, False))),
+    (-1, ((True, False),)),
+)
+SOLID = 0
+CHECKERBOARD = 1
+
+# clk_core edges from the one that samples the request (edge 0): the idle check at edge 4, operation 1 at edge
+# 8, the last compare one edge after the last operation and the results two edges after that, where the core
+# leaves its reset as at edge 1 after a rise of core_rst_n, so the credit counters load two edges later
+MBIST_PENDING_CYCLES = 4
+MBIST_FIRST_OPERATION_EDGE = 8
+MBIST_OPERATIONS = 2 * MACRO_WORDS * sum(len(operations) for _, operations in MARCH_ELEMENTS)
+MBIST_RUN_CYCLES = MBIST_FIRST_OPERATION_EDGE + MBIST_OPERATIONS + 2
+MBIST_CREDIT_LOAD_EDGE = MBIST_RUN_CYCLES + 2
+
+MBIST_BUSY = 1 << 0
+MBIST_DONE = 1 << 1
+MBIST_ANY_FAIL = 1 << 2
+MBIST_REFUSED = 1 << 3
+MBIST_SWITCHED = 1 << 4
+MBIST_FLAGS_SHIFT = 16
+
+FAULT_NONE = 0
+FAULT_STUCK = 1
+FAULT_TRANSITION = 2
+FAULT_DECODER = 3
+FAULT_COUPLING = 4
+
+
+def background_word(width, address, background):
+    """Bit i of the checkerboard word at address a is 1 where i + a is odd."""
+    if background == SOLID:
+        return 0
+    odd_bits = int("10" * (width // 2), 2)
+    return odd_bits if address % 2 == 0 else odd_bits >> 1
+
+
+class MemoryFault:
+    """stuck: bit reads as value; transition: bit cannot rise; decoder: address reaches the cell of other;
+    coupling: a rise of bit forces bit + 1 to 1. All act on the cell at address."""
+
+    def __init__(self, kind, address, bit=0, value=0, other=0):
+        self.kind = kind
+        self.address = address
+        self.bit = bit
+        self.value = value
+        self.other = other
+
+
+class Macro:
+    def __init__(self, width):
+        self.width = width
+        self.mask = (1 << width) - 1
+        self.words = [0] * MACRO_WORDS
+        self.fault = None
+
+    def cell(self, address):
+        fault = self.fault
+        if fault and fault.kind == FAULT_DECODER and address == fault.address:
+            return fault.other
+        return address
+
+    def read(self, address):
+        cell = self.cell(address)
+        word = self.words[cell]
+        fault = self.fault
+        if fault and fault.kind == FAULT_STUCK and cell == fault.address:
+            word = word & ~(1 << fault.bit) | fault.value << fault.bit
+        return word
+
+    def write(self, address, word):
+        cell = self.cell(address)
+        fault = self.fault
+        if fault and cell == fault.address:
+            rises = ~self.words[cell] & word
+            if fault.kind == FAULT_TRANSITION and rises >> fault.bit & 1:
+                word &= ~(1 << fault.bit)
+            if fault.kind == FAULT_COUPLING and rises >> fault.bit & 1:
+                word |= 1 << (fault.bit + 1)
+        self.words[cell] = word & self.mask
+
+
+def march(macros, backgrounds=(SOLID, CHECKERBOARD), limit=None):
+    """One run on all macros at once, or its first limit operations: the fail flags and the first failing read
+    as (macro, address, lowest failing bit, element, background), or None."""
+    flags = 0
+    first = None
+    count = 0
+    for background in backgrounds:
+        for element, (order, operations) in enumerate(MARCH_ELEMENTS):
+            addresses = range(MACRO_WORDS) if order > 0 else range(MACRO_WORDS - 1, -1, -1)
+            for address in addresses:
+                for is_read, complement in operations:
+                    if limit is not None and count == limit:
+                        return flags, first
+                    count += 1
+                    differences = {}
+                    for number, macro in enumerate(macros):
+                        expected = background_word(macro.width, address, background)
+                        if complement:
+                            expected ^= macro.mask
+                        if not is_read:
+                            macro.write(address, expected)
+                            continue
+                        difference = macro.read(address) ^ expected
+                        if difference:
+                            flags |= 1 << number
+                            differences[number] = difference
+                    if differences and first is None:
+                        # the lowest macro number, with the lowest bit that fails in any macro of its type
+                        number = min(differences)
+                        group = macro_type(number)
+                        combined = 0
+                        for other, difference in differences.items():
+                            if macro_type(other) == group:
+                                combined |= difference
+                        bit = (combined & -combined).bit_length() - 1
+                        first = (number, address, bit, element, background)
+    return flags, first
+
+
+def macro_type(number):
+    """Data banks, the link RAM and the range tables, by macro number."""
+    if number < 8:
+        return 0
+    if number == 8:
+        return 1
+    return 2
+
+
+def mbist_fail_word(first):
+    if first is None:
+        return 0
+    number, address, bit, element, background = first
+    return address | bit << 8 | number << 16 | element << 20 | background << 24 | 1 << 31
+
+
+def mbist_status_word(flags, done=True):
+    return (MBIST_DONE if done else MBIST_BUSY) | (MBIST_ANY_FAIL if flags else 0) | flags << MBIST_FLAGS_SHIFT
+
+
+def range_location(channel, profile, index):
+    """Range-table macro, word address and lane of a range entry."""
+    macro = RANGE_MACROS[channel >> 1]
+    return macro, (channel & 1) << 7 | profile << 4 | index >> 2, index & 3
+
+
 # queues
 
 class Frame:
@@ -311,6 +474,8 @@ class CwbModel:
         self.ranges = [[[None] * RANGES for _ in range(PROFILES)] for _ in range(CHANNELS)]
         self.auto_credit = [False] * CHANNELS
         self.clock_select = 0
+        self.macros = [Macro(width) for width in MACRO_WIDTHS]
+        self.mbist_running = False
         self.cw = [[[]] for _ in range(CHANNELS)]
         self.ncp = [[[]] for _ in range(CHANNELS)]
         self.decisions = []
@@ -332,11 +497,17 @@ class CwbModel:
         self.codewords = [0] * CHANNELS
         self.last_channel = CHANNELS - 1
         self.last_profile = [PROFILES - 1] * CHANNELS
+        self.mbist_status = 0
+        self.mbist_fail = 0
 
     # reset and segments
 
     def reset(self, kind):
-        """kind 1 core, 2 control, 3 clock (both)."""
+        """kind 1 core, 2 control, 3 clock (both). A core or clock reset stops a self-test run, and the range
+        tables are then left partly written."""
+        if kind in (1, 3) and self.mbist_running:
+            self.mbist_running = False
+            self.ranges = [[[None] * RANGES for _ in range(PROFILES)] for _ in range(CHANNELS)]
         if kind in (1, 3):
             self.reset_core()
         if kind in (2, 3):
@@ -401,6 +572,10 @@ class CwbModel:
             return self.position[c]
         if 0x0050 <= address < 0x0060:
             return self.codewords[c] & 0xFFFFFFFF
+        if address == MBIST_STATUS:
+            return self.mbist_status
+        if address == MBIST_FAIL:
+            return self.mbist_fail
         return 0
 
     @staticmethod
@@ -412,6 +587,8 @@ class CwbModel:
         return all(q.total_bytes() == 0 for q in self.queues)
 
     def status(self):
+        if self.mbist_running:
+            return (self.clock_select << 2) | 1 << 4
         idle = self.idle()
         switch_ready = idle and self.credit == self.credit_init
         return idle | (switch_ready << 1) | (self.clock_select << 2)
@@ -424,6 +601,72 @@ class CwbModel:
 
     def buffer_cells(self):
         return sum(q.cells() for q in self.queues)
+
+    # memory self-test
+
+    def memory_fault(self, number=None, fault=None):
+        """One faulty macro at a time, or none."""
+        for macro in self.macros:
+            macro.fault = None
+        if number is not None:
+            self.macros[number].fault = fault
+
+    def mbist_request(self):
+        """A request clears the results. It starts a run only with STATUS.switch_ready at 1 and CONTROL.enable at
+        0, and is refused otherwise. Returns whether it started a run; one made during a run is ignored."""
+        if self.mbist_running:
+            return True
+        self.mbist_fail = 0
+        ready = self.idle() and self.open_frame is None and self.credit == self.credit_init
+        if not ready or self.enable:
+            self.mbist_status = MBIST_REFUSED
+            return False
+        self.mbist_running = True
+        self.mbist_status = MBIST_BUSY
+        return True
+
+    def mbist_switch(self):
+        if self.mbist_running:
+            self.mbist_status |= MBIST_SWITCHED
+
+    def mbist_progress(self, operations):
+        """MBIST_STATUS and MBIST_FAIL during a run, after that many operations."""
+        macros = []
+        for macro in self.macros:
+            copy = Macro(macro.width)
+            copy.words = list(macro.words)
+            copy.fault = macro.fault
+            macros.append(copy)
+        self.load_range_macros(macros)
+        flags, first = march(macros, limit=operations)
+        status = mbist_status_word(flags, done=False) | self.mbist_status & MBIST_SWITCHED
+        return status, mbist_fail_word(first)
+
+    def load_range_macros(self, macros):
+        for channel in range(CHANNELS):
+            for profile in range(PROFILES):
+                for index in range(RANGES):
+                    number, word, lane = range_location(channel, profile, index)
+                    entry = self.ranges[channel][profile][index] or 0
+                    words = macros[number].words
+                    words[word] = words[word] & ~(0xFFFFFFFF << 32 * lane) | entry << 32 * lane
+
+    def mbist_finish(self):
+        """The run's outcome. The core then stands as after a core reset, and the range tables hold what the
+        run left in their macros."""
+        self.load_range_macros(self.macros)
+        flags, first = march(self.macros)
+        switched = self.mbist_status & MBIST_SWITCHED
+        self.mbist_running = False
+        self.reset_core()
+        self.mbist_status = mbist_status_word(flags) | switched
+        self.mbist_fail = mbist_fail_word(first)
+        for channel in range(CHANNELS):
+            for profile in range(PROFILES):
+                for index in range(RANGES):
+                    number, word, lane = range_location(channel, profile, index)
+                    self.ranges[channel][profile][index] = self.macros[number].words[word] >> 32 * lane & 0xFFFFFFFF
+        return flags, first
 
     # ingress and credits
 
@@ -623,10 +866,103 @@ def check_packer():
     assert (rest.start, rest.cbytes, rest.dbytes, rest.pointer_valid, rest.pointer) == (314, 739, 978, True, 639)
 
 
+def mbist_with(faults, backgrounds=(SOLID, CHECKERBOARD), seed=None):
+    """A run on fresh macros with faults as {macro number: fault}, from zeros or from random contents."""
+    macros = [Macro(width) for width in MACRO_WIDTHS]
+    if seed is not None:
+        generator = random.Random(seed)
+        for macro in macros:
+            macro.words = [generator.getrandbits(macro.width) for _ in range(MACRO_WORDS)]
+    for number, fault in faults.items():
+        macros[number].fault = fault
+    flags, first = march(macros, backgrounds)
+    return flags, first, macros
+
+
+def check_mbist():
+    assert MBIST_OPERATIONS == 5120 and MBIST_RUN_CYCLES == 5130, "run length"
+    assert background_word(8, 0, CHECKERBOARD) == 0b10101010 and background_word(8, 3, CHECKERBOARD) == 0b01010101
+
+    # a clean run passes and leaves the checkerboard in every word
+    flags, first, macros = mbist_with({}, seed=3)
+    assert flags == 0 and first is None and mbist_fail_word(first) == 0
+    assert mbist_status_word(flags) == MBIST_DONE
+    for macro in macros:
+        assert all(word == background_word(macro.width, a, CHECKERBOARD) for a, word in enumerate(macro.words))
+
+    # each fault gives its macro's flag alone and the first failing read derived by hand
+    expected = [
+        (3, MemoryFault(FAULT_STUCK, 7, bit=5, value=1), (3, 7, 5, 1, SOLID)),
+        (3, MemoryFault(FAULT_STUCK, 7, bit=5, value=0), (3, 7, 5, 2, SOLID)),
+        (8, MemoryFault(FAULT_TRANSITION, 200, bit=9), (8, 200, 9, 2, SOLID)),
+        (10, MemoryFault(FAULT_DECODER, 10, other=20), (10, 20, 0, 1, SOLID)),
+        (10, MemoryFault(FAULT_DECODER, 20, other=10), (10, 20, 0, 1, SOLID)),
+        # bit 6 of word 9 is 1 in the checkerboard, so it rises in element 0 and bit 7 fails the read of
+        # element 1; bit 6 of word 8 is 0 and rises in element 1 instead
+        (0, MemoryFault(FAULT_COUPLING, 9, bit=6), (0, 9, 7, 1, CHECKERBOARD)),
+        (0, MemoryFault(FAULT_COUPLING, 8, bit=6), (0, 8, 7, 2, CHECKERBOARD)),
+    ]
+    for number, fault, first_fail in expected:
+        for seed in (None, 5):
+            flags, first, _ = mbist_with({number: fault}, seed=seed)
+            assert flags == 1 << number and first == first_fail, f"fault {fault.kind} on macro {number}: {first}"
+
+    # the coupling within a word escapes the solid background
+    for number in (0, LINK_MACRO, RANGE_MACROS[1]):
+        for bit in (0, 13, MACRO_WIDTHS[number] - 2):
+            fault = MemoryFault(FAULT_COUPLING, 77, bit=bit)
+            assert mbist_with({number: fault}, backgrounds=(SOLID,))[:2] == (0, None), "solid sees the coupling"
+            flags, first, _ = mbist_with({number: fault})
+            assert flags == 1 << number and first[4] == CHECKERBOARD and first[2] == bit + 1
+
+    # two macros failing on the same read: the lower number is recorded, and both flags are set
+    fault = MemoryFault(FAULT_STUCK, 40, bit=3, value=1)
+    flags, first, _ = mbist_with({9: fault, 2: MemoryFault(FAULT_STUCK, 40, bit=60, value=1)})
+    assert flags == (1 << 9) | (1 << 2) and first == (2, 40, 60, 1, SOLID)
+    # two data banks failing on the same read: the lower bank, with the lowest bit of either
+    flags, first, _ = mbist_with({2: MemoryFault(FAULT_STUCK, 40, bit=60, value=1),
+                                  5: MemoryFault(FAULT_STUCK, 40, bit=7, value=1)})
+    assert flags == (1 << 2) | (1 << 5) and first == (2, 40, 7, 1, SOLID)
+    # an earlier read wins over a lower macro number
+    flags, first, _ = mbist_with({9: fault, 2: MemoryFault(FAULT_STUCK, 41, bit=0, value=1)})
+    assert first == (9, 40, 3, 1, SOLID)
+    assert mbist_fail_word((9, 40, 3, 1, SOLID)) == 0x8019_0328
+    assert mbist_status_word(1 << 9) == MBIST_DONE | MBIST_ANY_FAIL | 1 << 25
+
+    # the model's registers through a run, a refusal and a core reset in mid-run
+    # the model's registers through a run, the run so far, refusals and a core reset in mid-run
+    model = CwbModel()
+    model.write(RANGE_BASE + 4 * (64 * 8 * 2 + 5), 0x1234)
+    model.memory_fault(8, MemoryFault(FAULT_STUCK, 3, bit=4, value=1))
+    assert model.mbist_request()
+    assert model.read(MBIST_STATUS) == MBIST_BUSY and model.read(0x0004) & 0x1F == 0x10
+    # the stuck bit fails the read of address 3 in element 1, operation 256 + 2 x 3 + 1
+    assert model.mbist_progress(262) == (MBIST_BUSY, 0)
+    assert model.mbist_progress(263) == (MBIST_BUSY | MBIST_ANY_FAIL | 1 << 24, 0x8018_0403)
+    model.mbist_switch()
+    model.mbist_finish()
+    assert model.read(MBIST_STATUS) == MBIST_DONE | MBIST_ANY_FAIL | MBIST_SWITCHED | 1 << 24
+    assert model.read(MBIST_FAIL) == 0x8018_0403
+    # entry (2, 0, 5) is lane 1 of word 1 in range-table RAM 1, and (3, 1, 8) lane 0 of word 146
+    assert model.read(RANGE_BASE + 4 * (64 * 8 * 2 + 5)) == 0x55555555
+    assert model.read(RANGE_BASE + 4 * (64 * 8 * 3 + 64 + 8)) == 0xAAAAAAAA
+    model.memory_fault()
+    model.write(0x0008, 1)
+    assert not model.mbist_request() and model.read(MBIST_STATUS) == MBIST_REFUSED and model.read(MBIST_FAIL) == 0
+    model.write(0x0008, 0)
+    model.credit_pulse(1)
+    assert not model.mbist_request()
+    model.write(0x0010, 4)
+    assert model.mbist_request() and model.mbist_request()
+    model.reset(1)
+    assert model.read(MBIST_STATUS) == 0 and model.ranges[0][0][0] is None
+
+
 def self_test(corrupt_bit=None):
     errors = []
     check_bch_generator()
     check_packer()
+    check_mbist()
     generator = random.Random(1)
     for dbytes in (FULL_BYTES, 1, 777, 1778):
         data = generator.randbytes(dbytes)

@@ -35,6 +35,18 @@ Cases:
   registers       reset values, in_room at the reset CELL_LIMIT, read and write of every register, partial write
                   strobes, counter saturation, unmapped addresses with write data behind and ahead of the address
                   and held responses, range table lanes, a write offered while a read is pending
+  mbist_full      memory self-test in full mode: writes that request nothing, a run measured against the model's
+                  length with registers read, range accesses refused and a second request ignored during it, a
+                  credit pulse lost on the edge before the counters load, the checkerboard left in the range
+                  tables, then the tables written again and traffic as after a core reset
+  mbist_reduced   a measured run in reduced mode with a credit pulse counted on the edge that loads the counters,
+                  and a run during which clk_sel returns to full mode, which sets MBIST_STATUS.switched
+  mbist_faults    a stuck-at, a transition, an address decoder and a coupling fault in a data bank, the link RAM
+                  and a range table, each run with its fault alone, the run so far read in its middle, the fail
+                  flag and the first-fail record checked against the model; then a clean run
+  mbist_interlocks requests refused with cells queued, with CONTROL.enable at 1, with a credit owed and with a frame
+                  arriving; a refused request clearing the record of the run before it; a core reset, a control
+                  reset and clk_rst_n in the middle of a run, and a core reset in the pending cycles
 
 How the cases use the commands:
   - Expected results do not depend on timing. Queues are loaded with CONTROL.enable = 0 wherever the commit rule
@@ -60,6 +72,14 @@ How the cases use the commands:
     that the reset loses is left out of the model.
   - Each round ends with a read of the pulsed channel's CREDIT and a read-back of the register or range entry
     that the placed AXI command used, so a write shows whether it was applied whole or not at all.
+  - A 0x0C requests a memory self-test run (MBIST_CONTROL.start), and the 0x0D that follows waits for its end.
+    The model decides from its own state whether the request starts a run or is refused, and the case states
+    which one it expects. A run is asked for only with the block settled, CONTROL.enable at 0 and every credit
+    returned, and a refused request only with work in hand. arg32 of both carries the model's run length, or the
+    pending cycles of a refused request for the 0x0D.
+  - A memory fault (setting 12) stays in its macro's simulation model until it is cleared, and only one run is
+    made while it is set. A credit pulse placed in a run (setting 13) is counted by the model only from the edge
+    at which the counters load after the run.
 """
 
 import pathlib
@@ -68,7 +88,10 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from cwb_model import (  # noqa: E402
-    CELL_BYTES, CHANNELS, FULL_BYTES, PROFILES, RANGE_BASE, CwbModel, range_entry,
+    CELL_BYTES, CHANNELS, FAULT_COUPLING, FAULT_DECODER, FAULT_STUCK, FAULT_TRANSITION, FULL_BYTES, LINK_MACRO,
+    MACRO_WIDTHS, MBIST_CONTROL, MBIST_CREDIT_LOAD_EDGE, MBIST_FAIL, MBIST_FIRST_OPERATION_EDGE,
+    MBIST_PENDING_CYCLES, MBIST_RUN_CYCLES, MBIST_STATUS, PROFILES, RANGE_BASE, RANGE_MACROS, CHECKERBOARD, CwbModel,
+    MemoryFault, range_entry,
 )
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -89,6 +112,8 @@ OP_MARK = 0x08
 OP_RESET = 0x09
 OP_SWITCH = 0x0A
 OP_SEGMENT = 0x0B
+OP_MBIST_REQUEST = 0x0C
+OP_MBIST_WAIT = 0x0D
 OP_END = 0x00
 
 SET_CREDIT_RETURN = 1
@@ -102,11 +127,24 @@ SET_CREDIT_LATER = 8
 SET_AXI_TIMING = 9
 SET_WRITE_BEHIND_READ = 10
 SET_RELEASE = 11
+SET_MEMORY_FAULT = 12
+SET_RUN_PULSE = 13
 CREDIT_RETURN_OFF = 0xFFFFFF
 
 # arg8 of an AXI command: SLVERR expected, and taken by the reset before it (setting 11)
 EXPECT_ERROR = 0b01
 MARKED = 0b10
+
+# arg8 of a self-test request, and of its wait
+REQUEST_BACKGROUND = 0b001
+REQUEST_REFUSED = 0b010
+REQUEST_IN_RUN = 0b100
+WAIT_REFUSED = 0b01
+WAIT_MEASURED = 0b10
+
+# arg8 of a switch
+SWITCH_OFFER = 0b010
+SWITCH_IN_RUN = 0b100
 
 RESET_CORE = 1
 RESET_CTL = 2
@@ -159,6 +197,8 @@ class Case:
         self.credit_delay = [CREDIT_RETURN_OFF] * CHANNELS
         self.cycles = 0
         self.pulse_after_reset = 0
+        self.refusal = False
+        self.run_pulse = None
         for c in range(CHANNELS):
             self.setting(SET_CREDIT_RETURN, (c << 24) | CREDIT_RETURN_OFF)
 
@@ -353,11 +393,91 @@ class Case:
                   data64=0xFFFFFFFF)
         self.cycles += 12
 
-    def switch(self, select, offer=True):
+    def switch(self, select, offer=True, in_run=False):
+        """in_run: during a self-test run, without waiting for STATUS.switch_ready, which stays 0 then."""
         self.open_segment()
         self.model.clock_select = select
-        self.emit(OP_SWITCH, arg8=select | (int(offer) << 1))
+        if in_run:
+            self.model.mbist_switch()
+        self.emit(OP_SWITCH, arg8=select | (SWITCH_OFFER if offer else 0) | (SWITCH_IN_RUN if in_run else 0))
         self.cycles += 60
+
+    # memory self-test
+
+    def mbist_request(self, refused=False, background=False):
+        """A request that starts a run, or one refused after its pending cycles because STATUS.switch_ready is 0 or
+        CONTROL.enable is 1. A run ends at the next mbist_wait, or at a core or clock reset. background: the
+        case goes on with its next commands while the write is under way."""
+        self.drain_if_enabled()
+        if self.model.mbist_request() == refused:
+            raise ValueError(f"{self.name}: the model {'takes' if refused else 'refuses'} a self-test request")
+        self.refusal = refused
+        flags = (REQUEST_REFUSED if refused else 0) | (REQUEST_BACKGROUND if background else 0)
+        self.emit(OP_MBIST_REQUEST, arg8=flags, arg32=MBIST_RUN_CYCLES)
+        self.cycles += 12
+
+    def mbist_ignored(self):
+        if not self.model.mbist_running:
+            raise ValueError(f"{self.name}: a request is ignored only during a run")
+        self.model.mbist_request()
+        self.emit(OP_MBIST_REQUEST, arg8=REQUEST_IN_RUN)
+        self.cycles += 12
+
+    def mbist_pulse(self, channel, edge):
+        """One cw_credit pulse sampled on this clk_core edge of the next run, counted only from the edge at which
+        the counters are loaded after it."""
+        self.run_pulse = (channel, edge >= MBIST_CREDIT_LOAD_EDGE)
+        self.setting(SET_RUN_PULSE, channel << 24 | edge)
+
+    def mbist_so_far(self, cycles):
+        """MBIST_STATUS and MBIST_FAIL after a wait into a run. The reads land some cycles after the wait, so
+        the values must hold over that spread."""
+        self.wait(cycles)
+        values = self.model.mbist_progress(max(0, cycles - MBIST_FIRST_OPERATION_EDGE))
+        if values != self.model.mbist_progress(cycles + 80):
+            raise ValueError(f"{self.name}: the run so far changes within the spread of the reads")
+        status, fail = values
+        self.emit(OP_READ, arg16=MBIST_STATUS, arg32=status, data64=0xFFFFFFFF)
+        self.emit(OP_READ, arg16=MBIST_FAIL, arg32=fail, data64=0xFFFFFFFF)
+        self.cycles += 24
+
+    def mbist_wait(self, measured=True):
+        """The end of a refused request's pending cycles, or of a run. A measured run is checked against the
+        model's run length."""
+        if self.refusal:
+            self.emit(OP_MBIST_WAIT, arg8=WAIT_REFUSED, arg32=MBIST_PENDING_CYCLES, data64=400)
+            self.cycles += 80
+            return None
+        flags, first = self.model.mbist_finish()
+        if self.run_pulse is not None:
+            channel, counted = self.run_pulse
+            if counted:
+                self.model.credit_pulse(1 << channel)
+            self.run_pulse = None
+        self.emit(OP_MBIST_WAIT, arg8=WAIT_MEASURED if measured else 0, arg32=MBIST_RUN_CYCLES,
+                  data64=3 * MBIST_RUN_CYCLES + 2000)
+        self.cycles += MBIST_RUN_CYCLES + 100
+        return flags, first
+
+    def memory_fault(self, number, kind, address, bit=0, value=0, other=0):
+        """A fault in the simulation model of one macro, until clear_fault."""
+        if kind == FAULT_COUPLING and bit + 1 >= MACRO_WIDTHS[number] or bit >= MACRO_WIDTHS[number]:
+            raise ValueError(f"{self.name}: bit {bit} is outside macro {number}")
+        self.model.memory_fault(number, MemoryFault(kind, address, bit=bit, value=value, other=other))
+        self.setting(SET_MEMORY_FAULT, number | kind << 4 | value << 7 | address << 8 | other << 16 | bit << 24)
+
+    def clear_fault(self):
+        self.model.memory_fault()
+        self.setting(SET_MEMORY_FAULT, 0)
+
+    def refused_write(self, address, data):
+        """A range write that the core answers with SLVERR and does not apply."""
+        self.emit(OP_WRITE, arg8=EXPECT_ERROR, arg16=address, arg32=data)
+        self.cycles += 12
+
+    def refused_read(self, address):
+        self.emit(OP_READ, arg8=EXPECT_ERROR, arg16=address, arg32=0, data64=0xFFFFFFFF)
+        self.cycles += 12
 
     # output
 
@@ -1128,6 +1248,285 @@ def case_registers():
     return case
 
 
+# memory self-test
+
+MBIST_SYMBOL_0 = [(32, 0), (3000, 10), (32, 0)]
+MBIST_SYMBOL_1 = [(20, 0), (1500, 12), (60, 0), (1500, 8)]
+MBIST_SYMBOL_2 = [(40, 0), (2800, 11), (40, 0)]
+
+# one fault of each class in a data bank, the link RAM and a range table, as
+# (macro, kind, address, bit, stuck value, other address)
+MBIST_FAULTS = [
+    (2, FAULT_STUCK, 0x5C, 37, 1, 0),
+    (LINK_MACRO, FAULT_STUCK, 0xE1, 0, 0, 0),
+    (RANGE_MACROS[1], FAULT_STUCK, 0x03, 127, 1, 0),
+    (5, FAULT_TRANSITION, 0x80, 63, 0, 0),
+    (LINK_MACRO, FAULT_TRANSITION, 0x00, 17, 0, 0),
+    (RANGE_MACROS[0], FAULT_TRANSITION, 0xFF, 64, 0, 0),
+    (0, FAULT_DECODER, 0x12, 0, 0, 0x34),
+    (LINK_MACRO, FAULT_DECODER, 0xC8, 0, 0, 0x07),
+    (RANGE_MACROS[1], FAULT_DECODER, 0x41, 0, 0, 0x40),
+    (7, FAULT_COUPLING, 0x2A, 10, 0, 0),
+    (LINK_MACRO, FAULT_COUPLING, 0x99, 30, 0, 0),
+    (RANGE_MACROS[0], FAULT_COUPLING, 0x7E, 100, 0, 0),
+]
+
+
+def mbist_results(case):
+    case.read(MBIST_STATUS)
+    case.read(MBIST_FAIL)
+
+
+def case_mbist_full():
+    case = Case("mbist_full")
+    case.program(0, 0, MBIST_SYMBOL_0)
+    case.program(2, 5, MBIST_SYMBOL_1)
+    for c in (0, 2):
+        case.credit_return(c, 40)
+    mbist_results(case)
+
+    # writes that request nothing: bit 0 clear, or its byte strobe low
+    case.write(MBIST_CONTROL, 0xFFFFFFFE)
+    case.write(MBIST_CONTROL, 0x1, strobe=0b1110)
+    case.wait(16)
+    mbist_results(case)
+    case.read(MBIST_CONTROL)
+
+    # traffic ahead of the run
+    case.frames(0, 0, [1500, 700])
+    case.frames(2, 5, [900, 64])
+    case.enable()
+    case.settle()
+    case.read(codewords(0))
+    case.read(position(2), 0x1FFF)
+
+    # The control port during a run: registers served, range accesses refused and a second request ignored.
+    # A credit pulse on the edge before the counters load is lost.
+    case.enable(False)
+    case.mbist_pulse(0, MBIST_CREDIT_LOAD_EDGE - 1)
+    case.mbist_request()
+    case.wait(24)
+    case.read(MBIST_STATUS)
+    case.read(STATUS, 0x1F)
+    case.read(CONTROL, 0x1)
+    case.read(cell_limit(2), 0x1FF)
+    case.read(0x0000)
+    case.mbist_ignored()
+    case.refused_write(range_address(0, 0, 1), 0x0001_0123)
+    case.refused_read(range_address(2, 5, 0))
+    mbist_results(case)
+    case.mbist_wait()
+    mbist_results(case)
+    case.read(STATUS, 0x1F)
+    for c in range(CHANNELS):
+        case.read(credit(c), 0xFF)
+        case.read(position(c), 0x1FFF)
+        case.read(codewords(c))
+
+    # the run leaves the checkerboard in both range tables, where the refused write went too
+    for c, p, r in ((0, 0, 1), (2, 5, 0), (1, 7, 63), (3, 0, 6), (0, 3, 4), (2, 0, 33)):
+        case.read(range_address(c, p, r))
+
+    # the tables written again, and traffic as after a core reset
+    case.program(0, 0, MBIST_SYMBOL_0)
+    case.program(2, 5, MBIST_SYMBOL_1)
+    for r in range(4):
+        case.read(range_address(2, 5, r))
+    case.frames(0, 0, [1200, 900])
+    case.frames(2, 5, [333])
+    case.enable()
+    case.settle()
+    for c in (0, 2):
+        case.read(codewords(c))
+        case.read(position(c), 0x1FFF)
+        case.read(credit(c), 0xFF)
+    mbist_results(case)
+    return case
+
+
+def case_mbist_reduced():
+    case = Case("mbist_reduced")
+    case.program(1, 2, MBIST_SYMBOL_2)
+    case.credit_return(1, 30)
+    case.switch(1, offer=False)
+    case.enable()
+    case.frames(1, 2, [800])
+    case.settle()
+
+    # a run in reduced mode, after which a credit pulse on the edge that loads the counters is counted
+    case.enable(False)
+    case.mbist_pulse(1, MBIST_CREDIT_LOAD_EDGE)
+    case.mbist_request()
+    case.wait(16)
+    case.read(MBIST_STATUS)
+    case.read(STATUS, 0x1F)
+    case.mbist_wait()
+    mbist_results(case)
+    case.read(STATUS, 0x1F)
+    case.read(credit(1), 0xFF)
+    case.read(range_address(1, 2, 0))
+    case.read(range_address(3, 7, 61))
+    case.set_credit(1, 4)
+
+    # clk_sel back to full mode in the middle of a run, without waiting for switch_ready
+    case.mbist_request()
+    case.wait(1500)
+    case.read(STATUS, 0x1F)
+    case.switch(0, offer=False, in_run=True)
+    case.read(STATUS, 0x1F)
+    case.read(MBIST_STATUS)
+    case.mbist_wait(measured=False)
+    mbist_results(case)
+    case.read(STATUS, 0x1F)
+
+    case.program(1, 2, MBIST_SYMBOL_2)
+    case.frames(1, 2, [1779, 250])
+    case.enable()
+    case.settle()
+    case.read(codewords(1))
+    case.read(position(1), 0x1FFF)
+    return case
+
+
+def case_mbist_faults():
+    case = Case("mbist_faults")
+    for number, kind, address, bit, value, other in MBIST_FAULTS:
+        case.memory_fault(number, kind, address, bit=bit, value=value, other=other)
+        case.mbist_request()
+        case.mbist_so_far(1800)
+        flags, first = case.mbist_wait()
+        if flags != 1 << number or first[0] != number:
+            raise ValueError(f"mbist_faults: fault {kind} in macro {number} gives flags {flags:x}, first {first}")
+        if kind == FAULT_COUPLING and first[4] != CHECKERBOARD:
+            raise ValueError("mbist_faults: a coupling fault found in the solid background")
+        mbist_results(case)
+        case.clear_fault()
+
+    # a clean run clears the last record
+    case.mbist_request()
+    case.mbist_wait()
+    mbist_results(case)
+    case.program(3, 4, MBIST_SYMBOL_1)
+    case.credit_return(3, 30)
+    case.frames(3, 4, [600, 1400])
+    case.enable()
+    case.settle()
+    case.read(codewords(3))
+    return case
+
+
+def case_mbist_interlocks():
+    case = Case("mbist_interlocks")
+    case.program(3, 1, MBIST_SYMBOL_0)
+    case.credit_return(3, 30)
+
+    # refused with cells queued, and in_room unchanged through the pending cycles
+    case.frames(3, 1, [1200, 300])
+    case.expect_room(range(CHANNELS))
+    case.mbist_request(refused=True)
+    case.mbist_wait()
+    mbist_results(case)
+    case.expect_room([])
+
+    # refused with CONTROL.enable at 1, and with a credit owed by the symbol mapper
+    case.enable()
+    case.settle()
+    case.mbist_request(refused=True)
+    case.mbist_wait()
+    mbist_results(case)
+    case.credit_return(3, CREDIT_RETURN_OFF)
+    case.frames(3, 1, [200])
+    case.settle()
+    case.enable(False)
+    case.mbist_request(refused=True)
+    case.mbist_wait()
+    mbist_results(case)
+    case.credit_pulse(0b1000)
+    case.wait(8)
+    case.credit_return(3, 30)
+
+    # refused with a frame arriving, its beats offered across the pending cycles
+    frame = case.payload(1000)
+    case.frame(3, 1, frame[:8], end=False)
+    case.mbist_request(refused=True, background=True)
+    case.frame(3, 1, frame[8:], begin=False)
+    case.mbist_wait()
+    mbist_results(case)
+    case.enable()
+    case.settle()
+    case.read(codewords(3))
+    case.read(position(3), 0x1FFF)
+
+    # a refused request clears the record of the run before it
+    case.enable(False)
+    case.memory_fault(4, FAULT_STUCK, 0x66, bit=9, value=1)
+    case.mbist_request()
+    case.mbist_wait()
+    mbist_results(case)
+    case.clear_fault()
+    case.enable()
+    case.mbist_request(refused=True)
+    case.mbist_wait()
+    mbist_results(case)
+    case.program(3, 1, MBIST_SYMBOL_0)
+
+    # a core reset stops a run and clears its results
+    case.enable(False)
+    case.mbist_request()
+    case.wait(1500)
+    case.reset(RESET_CORE, 24)
+    mbist_results(case)
+    case.program(3, 1, MBIST_SYMBOL_0)
+    case.frames(3, 1, [1779, 400])
+    case.enable()
+    case.settle()
+    case.read(codewords(3))
+    case.read(position(3), 0x1FFF)
+    case.read(credit(3), 0xFF)
+
+    # a control reset does not, and the run keeps its results
+    case.enable(False)
+    case.mbist_request()
+    case.wait(1200)
+    case.reset(RESET_CTL, 20)
+    case.mbist_wait()
+    mbist_results(case)
+    case.read(CONTROL, 0x1)
+    case.read(credit_init(3), 0xFF)
+    case.read(range_address(3, 1, 2))
+    case.program(3, 1, MBIST_SYMBOL_0)
+    case.enable()
+    case.frames(3, 1, [500])
+    case.settle()
+    case.read(codewords(3))
+
+    # clk_rst_n stops a run as a core reset does
+    case.enable(False)
+    case.mbist_request()
+    case.wait(2500)
+    case.reset(RESET_CLK, 30)
+    mbist_results(case)
+    case.read(STATUS, 0x1F)
+    case.program(3, 1, MBIST_SYMBOL_0)
+    case.enable()
+    case.frames(3, 1, [700])
+    case.settle()
+    case.read(codewords(3))
+    case.read(position(3), 0x1FFF)
+
+    # a core reset right after the write response meets the request in its pending cycles
+    case.enable(False)
+    case.mbist_request()
+    case.reset(RESET_CORE, 24)
+    mbist_results(case)
+    case.program(3, 1, MBIST_SYMBOL_0)
+    case.frames(3, 1, [300])
+    case.enable()
+    case.settle()
+    case.read(codewords(3))
+    return case
+
+
 CASES = [
     case_workload,
     case_shortening,
@@ -1141,6 +1540,10 @@ CASES = [
     case_reset_clk,
     case_clock_switch,
     case_registers,
+    case_mbist_full,
+    case_mbist_reduced,
+    case_mbist_faults,
+    case_mbist_interlocks,
 ]
 
 

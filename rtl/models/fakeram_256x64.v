@@ -17,6 +17,32 @@ module fakeram_256x64 (
   reg [63:0] mem [0:255];
 
   // read before write, whole-word write, output held while ce_in is low
+`ifdef CWB_MEMORY_FAULTS
+  // the testbench's fault acts only on the instance that it names, and the others run as below
+  integer fault_id;
+  reg [7:0] fault_cell;
+  reg [127:0] fault_read;
+  reg [127:0] fault_write;
+
+  initial fault_id = cwb_memory_fault::enrol($sformatf("%m"));
+
+  always @(posedge clk) begin
+    if (ce_in && fault_id != cwb_memory_fault::target) begin
+      rd_out <= mem[addr_in];
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+    end else if (ce_in) begin
+      fault_cell = cwb_memory_fault::location(fault_id, addr_in);
+      fault_read = cwb_memory_fault::observed(fault_id, fault_cell, {64'd0, mem[fault_cell]});
+      fault_write = cwb_memory_fault::stored(fault_id, fault_cell, {64'd0, mem[fault_cell]}, {64'd0, wd_in});
+      rd_out <= fault_read[63:0];
+      if (we_in) begin
+        mem[fault_cell] <= fault_write[63:0];
+      end
+    end
+  end
+`else
   always @(posedge clk) begin
     if (ce_in) begin
       rd_out <= mem[addr_in];
@@ -25,5 +51,6 @@ module fakeram_256x64 (
       end
     end
   end
+`endif
 
 endmodule

@@ -22,7 +22,8 @@ out=${BUILD_DIR:-$root/build}/bench_x
 mkdir -p "$out"
 log=$out/$case_name.log
 
-# the bench, the design's files and the cell and memory models, as design.json lists them
+# the bench's defines, then the bench, the design's files and the cell and memory models, as design.json
+# lists them
 top=$(python3 - "$out/files.f" <<'PY'
 import json
 import sys
@@ -31,8 +32,9 @@ design = json.load(open("design.json"))
 bench = design["bench"]
 models = [name for name in bench["files"] if name.startswith("rtl/")]
 benches = [name for name in bench["files"] if name not in models]
+defines = [f"+define+{name}" for name in bench.get("defines") or []]
 with open(sys.argv[1], "w") as listing:
-    listing.write("".join(name + "\n" for name in benches + design["files"] + models))
+    listing.write("".join(name + "\n" for name in defines + benches + design["files"] + models))
 print(bench["top"])
 PY
 )

@@ -1,0 +1,92 @@
+package cwb_memory_fault;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int NONE = 0;
+  localparam int STUCK = 1;
+  localparam int TRANSITION = 2;
+  localparam int DECODER = 3;
+  localparam int COUPLING = 4;
+
+  // every macro model enrols its hierarchical name at time 0
+  string macros[$];
+
+  int target = -1;
+  int kind = NONE;
+  logic [7:0] address = '0;
+  logic [7:0] other = '0;
+  int bit_index = 0;
+  logic value = 1'b0;
+
+  function automatic int enrol(string path);
+    macros.push_back(path);
+    return macros.size() - 1;
+  endfunction
+
+  // a netlist may escape a flattened name, so escapes and spaces are dropped before the compare
+  function automatic string plain(string path);
+    string text;
+    text = "";
+    for (int i = 0; i < path.len(); i++) begin
+      if (path[i] != "\\" && path[i] != " ") text = {text, path.substr(i, i)};
+    end
+    return text;
+  endfunction
+
+  function automatic bit names(string path, string name);
+    string full;
+    string tail;
+    full = plain(path);
+    tail = {".", name};
+    if (full.len() < tail.len()) return 1'b0;
+    return full.substr(full.len() - tail.len(), full.len() - 1) == tail;
+  endfunction
+
+  // the number of macros whose names end in name; the fault is set only when exactly one does
+  function automatic int arm(string name, int fault_kind, logic [7:0] fault_address, logic [7:0] fault_other,
+                             int fault_bit, logic fault_value);
+    int found;
+    int hits;
+    found = -1;
+    hits = 0;
+    foreach (macros[i]) begin
+      if (names(macros[i], name)) begin
+        found = i;
+        hits++;
+      end
+    end
+    if (hits == 1) begin
+      target = found;
+      kind = fault_kind;
+      address = fault_address;
+      other = fault_other;
+      bit_index = fault_bit;
+      value = fault_value;
+    end
+    return hits;
+  endfunction
+
+  function automatic void disarm();
+    target = -1;
+    kind = NONE;
+  endfunction
+
+  function automatic logic [7:0] location(int id, logic [7:0] addr);
+    if (id == target && kind == DECODER && addr == address) return other;
+    return addr;
+  endfunction
+
+  function automatic logic [127:0] observed(int id, logic [7:0] cell_address, logic [127:0] word);
+    if (id == target && kind == STUCK && cell_address == address) word[bit_index] = value;
+    return word;
+  endfunction
+
+  function automatic logic [127:0] stored(int id, logic [7:0] cell_address, logic [127:0] old, logic [127:0] word);
+    if (id == target && cell_address == address && old[bit_index] === 1'b0 && word[bit_index] === 1'b1) begin
+      if (kind == TRANSITION) word[bit_index] = 1'b0;
+      if (kind == COUPLING) word[bit_index + 1] = 1'b1;
+    end
+    return word;
+  endfunction
+
+endpackage
