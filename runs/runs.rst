@@ -57,4 +57,6 @@ stages_1    clock stages, 2.0/2.1  n/a    n/a    n/a    n/a       n/a    n/a    
 resets_1    bench, reset edges     n/a    n/a    n/a    n/a       n/a    n/a         resets_1.rst
 capture_3   unknown bits traced    n/a    n/a    n/a    n/a       n/a    n/a         capture_3.rst
 release_6   clean clone, release   +74.6  0      +12.0  n/r       0      8,993       release_6.rst
+area_1      placement, 2.2 RTL     +39.8  0      n/a    n/a       n/a    n/r         area_1.rst
+area_2      placement, 2.2 RTL     +62.7  0      n/a    n/a       n/a    n/r         area_1.rst
 ==========  =====================  =====  =====  =====  ========  =====  ==========  ================
