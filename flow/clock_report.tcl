@@ -58,6 +58,25 @@ proc tree_sinks {root stops} {
   return $sinks
 }
 
+# Latest arrival of the clock's own rising edge at a pin, over the session's scenes. With several modes
+# loaded, the latest arrival at a sink can be another mode's clock, or in capture the scan gate latch's
+# output carried down the tree as data, so the paths are read one by one.
+proc clock_arrival {pin clock} {
+  set latest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[string first " $clock ^ (clock" [$path tag]] >= 0} {
+      set arrival [sta::time_sta_ui [$path arrival]]
+      if {$latest eq "" || $arrival > $latest} {
+        set latest $arrival
+      }
+    }
+  }
+  $paths finish
+  return $latest
+}
+
 set trees [dict create \
   clk_core [tree_sinks $clock_core_root [list $clock_ctl_root]] \
   clk_ctl [tree_sinks $clock_ctl_root {}]]
@@ -70,12 +89,11 @@ dict for {tree clock} [dict get $tree_clocks $clock_report_mode] {
       incr skipped
       continue
     }
-    set pin [get_pins $name]
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-    if {$path eq "NULL" || [string first " $clock ^" [$path tag]] < 0} {
+    set arrival [clock_arrival [get_pins $name] $clock]
+    if {$arrival eq ""} {
       continue
     }
-    lappend latencies [list [sta::time_sta_ui [$path arrival]] $name]
+    lappend latencies [list $arrival $name]
   }
   set untimed [expr {[llength [dict get $trees $tree]] - $skipped - [llength $latencies]}]
   if {![llength $latencies] || $untimed} {

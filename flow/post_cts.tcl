@@ -9,10 +9,12 @@ if {[info exists ::env(ESTIMATE_HOOK)]} {
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# hold at both corners of both modes, then what setup lost to it
+# Hold at both corners of every mode, then what setup lost to it. Setup repair skips its closing pass:
+# with capture in the session that pass resized 1,380 cells on paths that met, full mode's setup at SS
+# fell by 9 ps, and the route stage did not win it back. On full and reduced alone it changed nothing.
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 detailed_placement
 check_placement -verbose
 

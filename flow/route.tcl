@@ -15,17 +15,8 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
-# scan_en switches in capture, which the flow does not time, so its tree is released from the functional
-# modes' case analysis while the slews are repaired
-foreach mode {full reduced} {
-  set_mode $mode
-  unset_case_analysis [get_ports scan_en]
-}
+# capture leaves scan_en free, so its tree's slews are repaired there
 repair_design
-foreach mode {full reduced} {
-  set_mode $mode
-  set_case_analysis 0 [get_ports scan_en]
-}
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
