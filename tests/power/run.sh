@@ -24,6 +24,7 @@ python3 scripts/sim_netlist.py "$netlist" "$out/netlist" > /dev/null || {
   exit 1
 }
 cp "$out/netlist/files.f" "$out/files.f"
+echo "$root/tb/cwb_memory_fault.sv" >> "$out/files.f"
 echo "$root/tb/cwb_tb.sv" >> "$out/files.f"
 echo "$root/tests/power/power_top.sv" >> "$out/files.f"
 
