@@ -53,7 +53,7 @@
     },
     {
       "port": "clk_scan",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -101,9 +101,9 @@
       "+case=workload +figures",
       "+case=shortening",
       "+case=long_frames,mbist_interlocks",
-      "+case=open_frame",
+      "+case=open_frame,mbist_bits",
       "+case=ncp_pointers,mbist_faults",
-      "+case=credits",
+      "+case=credits,test_mode",
       "+case=backpressure",
       "+case=reset_core",
       "+case=reset_ctl",

@@ -253,6 +253,8 @@ CHECKERBOARD = 1
 MBIST_PENDING_CYCLES = 4
 MBIST_FIRST_OPERATION_EDGE = 8
 MBIST_OPERATIONS = 2 * MACRO_WORDS * sum(len(operations) for _, operations in MARCH_ELEMENTS)
+MBIST_READS = 2 * MACRO_WORDS * sum(is_read for _, operations in MARCH_ELEMENTS for is_read, _ in operations)
+MBIST_WRITES = MBIST_OPERATIONS - MBIST_READS
 MBIST_RUN_CYCLES = MBIST_FIRST_OPERATION_EDGE + MBIST_OPERATIONS + 2
 MBIST_CREDIT_LOAD_EDGE = MBIST_RUN_CYCLES + 2
 
@@ -427,6 +429,20 @@ class Queue:
             return True, remaining
         return False, 0
 
+    def words(self, count):
+        """The frame-relative index of every 8-byte word that holds one of the next count bytes, once each."""
+        indices = []
+        head = self.head
+        for frame in self.frames:
+            end = min(len(frame.data), head + count)
+            if end > head:
+                indices += range(head // 8, (end - 1) // 8 + 1)
+            count -= end - head
+            head = 0
+            if count == 0:
+                break
+        return indices
+
     def take(self, count):
         out = bytearray()
         while len(out) < count:
@@ -476,6 +492,9 @@ class CwbModel:
         self.clock_select = 0
         self.macros = [Macro(width) for width in MACRO_WIDTHS]
         self.mbist_running = False
+        # enabled cycles of each macro: data-bank traffic and whole self-test runs
+        self.reads = [0] * len(MACRO_WIDTHS)
+        self.writes = [0] * len(MACRO_WIDTHS)
         self.cw = [[[]] for _ in range(CHANNELS)]
         self.ncp = [[[]] for _ in range(CHANNELS)]
         self.decisions = []
@@ -658,6 +677,9 @@ class CwbModel:
         flags, first = march(self.macros)
         switched = self.mbist_status & MBIST_SWITCHED
         self.mbist_running = False
+        for number in range(len(self.macros)):
+            self.reads[number] += MBIST_READS
+            self.writes[number] += MBIST_WRITES
         self.reset_core()
         self.mbist_status = mbist_status_word(flags) | switched
         self.mbist_fail = mbist_fail_word(first)
@@ -681,6 +703,8 @@ class CwbModel:
         elif self.open_queue is not queue:
             raise ValueError("beat outside a frame of this queue")
         count = nbytes if eof else 8
+        # word k of a cell goes to bank k, and a frame starts a new cell
+        self.writes[len(self.open_frame.data) // 8 % 8] += 1
         self.open_frame.data += data[:count]
         if eof:
             self.open_frame.complete = True
@@ -738,6 +762,9 @@ class CwbModel:
         decision = self.plan(channel, profile, queue.total_bytes(), queue.complete_bytes())
         taken = FULL_BYTES if decision.cbytes is None else decision.cbytes
         decision.pointer_valid, decision.pointer = queue.pointer(taken)
+        # a word that two codewords share is read for each of them
+        for word in queue.words(taken):
+            self.reads[word % 8] += 1
         data = queue.take(taken) + bytes(decision.dbytes - taken)
         self.decisions.append(decision)
 
@@ -881,6 +908,7 @@ def mbist_with(faults, backgrounds=(SOLID, CHECKERBOARD), seed=None):
 
 def check_mbist():
     assert MBIST_OPERATIONS == 5120 and MBIST_RUN_CYCLES == 5130, "run length"
+    assert MBIST_READS == MBIST_WRITES == 2560, "reads and writes of a run"
     assert background_word(8, 0, CHECKERBOARD) == 0b10101010 and background_word(8, 3, CHECKERBOARD) == 0b01010101
 
     # a clean run passes and leaves the checkerboard in every word
@@ -958,10 +986,24 @@ def check_mbist():
     assert model.read(MBIST_STATUS) == 0 and model.ranges[0][0][0] is None
 
 
+def check_words():
+    queue = Queue()
+    for size, complete in ((20, True), (100, True), (70, False)):
+        frame = Frame()
+        frame.data = bytearray(size)
+        frame.complete = complete
+        queue.frames.append(frame)
+    assert queue.words(27) == [0, 1, 2, 0]
+    queue.take(13)
+    assert queue.words(7) == [1, 2] and queue.words(10) == [1, 2, 0]
+    assert queue.words(7 + 100 + 9) == [1, 2] + list(range(13)) + [0, 1]
+
+
 def self_test(corrupt_bit=None):
     errors = []
     check_bch_generator()
     check_packer()
+    check_words()
     check_mbist()
     generator = random.Random(1)
     for dbytes in (FULL_BYTES, 1, 777, 1778):

@@ -47,6 +47,11 @@ Cases:
   mbist_interlocks requests refused with cells queued, with CONTROL.enable at 1, with a credit owed and with a frame
                   arriving; a refused request clearing the record of the run before it; a core reset, a control
                   reset and clk_rst_n in the middle of a run, and a core reset in the pending cycles
+  mbist_bits      the first-fail record's bit for a stuck bit at every position of a data bank, the link RAM and a
+                  range table word, read from MBIST_FAIL while the run goes on, each run then ended by a core reset
+  test_mode       data-bank reads and writes counted over full and shortened codewords and over a run; then test
+                  mode on clk_scan with beats and control port accesses offered, in which no macro may be enabled
+                  and a range write must not reach its table; then traffic as after power-up
 
 How the cases use the commands:
   - Expected results do not depend on timing. Queues are loaded with CONTROL.enable = 0 wherever the commit rule
@@ -80,6 +85,14 @@ How the cases use the commands:
   - A memory fault (setting 12) stays in its macro's simulation model until it is cleared, and only one run is
     made while it is set. A credit pulse placed in a run (setting 13) is counted by the model only from the edge
     at which the counters load after the run.
+  - A 0x0E enters test mode as the scan procedure of doc/integration.rst says, runs arg32 cycles of clk_scan with
+    scan_en low and leaves test mode with clk_rst_n clocked in by clk_scan pulses. The testbench offers beats
+    and control port accesses in every cycle, among them a write of data64[31:0] to the range entry at arg16.
+    The model takes it as a clock reset in which nothing reaches the macros.
+  - A 0x0F compares the reads (data64) and writes (arg32) of macro arg8 since its last 0x0F with the counts of
+    its simulation model, or with arg16 = 0 only starts the count again. It follows a 0x05 or a 0x0D, so every
+    access of the traffic before it has been made. The model counts data-bank traffic and whole runs only, so
+    the link RAM and the range tables are compared across a run alone.
 """
 
 import pathlib
@@ -90,8 +103,8 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from cwb_model import (  # noqa: E402
     CELL_BYTES, CHANNELS, FAULT_COUPLING, FAULT_DECODER, FAULT_STUCK, FAULT_TRANSITION, FULL_BYTES, LINK_MACRO,
     MACRO_WIDTHS, MBIST_CONTROL, MBIST_CREDIT_LOAD_EDGE, MBIST_FAIL, MBIST_FIRST_OPERATION_EDGE,
-    MBIST_PENDING_CYCLES, MBIST_RUN_CYCLES, MBIST_STATUS, PROFILES, RANGE_BASE, RANGE_MACROS, CHECKERBOARD, CwbModel,
-    MemoryFault, range_entry,
+    MBIST_PENDING_CYCLES, MBIST_RUN_CYCLES, MBIST_STATUS, PROFILES, RANGE_BASE, RANGE_MACROS, CHECKERBOARD, SOLID,
+    CwbModel, MemoryFault, mbist_fail_word, range_entry,
 )
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -114,6 +127,8 @@ OP_SWITCH = 0x0A
 OP_SEGMENT = 0x0B
 OP_MBIST_REQUEST = 0x0C
 OP_MBIST_WAIT = 0x0D
+OP_TEST_MODE = 0x0E
+OP_ACCESSES = 0x0F
 OP_END = 0x00
 
 SET_CREDIT_RETURN = 1
@@ -199,6 +214,7 @@ class Case:
         self.pulse_after_reset = 0
         self.refusal = False
         self.run_pulse = None
+        self.counted = [(0, 0)] * len(MACRO_WIDTHS)
         for c in range(CHANNELS):
             self.setting(SET_CREDIT_RETURN, (c << 24) | CREDIT_RETURN_OFF)
 
@@ -440,6 +456,7 @@ class Case:
         self.emit(OP_READ, arg16=MBIST_STATUS, arg32=status, data64=0xFFFFFFFF)
         self.emit(OP_READ, arg16=MBIST_FAIL, arg32=fail, data64=0xFFFFFFFF)
         self.cycles += 24
+        return values
 
     def mbist_wait(self, measured=True):
         """The end of a refused request's pending cycles, or of a run. A measured run is checked against the
@@ -470,6 +487,25 @@ class Case:
         self.model.memory_fault()
         self.setting(SET_MEMORY_FAULT, 0)
 
+    def accesses(self, macros, check=True):
+        """Reads and writes of each macro since the last call that named it, or only a new start of its count."""
+        model = self.model
+        for number in macros:
+            reads = model.reads[number] - self.counted[number][0]
+            writes = model.writes[number] - self.counted[number][1]
+            self.emit(OP_ACCESSES, arg8=number, arg16=int(check), arg32=writes, data64=reads)
+            self.counted[number] = (model.reads[number], model.writes[number])
+
+    def test_mode(self, cycles, address, data):
+        """Test mode with traffic offered, which leaves the block as a clock reset does. The range write offered in
+        it must not reach its macro."""
+        self.drain_if_enabled()
+        self.since_settle = []
+        self.segment_done = False
+        self.model.reset(RESET_CLK)
+        self.emit(OP_TEST_MODE, arg16=address, arg32=cycles, data64=data)
+        self.cycles += 10 * cycles + 100
+
     def refused_write(self, address, data):
         """A range write that the core answers with SLVERR and does not apply."""
         self.emit(OP_WRITE, arg8=EXPECT_ERROR, arg16=address, arg32=data)
@@ -485,7 +521,7 @@ class Case:
         self.emit(OP_END)
         model = self.model
         segments = len(model.cw[0])
-        boundaries = sum(1 for word in self.commands if word >> 120 in (OP_RESET, OP_SEGMENT))
+        boundaries = sum(1 for word in self.commands if word >> 120 in (OP_RESET, OP_SEGMENT, OP_TEST_MODE))
         if segments != boundaries + 1:
             raise ValueError(f"{self.name}: {segments} segments for {boundaries} boundaries")
         (CASE_DIR / f"{self.name}.cmd.memh").write_text("".join(f"{word:032x}\n" for word in self.commands))
@@ -1272,6 +1308,15 @@ MBIST_FAULTS = [
 ]
 
 
+# the first failure of the bit sweep is recorded at edge 266, and the reads follow this wait
+MBIST_BIT_WAIT = 300
+
+DATA_BANKS = range(8)
+
+# clk_scan cycles of the test-mode stretch
+TEST_MODE_CYCLES = 200
+
+
 def mbist_results(case):
     case.read(MBIST_STATUS)
     case.read(MBIST_FAIL)
@@ -1527,6 +1572,76 @@ def case_mbist_interlocks():
     return case
 
 
+def case_mbist_bits():
+    """A bit stuck at 1 in word 0 fails the first read of element 1, 256 operations into the run."""
+    case = Case("mbist_bits")
+    rounds = [(bit % 8, bit) for bit in range(64)]
+    rounds += [(LINK_MACRO, bit) for bit in range(32)]
+    rounds += [(RANGE_MACROS[bit % 2], bit) for bit in range(128)]
+    for number, bit in rounds:
+        case.memory_fault(number, FAULT_STUCK, 0x00, bit=bit, value=1)
+        case.mbist_request()
+        _, fail = case.mbist_so_far(MBIST_BIT_WAIT)
+        if fail != mbist_fail_word((number, 0x00, bit, 1, SOLID)):
+            raise ValueError(f"mbist_bits: bit {bit} of macro {number} gives MBIST_FAIL {fail:08x}")
+        case.reset(RESET_CORE, 24)
+        case.clear_fault()
+    mbist_results(case)
+    return case
+
+
+def case_test_mode():
+    case = Case("test_mode")
+    case.program(0, 0, MBIST_SYMBOL_0)
+    case.program(2, 5, MBIST_SYMBOL_1)
+    for c in (0, 2):
+        case.credit_return(c, 30)
+    case.accesses(range(len(MACRO_WIDTHS)), check=False)
+
+    # full and shortened codewords that end at many offsets inside a bank word
+    case.frames(0, 0, [1500, 700, 333, 900])
+    case.frames(2, 5, [900, 64, 2100, 77])
+    case.enable()
+    case.settle()
+    case.accesses(DATA_BANKS)
+    case.enable(False)
+    case.frames(2, 5, [1779, 1600, 3])
+    case.frames(0, 0, [5, 2500, 1])
+    case.enable()
+    case.settle()
+    case.accesses(DATA_BANKS)
+
+    # a run enables every macro once an operation
+    case.enable(False)
+    case.accesses(range(len(MACRO_WIDTHS)), check=False)
+    case.mbist_request()
+    case.mbist_wait()
+    mbist_results(case)
+    case.accesses(range(len(MACRO_WIDTHS)))
+    case.program(0, 0, MBIST_SYMBOL_0)
+    case.program(2, 5, MBIST_SYMBOL_1)
+    case.frames(0, 0, [400, 1779])
+    case.enable()
+    case.settle()
+    case.accesses(DATA_BANKS)
+
+    # test mode, after which the tables hold what was written before it
+    case.test_mode(TEST_MODE_CYCLES, range_address(0, 0, 1), 0x0001_0FFF)
+    case.read(STATUS, 0x1F)
+    case.read(range_address(0, 0, 1))
+    case.read(range_address(2, 5, 3))
+    case.read(CONTROL, 0x1)
+    case.frames(0, 0, [1000, 1779])
+    case.frames(2, 5, [1000, 50])
+    case.enable()
+    case.settle()
+    case.accesses(DATA_BANKS)
+    for c in (0, 2):
+        case.read(codewords(c))
+        case.read(position(c), 0x1FFF)
+    return case
+
+
 CASES = [
     case_workload,
     case_shortening,
@@ -1544,6 +1659,8 @@ CASES = [
     case_mbist_reduced,
     case_mbist_faults,
     case_mbist_interlocks,
+    case_mbist_bits,
+    case_test_mode,
 ]
 
 

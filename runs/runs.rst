@@ -60,4 +60,5 @@ release_6   clean clone, release   +74.6  0      +12.0  n/r       0      8,993  
 area_1      placement, 2.2 RTL     +39.8  0      n/a    n/a       n/a    n/r         area_1.rst
 area_2      placement, 2.2 RTL     +62.7  0      n/a    n/a       n/a    n/r         area_1.rst
 repair_1    ECO, capture repaired  +93.7  0      +12.0  n/r       0      8,997       repair_1.rst
+memtest_1   bench, self-test       n/a    n/a    n/a    n/a       n/a    n/a         memtest_1.rst
 ==========  =====================  =====  =====  =====  ========  =====  ==========  ================

@@ -18,9 +18,28 @@ package cwb_memory_fault;
   int bit_index = 0;
   logic value = 1'b0;
 
+  // enabled edges of each macro, and those met while the testbench holds test_mode
+  int unsigned reads [int];
+  int unsigned writes [int];
+  bit quiet = 1'b0;
+  int unsigned quiet_accesses = 0;
+  string quiet_first = "";
+
   function automatic int enrol(string path);
     macros.push_back(path);
+    reads[macros.size() - 1] = 0;
+    writes[macros.size() - 1] = 0;
     return macros.size() - 1;
+  endfunction
+
+  // an unknown write enable counts as a write
+  function automatic void access(int id, logic we);
+    if (we !== 1'b0) writes[id]++;
+    else reads[id]++;
+    if (quiet) begin
+      if (quiet_accesses == 0) quiet_first = macros[id];
+      quiet_accesses++;
+    end
   endfunction
 
   // a netlist may escape a flattened name, so escapes and spaces are dropped before the compare
@@ -42,10 +61,7 @@ package cwb_memory_fault;
     return full.substr(full.len() - tail.len(), full.len() - 1) == tail;
   endfunction
 
-  // the number of macros whose names end in name; the fault is set only when exactly one does
-  function automatic int arm(string name, int fault_kind, logic [7:0] fault_address, logic [7:0] fault_other,
-                             int fault_bit, logic fault_value);
-    int found;
+  function automatic int lookup(string name, output int found);
     int hits;
     found = -1;
     hits = 0;
@@ -55,6 +71,22 @@ package cwb_memory_fault;
         hits++;
       end
     end
+    return hits;
+  endfunction
+
+  // the macro whose name ends in name, or -1 unless exactly one does
+  function automatic int find(string name);
+    int found;
+    if (lookup(name, found) != 1) return -1;
+    return found;
+  endfunction
+
+  // the number of macros whose names end in name; the fault is set only when exactly one does
+  function automatic int arm(string name, int fault_kind, logic [7:0] fault_address, logic [7:0] fault_other,
+                             int fault_bit, logic fault_value);
+    int found;
+    int hits;
+    hits = lookup(name, found);
     if (hits == 1) begin
       target = found;
       kind = fault_kind;

@@ -26,6 +26,13 @@ module fakeram_256x128 (
 
   initial fault_id = cwb_memory_fault::enrol($sformatf("%m"));
 
+  // every enabled edge, an unknown enable included, is counted for the testbench's access checks
+  always @(posedge clk) begin
+    if (ce_in !== 1'b0) begin
+      cwb_memory_fault::access(fault_id, we_in);
+    end
+  end
+
   always @(posedge clk) begin
     if (ce_in && fault_id != cwb_memory_fault::target) begin
       rd_out <= mem[addr_in];
