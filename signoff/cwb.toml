@@ -94,7 +94,8 @@ reason = "each leg of the clock mux synchronizes the other leg's enable"
 scheme = "reset"
 from = ["clk_rst_n", "core_rst_n", "ctl_rst_n"]
 modes = ["full", "reduced", "capture"]
-reason = "outside reset pins, released through the reset synchronizers"
+gated_by = ["u_mbist.run", "u_mbist.pending", "u_mbist.step[0]", "u_mbist.step[1]", "u_idle.switch_ready", "u_ctl.u_registers.ctl_enable"]
+reason = "outside reset pins, released through the reset synchronizers; the core synchronizer's second stage also takes the memory self-test's hold, clk_core flops that assert the core reset while a run is in progress and that test_mode turns off"
 
 [[crossing]]
 scheme = "other"
