@@ -52,13 +52,13 @@ package cwb_memory_fault;
     return text;
   endfunction
 
+  // A flattened netlist may also prefix the first level of the name (u_u_qm.u_bank_0.u_macro), so only the
+  // tail is compared, and arm() still takes the fault only where exactly one macro matches.
   function automatic bit names(string path, string name);
     string full;
-    string tail;
     full = plain(path);
-    tail = {".", name};
-    if (full.len() < tail.len()) return 1'b0;
-    return full.substr(full.len() - tail.len(), full.len() - 1) == tail;
+    if (full.len() < name.len()) return 1'b0;
+    return full.substr(full.len() - name.len(), full.len() - 1) == name;
   endfunction
 
   function automatic int lookup(string name, output int found);
