@@ -12,7 +12,7 @@ CONFIG := signoff/cwb.toml
 JOBS ?= 8
 
 .PHONY: cases model-check bench function ci ci-layout early-check signoff own-checks mode-switch mode-switch-netlist reset-x \
-  bench-x views
+  bench-x views mbist-netlist
 
 # reference model and cases
 cases:
@@ -41,6 +41,13 @@ MODE_SWITCH_INPUTS := $(if $(NETLIST),,$(BUILD)/sdf/cwb_SS.sdf $(BUILD)/sdf/cwb_
 
 mode-switch-netlist: $(MODE_SWITCH_INPUTS)
 	status=0; for corner in SS FF; do bash tests/mode_switch/run_netlist.sh $$corner || status=1; done; exit $$status
+
+# MBIST started and read over the control port, on the routed netlist with its delays at SS and FF, in
+# full and reduced mode. NETLIST and SDF_DIR work as for mode-switch-netlist.
+MBIST_NETLIST_INPUTS := $(if $(NETLIST),,$(BUILD)/sdf/cwb_SS.sdf $(BUILD)/sdf/cwb_FF.sdf $(BUILD)/final/cwb.v)
+
+mbist-netlist: $(MBIST_NETLIST_INPUTS)
+	bash tests/mbist_netlist/run.sh
 
 reset-x:
 	bash tests/reset_x/run.sh
@@ -71,5 +78,5 @@ SIGNOFF_FLAGS ?=
 signoff: final views $(BUILD)/repair.v $(BUILD)/sdf/cwb_SS.sdf $(BUILD)/sdf/cwb_FF.sdf
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k own-checks mode-switch mode-switch-netlist reset-x || status=1; \
+	$(MAKE) -k own-checks mode-switch mode-switch-netlist mbist-netlist reset-x || status=1; \
 	exit $$status

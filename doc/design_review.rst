@@ -565,3 +565,13 @@ before the RTL.
      - low
      - The interface lists them.
      - bench ``in_ready`` check with the new causes; case ``mbist_interlocks``
+   * - M-13
+     - Found by the ``test_mode`` case, not by the review. The exit from test mode in the integration notes stopped
+       clk_scan and then asserted ``clk_rst_n``, so no clock edge reached the second stages of the core and
+       control reset synchronizers before the functional leg started. ``in_ready`` rose at the release and the
+       first clk_core edge ran the core from its test-mode state.
+     - medium
+     - Procedure fixed: at least two clk_scan pulses with ``clk_rst_n`` low before ``test_mode`` falls, which
+       clock the resets in through the scan leg. The design is unchanged, and the entry and exit are written as
+       steps in the integration notes.
+     - case ``test_mode`` (run ``memtest_1``)

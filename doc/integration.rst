@@ -5,6 +5,17 @@ One Thornbill-CWB block serves one RF port, and the chip carries sixteen of them
 port's traffic manager on its west side and the port's symbol mapper on its east side, with its control port,
 clocks, resets and scan pins on the south side.
 
+Changes in 2.2
+--------------
+
+Release 2.2 adds a memory built-in self-test of the eleven SRAM macros, started and read over the control
+port (registers 0x0060 to 0x0068), and a test-mode bypass in each SRAM wrapper, so that capture masks no flop.
+The pins, pin order, outline, macro placement and spare map are those of 2.1, and the LEF is unchanged. The
+Liberty and SDC views change with the new netlist. Traffic behaves as in 2.1, except that ``in_ready`` is also
+0 while a self-test request is pending or a run is in progress. The capture mask list of 2.1.1 is withdrawn.
+The exit from test mode now gives two clk_scan pulses under ``clk_rst_n`` before ``test_mode`` falls, which 2.1
+needs too. A test program of 2.1 must add the memory test below and drop its capture mask.
+
 Changes in 2.1.1
 ----------------
 
@@ -296,15 +307,42 @@ the rising edge. Because ``scan_out`` is gated by ``scan_en``, it must not be st
 ``scan_en`` changes. The constraints time the path from ``scan_en`` to ``scan_out`` over two cycles for that
 reason.
 
-To leave shift, stop clk_scan low, assert ``clk_rst_n``, set ``test_mode`` and ``scan_en`` to 0, and release
-``clk_rst_n``. The block then starts as after power-up.
+A tester leaves test mode as follows.
 
-The test program must mask the captured bits of the 422 scan flops listed in
-``tests/scan_capture/unknown_bits.csv`` (chain, position counted from ``scan_out``, flop and reason). Each of them
-takes the read data of a memory macro in the capture cycle: 256 from the eight data banks, 128 from the two
-range tables and 38 from the link memory. The memories' contents are unknown to a tester, because the block has
-neither memory BIST nor test access, and the shift pulses write to the memories. In the capture simulation
-every other captured bit is known after this procedure. The list follows the chain order of the 2.1 netlist.
+1. Stop clk_scan low, set ``scan_en`` to 0 and assert ``clk_rst_n``.
+2. With ``test_mode`` still at 1, give at least two clk_scan pulses and stop clk_scan low again.
+3. Set ``test_mode`` to 0, and then release ``clk_rst_n``.
+
+The block then starts as after power-up. The pulses of step 2 are needed because the reset synchronizers take
+a reset into their second stage only on a clock edge, and in test mode clk_core comes from clk_scan alone:
+without them the core would run from its test-mode state on the first edge of the functional leg, with
+``in_ready`` at 1 from the release (the ``test_mode`` case of the testbench, run ``memtest_1``).
+
+In ``test_mode`` each SRAM wrapper disables its macro, so the macro is neither read nor written in shift or
+capture, and passes an observation word made from the macro's own inputs in place of its read data. No scan
+flop then captures macro read data, and the test program masks no captured bit. The flops that take a macro's
+read data observe every address, data and control input of that macro through the word below, whose bits come
+from the wrapper's inputs ahead of the disable. With ``test_mode`` at 0 the wrapper passes the read data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Read data bit
+     - Value in ``test_mode``
+   * - [7:0]
+     - write data [7:0] XOR address [7:0]
+   * - [8]
+     - write data [8] XOR enable
+   * - [9]
+     - write data [9] XOR write enable
+   * - [W-1:10]
+     - write data [W-1:10], W being the macro's width (32, 64 or 128)
+
+The memory self-test controller has no function of its own in ``test_mode``. Its flops and result registers
+are scan flops like any other, and its hold on the core reset acts only while ``test_mode`` is 0, so no pattern
+reaches the core reset synchronizer through it. The capture simulation starts the macros with unknown contents,
+as a tester sees them, and fails on any captured bit that is unknown.
 
 .. list-table::
    :header-rows: 1
@@ -315,7 +353,7 @@ every other captured bit is known after this procedure. The list follows the cha
    * - chains
      - 8, chain k running from ``scan_in[k]`` to ``scan_out[k]``
    * - chain length
-     - 1,444 flops on chains 0 to 6 and 1,442 on chain 7, 11,550 scan flops in all (run ``layout_11``)
+     - 1,455 flops on chains 0 to 6 and 1,453 on chain 7, 11,638 scan flops in all (run ``layout_12``)
    * - chain order
      - Stitched by location after global placement. The clk_core flops are cut west to east into eight strips
        that fill the chains to equal length, each chain runs north through the west half of its strip and back
@@ -339,40 +377,107 @@ every other captured bit is known after this procedure. The list follows the cha
 Memory test
 ~~~~~~~~~~~
 
-The block has no memory BIST, no test collar around its eleven SRAM macros and no memory test port, and the
-scan chains do not reach the macro arrays. The chip's test program must test the macros through the functional
-ports, or the chip must add a BIST controller, which needs a change to the block's memory wrappers
-(``sram_256x64``, ``sram_256x32`` and ``sram_256x128``) to give it access. Neither is part of this release.
+The eleven SRAM macros are tested in production by the block's memory built-in self-test (MBIST), which the
+tester starts and reads over the AXI4-Lite port in full or reduced mode. The controller runs on clk_core at the
+clock of the mode and tests all eleven macros together from one address counter, each at its own width, with
+March C- in two data backgrounds: solid (all zeros) and then checkerboard. The scan chains do not reach the
+macro arrays, so this is the only test of their cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 12 66
+   :widths: 16 16 68
+
+   * - Register
+     - Address
+     - Fields
+   * - MBIST_CONTROL
+     - 0x0060
+     - [0] start: a write with bit 0 set and ``s_axi_wstrb[0]`` high requests a run. Reads 0.
+   * - MBIST_STATUS
+     - 0x0064
+     - [0] busy (request pending or run in progress), [1] done, [2] fail (any macro), [3] refused, [4] switched
+       (a clock switch took place during the run), [26:16] fail of each macro, by the numbers below
+   * - MBIST_FAIL
+     - 0x0068
+     - first failing read of the last run: [7:0] address, [14:8] lowest failing bit, [19:16] macro, [22:20]
+       element of the march (0 to 5), [24] background (0 solid, 1 checkerboard), [31] valid
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 40 24
 
    * - Macro
-     - Count
-     - Access from the ports
-   * - range table
-     - 2
-     - Every bit is written and read back whole through the range entries of the control port (2,048 entries of
-       32 bits), so a march test can run from the AXI master. March C- takes 10 accesses an entry, 20,480 in all.
-       The tables have no reset and must be written again before traffic.
-   * - data bank
-     - 8
-     - Reached only by traffic. Frame bytes are written into cells and read back into the data field of the
-       codewords, which carries them unchanged, so a stuck bit shows as a wrong codeword word. The free list
-       chooses the cells, so frames with fixed payloads (all zeros, all ones and alternating bits, each also
-       inverted) must pass at least 256 cells through the buffer to visit every address, and coupling between
-       neighbouring cells is not covered in a controlled order.
-   * - link RAM
-     - 1
-     - Reached only by traffic. Its entries (next cell, byte count, flags and frame length) decide the order and
-       length of the frames in the codewords, so a fault shows as a wrong or missing frame. Its bits follow the
-       frame lengths and the free list, so the test needs frames of many lengths, and whether each bit is set
-       both ways has not been analysed.
+     - Memory
+     - Instance
+     - Words and width
+   * - 0 to 7
+     - data banks 0 to 7
+     - ``u_qm.u_bank_0.u_macro`` to ``u_qm.u_bank_7.u_macro``
+     - 256 x 64
+   * - 8
+     - link RAM
+     - ``u_qm.u_link.u_macro``
+     - 256 x 32
+   * - 9, 10
+     - range tables 0 and 1
+     - ``u_cap.u_range_0.u_macro``, ``u_cap.u_range_1.u_macro``
+     - 256 x 128
 
-The expected codewords of such a functional test come from the reference model of the testbench. In scan
-capture the macros' read data is not controlled by the patterns, and the flops that take it are masked (see
-Scan).
+Both registers are cleared by a core or clock reset and by an accepted request, and a control reset leaves
+them as they are. Where several macros fail on the same operation, MBIST_FAIL records the lowest number, with
+the lowest failing bit of any macro of its type, because the macros of one type share one bit index.
+
+The core takes the request on the clk_core edge at which ``s_axi_bvalid`` of the start write rises. A run takes
+5,130 clk_core cycles from that edge to the edge at which done rises: 5.01 us in full mode (1,024 MHz) and
+8.35 us in reduced mode (614.4 MHz). The polling reads add up to one read's length to that.
+
+A tester runs the memory test as follows.
+
+1. Bring the block up as in Reset and start-up, in full or reduced mode, with ``test_mode`` at 0. The clocks
+   must run and the core must be out of reset (STATUS[4] reads 0).
+2. Stop the traffic manager and let the block drain. CONTROL.enable must be 0, no range access may be in
+   progress, and the symbol mapper must have returned every credit, so that STATUS.switch_ready reads 1.
+3. Write MBIST_CONTROL with bit 0 set.
+4. Poll MBIST_STATUS until busy reads 0. Every read whose address is accepted after the write response shows
+   busy or the outcome.
+5. Read the outcome. Done at 1 with fail and refused at 0 is a pass. With fail at 1, bits [26:16] name the
+   failing macros and MBIST_FAIL the first failing read. Refused at 1 means that step 2 was not met, and the run
+   did not take place. Busy, done and refused all at 0 mean that a core or clock reset stopped the request or
+   the run.
+6. Write the range tables again, because the run leaves the checkerboard background in every macro. Bring the
+   symbol mapper to the same start as after a core reset, then set CONTROL.enable and restart the traffic
+   manager.
+
+The core is held in its reset for the whole run and leaves it as after a core reset: queues empty, credit
+counters loaded from CREDIT_INIT, positions and codeword counts at 0. Only the controller and its result
+registers keep running, on their own copy of the core reset. ``in_ready`` is 0 from the request to the end of
+the run, so a beat offered in that time waits and is not lost. The data banks and the link RAM need no
+rewrite, because the queue manager rebuilds its free list after any core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Event during a request or a run
+     - Outcome
+   * - Register access
+     - Served. STATUS.idle and STATUS.switch_ready read 0 and STATUS[4] reads 1. The fail bits and MBIST_FAIL
+       show the run so far.
+   * - Range access
+     - SLVERR, as during a core reset: a write is not applied and a read returns 0. One that the core takes
+       while the request is pending makes the request refused or ends as one cut by a core reset.
+   * - Second write of MBIST_CONTROL
+     - Ignored.
+   * - Core reset or clock reset
+     - The request or run stops, and the macros may hold a partly written pattern. The range tables must be
+       written again.
+   * - Control reset
+     - The run goes on to the end, and its result is kept.
+   * - Change of ``clk_sel``
+     - The switch is carried out, the run goes on at the new clock and MBIST_STATUS.switched is set. A
+       production test keeps ``clk_sel`` fixed, so that a run is at one clock throughout.
+   * - ``test_mode`` raised
+     - Not allowed. Shift is entered with ``clk_rst_n`` asserted, which stops the run.
 
 Physical
 --------
@@ -585,7 +690,8 @@ when the content of its inputs changes.
      - The block from a clean checkout to GDS, the hand-off views, the whole sign-off (``signoff/cwb.toml``) and
        the own checks of the routed block: clock insertion and skew in each mode, flops behind clock gates by
        level, SLVT share, idle power, scan shift, the fan-out of ``scan_en``, the clock stage split, scan capture
-       at SS and FF, the mode switch at RTL and on the routed netlist at SS and FF, and the four-state reset.
+       at SS and FF, the mode switch at RTL and on the routed netlist at SS and FF, the memory test on the routed
+       netlist, and the four-state reset.
        ``SIGNOFF_FLAGS=--release`` applies sign-off's release bars. It ends with make's status 2 while a check
        fails.
    * - ``make synth``, ``make synth-circ1``
@@ -598,16 +704,18 @@ when the content of its inputs changes.
    * - ``make clock-report``, ``make clock-stages``, ``make clock-path``
      - Clock insertion and skew in each mode, the rise and fall delay of each stage of the clk_full and clk_red
        legs at SS and FF, and the latest clk_core path in full mode at SS split into the rows of the clock plan.
-   * - ``make own-checks``, ``make mode-switch``, ``make mode-switch-netlist``, ``make reset-x``
+   * - ``make own-checks``, ``make mode-switch``, ``make mode-switch-netlist``, ``make mbist-netlist``,
+       ``make reset-x``
      - The own checks of the routed block, one at a time.
    * - ``make scan-capture``
      - Scan capture on the routed netlist with its delays at SS and FF, whose unloaded bits must equal those
-       of the same patterns without delays. No run may leave a bit unknown outside
-       ``tests/scan_capture/unknown_bits.csv``. ``NETLIST`` and ``SDF_DIR`` name another netlist and its SDF
-       folder, and ``PATTERNS`` sets the number of patterns (8).
-   * - ``make capture-mask``
-     - The list of the scan flops that capture memory read data (``tests/scan_capture/unknown_bits.csv``), written
-       again from the routed netlist and its chain order.
+       of the same patterns without delays. No run may leave a captured bit unknown. ``NETLIST`` and ``SDF_DIR``
+       name another netlist and its SDF folder, and ``PATTERNS`` sets the number of patterns (8).
+   * - ``make mbist-netlist``
+     - The memory test on the routed netlist with its delays at SS and FF, in full and in reduced mode: power-up,
+       a start write over the control port, polling of MBIST_STATUS until done, and the outcome, the run
+       length and the timing checks of each run. ``NETLIST`` and ``SDF_DIR`` name another netlist and its SDF
+       folder.
    * - ``make scan-enable``
      - The fan-out of ``scan_en``, which must reach the SE pin of every scan flop and register gate without
        inversion, with the clock unit's root gates on ``test_mode``.

@@ -28,13 +28,6 @@ SCAN_CAPTURE_INPUTS := $(if $(NETLIST),,$(BUILD)/sdf/cwb_SS.sdf $(BUILD)/sdf/cwb
 scan-capture: $(SCAN_CAPTURE_INPUTS)
 	bash tests/scan_capture/run.sh
 
-# the scan flops that capture memory read data, written into the list that the test program masks
-.PHONY: capture-mask
-capture-mask: $(BUILD)/final/cwb.v
-	mkdir -p build/scan_capture
-	$(PYTHON) scripts/scan_chains.py $(BUILD)/final/cwb.v --order build/scan_capture/mask_order.txt > build/scan_capture/mask_chains.log
-	$(PYTHON) tests/scan_capture/macro_reads.py $(BUILD)/final/cwb.v build/scan_capture/mask_order.txt tests/scan_capture/unknown_bits.csv
-
 # decap cells, which the Liberty leaves out
 .PHONY: decap-estimate
 decap-estimate:

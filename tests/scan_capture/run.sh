@@ -9,7 +9,6 @@ sdf_dir=${SDF_DIR:-build/cwb/sdf}
 corners=${CORNERS:-SS FF}
 patterns=${PATTERNS:-8}
 seed=${SEED:-1}
-unknown_list=${UNKNOWN_LIST:-tests/scan_capture/unknown_bits.csv}
 zero_sim=${SIM_NETLIST:-$root/tools/sim_netlist.sh}
 sdf_sim=${SIM_SDF:-$root/tools/sim_sdf.sh}
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
@@ -29,19 +28,18 @@ for corner in $corners; do
     *) failed "corner must be SS or FF, not $corner" ;;
   esac
 done
-for input in "$netlist" "$unknown_list" $(for corner in $corners; do echo "$sdf_dir/cwb_$corner.sdf"; done); do
+for input in "$netlist" $(for corner in $corners; do echo "$sdf_dir/cwb_$corner.sdf"; done); do
   [ -s "$input" ] || failed "missing $input"
 done
 for sim in "$zero_sim" "$sdf_sim"; do
   [ -x "$sim" ] || command -v "$sim" > /dev/null || failed "no simulator command $sim"
 done
 
-# chains, memories and the two netlist copies
+# chains and the two netlist copies
 python3 scripts/scan_chains.py "$netlist" --plusargs "$out/plusargs.txt" --order "$out/order.txt" > "$out/chains.log" || {
   cat "$out/chains.log"
   failed "chains not traced"
 }
-python3 tests/scan_capture/memories.py "$netlist" "$out/memories.svh" || failed "memories not found"
 python3 scripts/sim_netlist.py "$netlist" "$out/zero" > "$out/zero_setup.log" 2>&1 || {
   cat "$out/zero_setup.log"
   failed "netlist setup without delays"
@@ -52,7 +50,7 @@ python3 tests/mode_switch/netlist_setup.py "$netlist" "$out/sdf" --kit "$platfor
   failed "netlist setup with delays"
 }
 for kind in zero sdf; do
-  { echo "+incdir+$out"; cat "$out/$kind/files.f"; echo "$root/tests/scan_capture/scan_capture_tb.sv"; } > "$out/$kind.f"
+  { cat "$out/$kind/files.f"; echo "$root/tests/scan_capture/scan_capture_tb.sv"; } > "$out/$kind.f"
 done
 plusargs=($(cat "$out/plusargs.txt") "+patterns=$patterns" "+seed=$seed")
 
@@ -140,9 +138,9 @@ for corner in $corners; do
   logs+=("$corner=$log")
 done
 
-# unloaded bits against the run without delays, and unknown bits against the list
-python3 tests/scan_capture/compare.py "$out/zero.log" "${logs[@]}" --patterns "$patterns" --order "$out/order.txt" \
-  --unknown-list "$unknown_list" || reasons+=("unloaded bits differ, are unknown outside $unknown_list, or are unreadable")
+# unloaded bits against the run without delays, and unknown bits in any run
+python3 tests/scan_capture/compare.py "$out/zero.log" "${logs[@]}" --patterns "$patterns" --order "$out/order.txt" ||
+  reasons+=("unloaded bits differ, are unknown, or are unreadable")
 
 if [ "${#reasons[@]}" -ne 0 ]; then
   for reason in "${reasons[@]}"; do

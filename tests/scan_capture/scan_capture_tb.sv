@@ -217,11 +217,6 @@ module scan_capture_tb;
     end
   endtask
 
-  // memories start from drawn contents, the same in every run
-  task automatic fill_memories();
-`include "memories.svh"
-  endtask
-
   initial begin
     longest = 0;
     for (int k = 0; k < CHAINS; k++) begin
@@ -234,7 +229,6 @@ module scan_capture_tb;
     if (!$value$plusargs("patterns=%d", patterns)) patterns = 1;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
-    fill_memories();
     $display("scan capture: %0d patterns, seed %0d, longest chain %0d", patterns, seed, longest);
 
     // Entry as the integration notes give it: with every reset asserted, clk_full runs for 24 cycles and

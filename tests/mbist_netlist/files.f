@@ -1,0 +1,1 @@
+tests/mbist_netlist/mbist_netlist_tb.sv
