@@ -4,20 +4,20 @@ cwb,bench_idle_end_ns,17871
 cwb,bench_idle_start_ns,15919
 cwb,bench_load_end_ns,13760
 cwb,bench_load_start_ns,1897
-cwb,cell_area_um2,9077.89
+cwb,cell_area_um2,9574.09
 cwb,core_area_um2,32034.2
 cwb,die_area_um2,33327.3
-cwb,excepted_endpoints,174
+cwb,excepted_endpoints,182
 cwb,exceptions,35
-cwb,hold_slack_ns,0.011985
+cwb,hold_slack_ns,0.012032
 cwb,max_delays_ns,19.3672
 cwb,multicycles,3
 cwb,period_ns,0.976562
-cwb,power_mw,66.5505
-cwb,setup_slack_ns,0.07463
-cwb,synth_cells,47545
-cwb,timed_endpoints,113977
-cwb,wire_length_um,426657
+cwb,power_mw,66.8766
+cwb,setup_slack_ns,0.05755
+cwb,synth_cells,53130
+cwb,timed_endpoints,114744
+cwb,wire_length_um,461245
 cwb_eco,bench_codeword_cycles,1013
 cwb_eco,bench_idle_end_ns,17871
 cwb_eco,bench_idle_start_ns,15919
