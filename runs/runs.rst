@@ -61,4 +61,8 @@ area_1      placement, 2.2 RTL     +39.8  0      n/a    n/a       n/a    n/r    
 area_2      placement, 2.2 RTL     +62.7  0      n/a    n/a       n/a    n/r         area_1.rst
 repair_1    ECO, capture repaired  +93.7  0      +12.0  n/r       0      8,997       repair_1.rst
 memtest_1   bench, self-test       n/a    n/a    n/a    n/a       n/a    n/a         memtest_1.rst
+layout_12   GDS, own checks        +57.3  0      +12.0  n/r       0      9,489       layout_12.rst
+sign_10     sign-off, FAIL         +57.6  0      +12.0  n/r       0      9,489       layout_12.rst
+bist_1      self-test, netlist     n/a    n/a    n/a    n/a       n/a    n/a         bist_1.rst
+capture_4   scan capture, no mask  n/a    n/a    n/a    n/a       n/a    n/a         capture_4.rst
 ==========  =====================  =====  =====  =====  ========  =====  ==========  ================
