@@ -489,6 +489,9 @@ module mode_switch_netlist_tb;
 `define START_LOW(state) `SIM_DEPOSIT(state, 1'b0);
 `include "start_low.svh"
 `undef START_LOW
+`define START_HIGH(state) `SIM_DEPOSIT(state, 1'b1);
+`include "start_high.svh"
+`undef START_HIGH
 `else
     $error("the simulator was given no way to set a start state");
     errors++;

@@ -212,6 +212,18 @@ def main():
     if divider not in by_name or not by_name[divider][0].startswith("DFFHQN"):
         sys.exit(f"netlist_setup: no {divider} with an inverted output")
     start_low = [state_of(divider, by_name[divider][0])]
+    # The first stage of each reset synchronizer is cleared by clk_rst_n, which is low from time zero.
+    # A drawn value written into it would stay against the held clear, which silicon never does, so it
+    # is set to its cleared state: a zero, which the inverted state net holds as a one.
+    first_stages = sorted(name for name in by_name
+                          if re.fullmatch(r"u_clk\.u_(halt_sync|core_reset|ctl_reset|mbist_reset)\.first_stage(\$\w*|_reg)?", name)
+                          and is_flop(by_name[name][0]))
+    if len(first_stages) != 4:
+        sys.exit(f"netlist_setup: {len(first_stages)} reset synchronizer first stages, not 4")
+    for name in first_stages:
+        if not by_name[name][0].startswith("DFFASRHQN"):
+            sys.exit(f"netlist_setup: {name} is a {by_name[name][0]}, not a flop with an inverted output and a clear")
+    start_high = [state_of(name, by_name[name][0]) for name in first_stages]
 
     # probes for the testbench
     with open(os.path.join(args.out_dir, "probes.svh"), "w") as probes:
@@ -255,6 +267,8 @@ def main():
         probes.write(f"`define LEAF_COUNT {len(leaves)}\n")
     with open(os.path.join(args.out_dir, "start_low.svh"), "w") as out:
         out.writelines(f"`START_LOW({cell})\n" for cell in start_low)
+    with open(os.path.join(args.out_dir, "start_high.svh"), "w") as out:
+        out.writelines(f"`START_HIGH({cell})\n" for cell in start_high)
     with open(os.path.join(args.out_dir, "start_cells.svh"), "w") as out:
         out.writelines(f"`START_CELL({cell})\n" for cell in start_cells)
     with open(os.path.join(args.out_dir, "leaves.svh"), "w") as out:

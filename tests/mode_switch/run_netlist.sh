@@ -78,7 +78,7 @@ judge() {
       instance = $4
       sub(/^.*\.dut\./, "dut.", instance)
       if (instance ~ /^dut\.u_clk\..*first_stage/ \
-          || ($3 ~ /^\$(setup|hold)$/ && instance ~ /^dut\.u_clk\.u_(core_reset|ctl_reset|halt_sync)\.second_stage/)) {
+          || ($3 ~ /^\$(setup|hold)$/ && instance ~ /^dut\.u_clk\.u_(core_reset|ctl_reset|halt_sync|mbist_reset)\.second_stage/)) {
         print > (stem ".synchronizers.txt")
       } else if ($3 ~ /^\$(recovery|removal|hold)$/ && instance ~ /^dut\.u_clk\.u_mux\.u_(full|red)_leg\.enable/ \
                  && ((instance " " $9) in edge || (instance " " $12) in edge)) {
