@@ -63,7 +63,8 @@ too. Against 2.1 they add GATE.S.1 (77 markers), a class that 2.0 had, and keep 
 ---------------
 
 The 2.1 column is ``sign_9`` and ``layout_11``, the 2.2 column ``sign_10`` and ``layout_12``. The mode-switch
-figures of 2.2 are those of the release run ``release_7`` on the same RTL and flow.
+figures of 2.2 come from ``make mode-switch-netlist`` on this database with the bench fix of ``release_7``, which
+the release run ``release_8`` repeats.
 
 ==================================================  ====================  ====================
 figure                                              2.1                   2.2
@@ -81,8 +82,8 @@ idle standard-cell power, of full load              4.84% (0.553 of       5.34% 
                                                     11.41 mW)             11.71 mW)
 SLVT share of cells                                 5.03%                 3.74%
 static IR drop                                      0.18% (1.23 mV)       0.16% (1.13 mV)
-shortest clk_core pulse, netlist, SS and FF         488.27 / 488.23 ps    MS_PULSE
-switch time, netlist                                7.25 cycles           MS_TIME
+shortest clk_core pulse, netlist, SS and FF         488.27 / 488.23 ps    488.28 / 488.15 ps
+switch time, netlist                                7.25 cycles           7.25 cycles
 cells after synthesis                               47,556                53,141
 placed cells, spares included, decaps apart         52,553                58,703
 cell area at sign-off, spares included            9,078 um2             9,574 um2

@@ -65,4 +65,5 @@ layout_12   GDS, own checks        +57.3  0      +12.0  n/r       0      9,489  
 sign_10     sign-off, FAIL         +57.6  0      +12.0  n/r       0      9,489       layout_12.rst
 bist_1      self-test, netlist     n/a    n/a    n/a    n/a       n/a    n/a         bist_1.rst
 capture_4   scan capture, no mask  n/a    n/a    n/a    n/a       n/a    n/a         capture_4.rst
+release_7   clean clone, FAIL      +57.6  0      +12.0  n/r       0      9,489       release_7.rst
 ==========  =====================  =====  =====  =====  ========  =====  ==========  ================
