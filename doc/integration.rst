@@ -16,6 +16,30 @@ Liberty and SDC views change with the new netlist. Traffic behaves as in 2.1, ex
 The exit from test mode now gives two clk_scan pulses under ``clk_rst_n`` before ``test_mode`` falls, which 2.1
 needs too. A test program of 2.1 must add the memory test below and drop its capture mask.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - 2.1 and 2.1.1
+     - 2.2
+   * - registers
+     - up to 0x005C, and the range tables
+     - MBIST_CONTROL, MBIST_STATUS and MBIST_FAIL at 0x0060 to 0x0068, which read 0 after reset as the
+       unmapped words did
+   * - Liberty
+     - models of the 2.1 database
+     - new models of the 2.2 database: clk_core insertion 321.2 ps in full mode (324.7 in 2.1), the same pins
+   * - standard-cell power, full load and idle
+     - 11.41 mW and 0.553 mW (run ``layout_11``)
+     - 11.71 mW and 0.625 mW (run ``layout_12``)
+   * - cells in the GDS and netlist
+     - 52,553 placed cells, 720 spares and 14,512 decaps
+     - 58,703 placed cells, 720 spares and 14,301 decaps
+   * - scan
+     - 8 chains of 1,444 flops (1,442 in the last), 422 flops masked in capture
+     - 8 chains of 1,455 flops (1,453 in the last), no flop masked
+
 Changes in 2.1.1
 ----------------
 
@@ -223,7 +247,8 @@ allowed, and the selected clock starts when the reset is released.
 Mode-switch and idle-power figures
 ----------------------------------
 
-The figures are those of release 2.0 (run ``layout_6``), except where noted.
+The figures are those of release 2.2 on the routed database of run ``layout_12``, which the release run
+``release_8`` rebuilt.
 
 .. list-table::
    :header-rows: 1
@@ -239,11 +264,11 @@ The figures are those of release 2.0 (run ``layout_6``), except where noted.
      - mode-switch simulation of the clock unit's RTL with cell models and no delays
    * - shortest clk_core pulse at the mux output, routed netlist
      - at least 488 ps
-     - 488.27 ps at SS, 488.22 ps at FF
+     - 488.28 ps at SS, 488.15 ps at FF
      - whole routed netlist with its SDF delays at SS and FF
    * - shortest clk_core pulse from power-up, four named start states
      - at least 488 ps
-     - 488.28 ps (RTL), 488.27 ps at SS and 488.22 ps at FF (netlist)
+     - 488.28 ps (RTL), 488.28 ps at SS and 488.15 ps at FF (netlist)
      - power-up cases ``powerup_a`` to ``powerup_d``, PLL clocks held low until they start
    * - switch duration, in cycles of the slower clock
      - at most 8
@@ -251,15 +276,15 @@ The figures are those of release 2.0 (run ``layout_6``), except where noted.
      - both simulations
    * - idle standard-cell power
      - none
-     - 0.57 mW
+     - 0.625 mW
      - zero-delay activity of the routed netlist, typical corner
    * - full-load standard-cell power
      - none
-     - 11.48 mW
+     - 11.71 mW
      - as above, the middle 4 us of the sustained workload
    * - idle of full load
      - at most 15%
-     - 4.99%
+     - 5.34%
      - as above
 
 The clk_full leg's two edges reach the mux output within 0.01 ps of each other at SS and 0.06 ps at FF, by
