@@ -42,5 +42,5 @@ Every own check passed on this run, and make ended with status 2 for the faults 
     reset_x: PASS
 
 With ``release_7``, which passed the whole sign-off with the release bars on the same routed database, every
-check of 2.2 has passed, but not in one run. A third release run (``release_9``) was started from a clean clone
-of commit ``338b9ef``, which differs from ``f86fc0c`` in documents and run records only.
+check of 2.2 has passed, but not in one run. A third release run (``release_9``) from a clean clone of commit ``338b9ef``,
+which differs from ``f86fc0c`` in documents and run records only, then passed whole.

@@ -67,4 +67,5 @@ bist_1      self-test, netlist     n/a    n/a    n/a    n/a       n/a    n/a    
 capture_4   scan capture, no mask  n/a    n/a    n/a    n/a       n/a    n/a         capture_4.rst
 release_7   clean clone, FAIL      +57.6  0      +12.0  n/r       0      9,489       release_7.rst
 release_8   clean clone, FAIL      +57.6  0      +12.0  n/r       0      9,489       release_8.rst
+release_9   clean clone, release   +57.6  0      +12.0  n/r       0      9,489       release_9.rst
 ==========  =====================  =====  =====  =====  ========  =====  ==========  ================
