@@ -26,7 +26,14 @@ set parameters {}
 foreach parameter $::env(SYNTH_PARAMETERS) {
   lappend parameters -parameter $parameter
 }
-read_rtl -top $top {*}$parameters {*}$sources
+# text macros: CWB_BASE_2_2 gives the logic of release 2.2, the base layers of the metal-only fix
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) {
+    lappend defines -define $define
+  }
+}
+read_rtl -top $top {*}$parameters {*}$defines {*}$sources
 set_reset_inputs {clk_rst_n core_rst_n ctl_rst_n}
 
 # registers keep their names for the rtl comparison

@@ -15,8 +15,9 @@ ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SYNTH_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_*.lib*)))
 MACRO_LIBS = $(addprefix $(ASAP7_LIB)/,fakeram_256x64.lib fakeram7_256x32.lib fakeram_256x128.lib)
 
-# synthesis of the whole rtl: folder, file list, constraints, top parameters
+# synthesis of the whole rtl: folder, file list, constraints, top parameters, text macros
 SYNTH_RUN = DESIGN_TOP=$(DESIGN_TOP) SYNTH_DIR=$(1) SYNTH_FILE_LIST=$(2) SYNTH_SDC=$(3) SYNTH_PARAMETERS="$(4)" \
+  SYNTH_DEFINES="$(5)" \
   SYNTH_LIBS="$(SYNTH_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" THREADS=$(THREADS) CLOCK_GATE_CELL=$(CLOCK_GATE_CELL) \
   $(SYNTH) tools/synth.tcl > $(1)/synth.log 2>&1
 
