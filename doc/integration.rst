@@ -425,7 +425,7 @@ macro arrays, so this is the only test of their cells.
    * - MBIST_FAIL
      - 0x0068
      - first failing read of the last run: [7:0] address, [14:8] lowest failing bit, [19:16] macro, [22:20]
-       element of the march (0 to 5), [24] background (0 solid, 1 checkerboard), [31] valid
+       element of the march (0 to 5), [24] background (0 solid, 1 checkerboard), [25] shared, [31] valid
 
 .. list-table::
    :header-rows: 1
@@ -450,7 +450,10 @@ macro arrays, so this is the only test of their cells.
 
 Both registers are cleared by a core or clock reset and by an accepted request, and a control reset leaves
 them as they are. Where several macros fail on the same operation, MBIST_FAIL records the lowest number, with
-the lowest failing bit of any macro of its type, because the macros of one type share one bit index.
+the lowest failing bit of any macro of its type, because the macros of one type share one bit index. From
+release 2.3 MBIST_FAIL[25] (shared) is 1 when another macro of the recorded macro's type failed on the recorded
+read (two or more data banks, or both range tables), so that the bit field may be that macro's. It reads 0
+after a core or clock reset and an accepted request until one clk_core edge after the record is made.
 
 The core takes the request on the clk_core edge at which ``s_axi_bvalid`` of the start write rises. A run takes
 5,130 clk_core cycles from that edge to the edge at which done rises: 5.01 us in full mode (1,024 MHz) and
@@ -466,7 +469,9 @@ A tester runs the memory test as follows.
 4. Poll MBIST_STATUS until busy reads 0. Every read whose address is accepted after the write response shows
    busy or the outcome.
 5. Read the outcome. Done at 1 with fail and refused at 0 is a pass. With fail at 1, bits [26:16] name the
-   failing macros and MBIST_FAIL the first failing read. Refused at 1 means that step 2 was not met, and the run
+   failing macros and MBIST_FAIL the first failing read. With MBIST_FAIL[25] at 1 the bit field is the lowest
+   failing bit of either macro of the type, so failure analysis takes the bit for each failing macro of that
+   type from a bitmap or a further run, and not from the record. Refused at 1 means that step 2 was not met, and the run
    did not take place. Busy, done and refused all at 0 mean that a core or clock reset stopped the request or
    the run.
 6. Write the range tables again, because the run leaves the checkerboard background in every macro. Bring the

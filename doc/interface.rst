@@ -470,7 +470,8 @@ Register map
      - RO
      - 0
      - first failing read of the last run: [7:0] address, [14:8] bit, [19:16] macro, [22:20] element, [24]
-       background (0 solid, 1 checkerboard), [31] valid
+       background (0 solid, 1 checkerboard), [25] shared (another macro of the recorded macro's type failed on
+       the recorded read, so the bit may be that macro's), [31] valid
    * - 0x2000 to 0x3FFC
      - RANGE
      - RW
@@ -480,7 +481,8 @@ Register map
 The STATUS, CREDIT, POSITION and CODEWORDS values are read from core flops and can be a few clk_core cycles old.
 STATUS.switch_ready is STATUS.idle with all credit counters equal to their CREDIT_INIT values. MBIST_STATUS and
 MBIST_FAIL are core flops of the self-test controller. They are cleared by a core or clock reset and by a request
-that the core takes, and a control reset leaves them as they are. A range entry reads back whole as last
+that the core takes, and a control reset leaves them as they are. MBIST_FAIL[25] reads 0 until one clk_core edge after the record
+is made, and in test_mode. A range entry reads back whole as last
 written. The range tables have no reset, so the entries that a profile's walk reaches must be written before the
 profile is used.
 

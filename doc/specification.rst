@@ -359,6 +359,21 @@ macros of one type share one bit index. The macros are numbered 0 to 7 for the d
 and 9 and 10 for range-table RAMs 0 and 1. Every macro receives operation k at the same clk_core edge, so a tie
 means the same operation.
 
+The shared bit of the record (MBIST_FAIL[25], from release 2.3) tells failure analysis when the bit field may
+belong to another macro. It is 1 when another macro of the recorded macro's type failed on the recorded read:
+two or more data banks, or range-table RAM 0 recorded with range-table RAM 1 failing on the same read. It is 0
+otherwise, and always 0 when the link RAM is recorded, since it is the only macro of its type. A macro of another
+type failing on the same read does not set it, because that macro's bits go to its own index. A later read that
+fails in another macro does not set it either.
+
+The shared bit is taken one clk_core edge after the record. In that cycle the macros' fail flags hold exactly the
+fails of the recorded read, because every read before it passed and the flags were cleared at the request. It
+reads 0 until that edge, after a core or clock reset, after an accepted request and in test_mode, and a control
+reset leaves it as it is. Its two flops are spare flops without reset or scan, built into the 2.2 base layers
+by a metal-only change (see Metal-only fix of release 2.3 below), so the bit is shown only while the record is
+valid, the record has been valid for a cycle and test_mode is 0. Neither flop's power-up, shift or capture
+state reaches a register read, an output or a scan flop.
+
 Run sequence and time
 ~~~~~~~~~~~~~~~~~~~~~
 

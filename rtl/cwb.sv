@@ -201,6 +201,9 @@ module cwb #(
   logic [3:0]        mbist_record_macro;
   logic [2:0]        mbist_record_element;
   logic              mbist_record_background;
+`ifndef CWB_BASE_2_2
+  logic              mbist_record_shared;
+`endif
 
   cwb_clock_reset u_clk (
     .clk_full        (clk_full),
@@ -300,6 +303,9 @@ module cwb #(
     .mbist_record_macro     (mbist_record_macro),
     .mbist_record_element   (mbist_record_element),
     .mbist_record_background (mbist_record_background),
+`ifndef CWB_BASE_2_2
+    .mbist_record_shared    (mbist_record_shared),
+`endif
     .rng_req_toggle         (rng_req_toggle),
     .rng_req_write          (rng_req_write),
     .rng_req_addr           (rng_req_addr),
@@ -429,6 +435,10 @@ module cwb #(
     .record_macro      (mbist_record_macro),
     .record_element    (mbist_record_element),
     .record_background (mbist_record_background)
+`ifndef CWB_BASE_2_2
+    ,
+    .record_shared     (mbist_record_shared)
+`endif
   );
 
   cwb_packer u_pk (

@@ -37,6 +37,10 @@ module cwb_mbist (
   output logic [3:0]           record_macro,
   output logic [2:0]           record_element,
   output logic                 record_background
+`ifndef CWB_BASE_2_2
+  ,
+  output logic                 record_shared
+`endif
 );
 
   localparam int MACROS = 11;
@@ -427,5 +431,37 @@ module cwb_mbist (
       record_background <= check_background;
     end
   end
+
+`ifndef CWB_BASE_2_2
+  // shared bit of the record, release 2.3
+  // Built in metal and vias from spare cells on the base layers of release 2.2 (the define CWB_BASE_2_2
+  // leaves it out and gives the 2.2 logic). Both registers are spare flops, plain flops without reset or
+  // scan, on the flag clock gate that has room for them.
+  // In the cycle after the first failing read, bank_fail and link_range_fail hold exactly the fails of
+  // that read, since every read before it passed and the flags were cleared at the request or reset.
+  // The bit field may belong to another macro when two or more data banks failed on it, or when range
+  // table 0 is recorded (record_macro 9, the only macro number with bits 3 and 0 set) and range table 1
+  // failed on the same read. The link RAM is the only macro of its type.
+  logic record_valid_late;
+  logic shared_hold;
+  logic shared_now;
+
+  assign shared_now = $countones(bank_fail) >= 2
+                   || (record_macro[3] && record_macro[0] && link_range_fail[2]);
+
+  // record_valid_late follows record_valid one edge later, and shared_hold takes the flag at the edge
+  // after the record is made and holds it until the next record
+  always_ff @(posedge flag_clk[1]) begin
+    record_valid_late <= record_valid;
+    if (record_valid && !record_valid_late) begin
+      shared_hold <= shared_now;
+    end
+  end
+
+  // Neither flop has a reset, and in shift and capture both take unknown values, so the flag shows only
+  // while record_valid and record_valid_late are 1 and test_mode is 0: after any reset or request it
+  // reads 0 until the edge that loads shared_hold.
+  assign record_shared = shared_hold && record_valid_late && record_valid && !test_mode;
+`endif
 
 endmodule

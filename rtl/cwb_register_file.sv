@@ -38,6 +38,9 @@ module cwb_register_file (
   input  logic [3:0]       mbist_record_macro,
   input  logic [2:0]       mbist_record_element,
   input  logic             mbist_record_background,
+`ifndef CWB_BASE_2_2
+  input  logic             mbist_record_shared,
+`endif
 
   output logic             rng_req_toggle,
   output logic             rng_req_write,
@@ -125,6 +128,9 @@ module cwb_register_file (
         if (mbist_record_valid) begin
           register_value = {1'b1, 6'd0, mbist_record_background, 1'b0, mbist_record_element, mbist_record_macro,
                             1'b0, mbist_record_bit, mbist_record_address};
+`ifndef CWB_BASE_2_2
+          register_value[25] = mbist_record_shared;
+`endif
         end
       end
       default: register_value = '0;
