@@ -18,6 +18,11 @@ fail() {
 rm -rf "$work"
 mkdir -p "$work/main/in/stages" "$work/mux/in" "$work/divider/in"
 files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+# text macros of the rtl (EQUIV_DEFINES), as the netlist was synthesized
+defines=""
+for define in $EQUIV_DEFINES; do
+  defines="$defines -D$define"
+done
 
 # liberty of every cell the netlists may hold, memories last
 libs=""
@@ -117,11 +122,11 @@ PY
 
 # references
 remove=$(for port in $ports; do printf -- '--remove-port %s ' "$port"; done)
-gatesyn ref --top cwb $lib_flags $remove -o "$work/ref.v" --findings "$work/findings.txt" \
+gatesyn ref --top cwb $lib_flags $defines $remove -o "$work/ref.v" --findings "$work/findings.txt" \
   $files > "$work/ref.log" 2>&1 || { tail -5 "$work/ref.log"; fail "reference of cwb"; }
 cp "$work/ref.v.boxes" "$work/main/in/ref.v.boxes"
 for unit in cwb_glitch_free_mux cwb_clock_divider; do
-  gatesyn ref --top $unit $lib_flags -o "$work/$unit.v" $files > "$work/$unit.log" 2>&1 \
+  gatesyn ref --top $unit $lib_flags $defines -o "$work/$unit.v" $files > "$work/$unit.log" 2>&1 \
     || { tail -5 "$work/$unit.log"; fail "reference of $unit"; }
 done
 

@@ -33,5 +33,6 @@ export SDF_HOOK := tools/hooks/sdf.tcl
 # estimates from the extraction rules, which only this router takes
 export ESTIMATE_HOOK := tools/hooks/estimates.tcl
 
-# equivalence of a netlist with the rtl: netlist, stages folder, work folder, "scan" for a layout netlist
-EQUIV_RUN = tools/equiv.sh $(1) $(2) $(3) $(4)
+# equivalence of a netlist with the rtl: netlist, stages folder, work folder, "scan" for a layout netlist,
+# text macros of the rtl
+EQUIV_RUN = EQUIV_DEFINES="$(5)" tools/equiv.sh $(1) $(2) $(3) $(4)
