@@ -22,11 +22,23 @@ endef
 FORCE:
 
 # synthesis
+# The layout's base layers are those of release 2.2: its stages start from the RTL with CWB_BASE_2_2
+# defined, which leaves out the logic that the metal-only fix adds, and give 2.2's routed database. The
+# fix is then built from spare cells on that database (metal_fix below), and the whole RTL is
+# synthesized apart (synth_fix) for the proofs.
+BASE_DEFINES := CWB_BASE_2_2
+
 $(eval $(call content,synth,design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk))
 $(BUILD)/synth/cwb.v: $(STAMPS)/synth.md5
 	mkdir -p $(BUILD)/synth
 	python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > $(BUILD)/synth/files.txt
-	$(call SYNTH_RUN,$(BUILD)/synth,$(BUILD)/synth/files.txt,constraints/cwb_full.sdc)
+	$(call SYNTH_RUN,$(BUILD)/synth,$(BUILD)/synth/files.txt,constraints/cwb_full.sdc,,$(BASE_DEFINES))
+
+$(eval $(call content,synth_fix,design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk))
+$(BUILD)/synth_fix/cwb.v: $(STAMPS)/synth_fix.md5
+	mkdir -p $(BUILD)/synth_fix
+	python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > $(BUILD)/synth_fix/files.txt
+	$(call SYNTH_RUN,$(BUILD)/synth_fix,$(BUILD)/synth_fix/files.txt,constraints/cwb_full.sdc)
 
 # the same rtl with one circulant a cycle, for its cell count alone
 $(eval $(call content,synth_circ1,design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl))
@@ -114,13 +126,33 @@ $(BUILD)/eco.odb: $(STAMPS)/eco.md5
 eco-report: $(foreach stage,route eco_1 eco,$(ECO_SCENES:%=$(BUILD)/eco/$(stage)_%.txt))
 	head -q -n 1 $^
 
+# the routed database of release 2.2, with its fill: the base layers
 $(eval $(call content,final,$(BUILD)/eco.odb flow/final.tcl $(FLOW_COMMON)))
-$(BUILD)/final/cwb.def: $(STAMPS)/final.md5
-	$(call PNR_RUN,flow/final.tcl,$(BUILD)/final.log)
+$(BUILD)/base/final/cwb.def: $(STAMPS)/final.md5
+	FINAL_DIR=$(BUILD)/base $(call PNR_RUN,flow/final.tcl,$(BUILD)/final.log)
+
+$(BUILD)/base/final.odb: $(BUILD)/base/final/cwb.def
+
+# metal-only fix of release 2.3: spare cells connected by the table, the changed nets routed again
+$(eval $(call content,metal_fix,$(BUILD)/base/final/cwb.def flow/metal_fix.tcl flow/metal_fix_2_3.csv $(FLOW_COMMON)))
+$(BUILD)/final/cwb.def: $(STAMPS)/metal_fix.md5 $(BUILD)/base/final.odb
+	FIX_FROM=$(BUILD)/base/final.odb FIX_TABLE=flow/metal_fix_2_3.csv $(call PNR_RUN,flow/metal_fix.tcl,$(BUILD)/metal_fix.log) \
+	  || { tail -5 $(BUILD)/metal_fix.log; exit 1; }
+	grep "^metal_fix: .*nets routed again" $(BUILD)/metal_fix.log
+
+# The table is generated from the spare map and the base DEF and committed, so that a change of the
+# picking rule shows as a diff of the table.
+.PHONY: spare-pick
+spare-pick: $(BUILD)/base/final/cwb.def
+	python3 scripts/spare_pick.py views/cwb_spare_map.csv $< flow/metal_fix_2_3.csv
 
 $(eval $(call content,final_gds,$(BUILD)/final/cwb.def flow/merge_gds.py))
 $(BUILD)/final/cwb.gds: $(STAMPS)/final_gds.md5
 	klayout -zz -r flow/merge_gds.py -rd def_file=$(BUILD)/final/cwb.def -rd gds_file=$@ > $(BUILD)/gds.log 2>&1
+
+$(eval $(call content,base_gds,$(BUILD)/base/final/cwb.def flow/merge_gds.py))
+$(BUILD)/base/final/cwb.gds: $(STAMPS)/base_gds.md5
+	klayout -zz -r flow/merge_gds.py -rd def_file=$(BUILD)/base/final/cwb.def -rd gds_file=$@ > $(BUILD)/base_gds.log 2>&1
 
 # Parasitics of a routed checkpoint, extracted by OpenROAD as sign-off extracts them, because the router's
 # own extraction reads about 14% more wire capacitance and moves hold by over a picosecond.
@@ -131,19 +163,27 @@ $(BUILD)/%.spef: $(BUILD)/%.def flow/extract.tcl flow/settings.tcl
 $(BUILD)/%.def $(BUILD)/%.v: $(BUILD)/%.odb flow/write_def.tcl
 	FLOW_STAGE=$* $(call PNR_RUN,flow/write_def.tcl,$(BUILD)/$*_def.log)
 
-# the synthesized and the placed netlist against the rtl
-equiv: $(BUILD)/synth/cwb.v $(BUILD)/repair.v
-	$(call EQUIV_RUN,$(BUILD)/synth/cwb.v,$(BUILD)/synth/stages,$(BUILD)/equiv_synth)
-	$(call EQUIV_RUN,$(BUILD)/repair.v,$(BUILD)/synth/stages,$(BUILD)/equiv_repair,scan)
+# the synthesized and the placed netlist against the rtl of the base layers, and the synthesis of the
+# whole rtl against it
+equiv: $(BUILD)/synth/cwb.v $(BUILD)/repair.v $(BUILD)/synth_fix/cwb.v
+	$(call EQUIV_RUN,$(BUILD)/synth/cwb.v,$(BUILD)/synth/stages,$(BUILD)/equiv_synth,,$(BASE_DEFINES))
+	$(call EQUIV_RUN,$(BUILD)/repair.v,$(BUILD)/synth/stages,$(BUILD)/equiv_repair,scan,$(BASE_DEFINES))
+	$(call EQUIV_RUN,$(BUILD)/synth_fix/cwb.v,$(BUILD)/synth_fix/stages,$(BUILD)/equiv_synth_fix)
 
-.PHONY: synth synth-circ1 floorplan place cts route final flow-check early equiv eco-report
+# the routed block after the metal-only fix against the whole rtl
+equiv-fix: $(BUILD)/final/cwb.def $(BUILD)/synth_fix/cwb.v
+	$(call EQUIV_RUN,$(BUILD)/final/cwb.v,$(BUILD)/synth_fix/stages,$(BUILD)/equiv_fix,scan)
+
+.PHONY: synth synth-fix synth-circ1 floorplan place cts route final base flow-check early equiv equiv-fix eco-report
 synth: $(BUILD)/synth/cwb.v
+synth-fix: $(BUILD)/synth_fix/cwb.v
 synth-circ1: $(BUILD)/synth_circ1/cwb.v
 floorplan: $(BUILD)/grid.odb
 place: $(BUILD)/repair.odb $(BUILD)/repair.def
 cts: $(BUILD)/cts.odb $(BUILD)/cts.def
 route: $(BUILD)/route.odb $(BUILD)/route.def
-final: $(BUILD)/final/cwb.def $(BUILD)/final/cwb.gds eco-report
+base: $(BUILD)/base/final/cwb.def $(BUILD)/base/final/cwb.gds eco-report
+final: base $(BUILD)/final/cwb.def $(BUILD)/final/cwb.gds
 
 # the placed design against the floorplan and scan plan
 flow-check: $(BUILD)/repair.odb

@@ -3,9 +3,14 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/cwb/synth/cwb.v"
+synth = "build/cwb/synth_fix/cwb.v"
 def = "build/cwb/final/cwb.def"
 gds = "build/cwb/final/cwb.gds"
+
+# release 2.3 is a metal-only fix on the routed database of release 2.2
+[frozen]
+start = "build/cwb/base/final/cwb.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
 
 [[rebuilt]]
 committed = "views/cwb.lef"

@@ -1,0 +1,154 @@
+"""Spare cells for a metal-only fix, nearest first.
+
+Reads a fix written as gates (FIX below), the spare map and the routed DEF, and writes the connection
+table that flow/metal_fix.tcl applies: one row a pin, with the spare instance, its pin and the net. Each
+gate takes the nearest free spare of its kind to the pins that it connects, placed or already chosen. A
+NAND2 may also be built from an AOI21 or AOI22 with the other inputs tied low, a NOR2 from an OAI21 with
+B tied high, at a cost of SUBSTITUTE um.
+
+usage: spare_pick.py SPARE_MAP DEF OUT
+"""
+
+import csv
+import math
+import re
+import sys
+
+SUBSTITUTE = 6.0
+
+# release 2.3: MBIST_FAIL[25], shared bit of the self-test record (see the specification)
+# Existing nets: bank_fail[k] QN, record_macro[0] and [3] QN, link_range_fail[2] through its inverter,
+# record_valid through its inverter, the word-26 register read select (low active), test_mode through a
+# repeater (low active), the old D of access_rdata[25] and the flag clock gate of u_mbist.
+NB = ["_001464_", "_001465_", "_001466_", "_001467_", "_001468_", "_001469_", "_001470_", "_001471_"]
+FIX = [
+    # data banks in pairs: any and both
+    ("pair01_any", "NAND2", {"A": NB[0], "B": NB[1]}, "eco_any01"),
+    ("pair01_two", "NOR2", {"A": NB[0], "B": NB[1]}, "eco_two01"),
+    ("pair23_any", "NAND2", {"A": NB[2], "B": NB[3]}, "eco_any23"),
+    ("pair23_two", "NOR2", {"A": NB[2], "B": NB[3]}, "eco_two23"),
+    ("pair45_any", "NAND2", {"A": NB[4], "B": NB[5]}, "eco_any45"),
+    ("pair45_two", "NOR2", {"A": NB[4], "B": NB[5]}, "eco_two45"),
+    ("pair67_any", "NAND2", {"A": NB[6], "B": NB[7]}, "eco_any67"),
+    ("pair67_two", "NOR2", {"A": NB[6], "B": NB[7]}, "eco_two67"),
+    # quads: none failed (low active any), two or more failed
+    ("low_none", "NOR2", {"A": "eco_any01", "B": "eco_any23"}, "eco_none_low"),
+    ("low_pairs", "NOR2", {"A": "eco_two01", "B": "eco_two23"}, "eco_pairs_low_n"),
+    ("low_cross", "NAND2", {"A": "eco_any01", "B": "eco_any23"}, "eco_cross_low_n"),
+    ("low_two", "NAND2", {"A": "eco_pairs_low_n", "B": "eco_cross_low_n"}, "eco_two_low"),
+    ("high_none", "NOR2", {"A": "eco_any45", "B": "eco_any67"}, "eco_none_high"),
+    ("high_pairs", "NOR2", {"A": "eco_two45", "B": "eco_two67"}, "eco_pairs_high_n"),
+    ("high_cross", "NAND2", {"A": "eco_any45", "B": "eco_any67"}, "eco_cross_high_n"),
+    ("high_two", "NAND2", {"A": "eco_pairs_high_n", "B": "eco_cross_high_n"}, "eco_two_high"),
+    # shared: two banks, or range table 0 recorded (macro 9) with range table 1 failing
+    ("banks_two_n", "NOR2", {"A": "eco_two_low", "B": "eco_two_high"}, "eco_halves_n"),
+    ("table_0", "NOR2", {"A": "_001460_", "B": "_001457_"}, "eco_table0"),
+    ("tables_n", "NAND2", {"A": "eco_table0", "B": "_020712_"}, "eco_tables_n"),
+    ("other_n", "NAND2", {"A": "eco_halves_n", "B": "eco_tables_n"}, "eco_other"),
+    ("both_halves", "NOR2", {"A": "eco_none_low", "B": "eco_none_high"}, "eco_both_halves"),
+    ("shared_n", "NOR2", {"A": "eco_both_halves", "B": "eco_other"}, "eco_shared_n"),
+    # record_valid_late and shared_hold, loaded at the edge after the record
+    ("valid_late", "DFF", {"D": "_018677_", "CLK": "_012513_"}, "eco_valid_late_n"),
+    ("load_n", "NAND2", {"A": "_018677_", "B": "eco_valid_late_n"}, "eco_load_n"),
+    ("load", "INV", {"A": "eco_load_n"}, "eco_load"),
+    ("hold_next", "AOI22", {"A1": "eco_load", "A2": "eco_shared_n", "B1": "eco_load_n", "B2": "eco_hold_n"},
+     "eco_hold_next"),
+    ("hold", "DFF", {"D": "eco_hold_next", "CLK": "_012513_"}, "eco_hold_n"),
+    # read: access_rdata[25] takes the flag on a register read of MBIST_FAIL with the record valid
+    ("shown", "NOR2", {"A": "eco_hold_n", "B": "eco_valid_late_n"}, "eco_shown"),
+    ("shown_n", "NAND2", {"A": "net673", "B": "eco_shown"}, "eco_shown_n"),
+    ("read_n", "INV", {"A": "_053439_"}, "eco_read_n"),
+    ("read", "OAI21", {"A1": "eco_shown_n", "A2": "_035516_", "B": "eco_read_n"}, "eco_read"),
+]
+# loads that move: pin, new net
+MOVES = [("u_ctl.u_registers.access_rdata[25]$_SDFFE_PP0P_", "D", "eco_read")]
+
+KINDS = {
+    "NAND2": [("nand2", 0.0, {"A": "A", "B": "B"}, {}), ("aoi21", SUBSTITUTE, {"A": "A1", "B": "A2"}, {"B": "low"}),
+              ("aoi22", SUBSTITUTE, {"A": "A1", "B": "A2"}, {"B1": "low", "B2": "low"})],
+    "NOR2": [("nor2", 0.0, {"A": "A", "B": "B"}, {}), ("oai21", SUBSTITUTE, {"A": "A1", "B": "A2"}, {"B": "high"})],
+    "INV": [("inv", 0.0, {"A": "A"}, {})],
+    "AOI22": [("aoi22", 0.0, {p: p for p in ("A1", "A2", "B1", "B2")}, {})],
+    "OAI21": [("oai21", 0.0, {p: p for p in ("A1", "A2", "B")}, {})],
+    "DFF": [("flop", 0.0, {"D": "D", "CLK": "CLK"}, {})],
+}
+OUTPUT = {"nand2": "Y", "aoi21": "Y", "aoi22": "Y", "nor2": "Y", "oai21": "Y", "inv": "Y", "flop": "QN"}
+
+
+def main():
+    spare_map, def_path, out_path = sys.argv[1:]
+    spares = {}
+    with open(spare_map) as handle:
+        rows = [line for line in handle if not line.startswith("#")]
+    for row in csv.DictReader(rows):
+        match = re.match(r"spare_(\d+)_([a-z0-9]+)_\d+$", row["instance"])
+        if match:
+            spares[row["instance"]] = (match.group(1), match.group(2), float(row["x_um"]), float(row["y_um"]))
+
+    # places of the cells on the nets that the fix reads or moves
+    text = open(def_path).read()
+    components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    place = {}
+    for match in re.finditer(r"-\s+(\S+)\s+\S+\s+.*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                             components):
+        place[match.group(1).replace("\\", "")] = (int(match.group(2)) / 1000, int(match.group(3)) / 1000)
+    nets = text[text.index("\nNETS"):text.index("END NETS")]
+    wanted = {net for _, _, pins, _ in FIX for net in pins.values() if not net.startswith("eco_")}
+    anchor = {}
+    for match in re.finditer(r"-\s+(\S+)((?:\s+\(\s*\S+\s+\S+\s*\))+)", nets):
+        name = match.group(1).replace("\\", "")
+        if name in wanted:
+            cells = [pin.split()[0].replace("\\", "") for pin in re.findall(r"\(\s*(\S+\s+\S+)\s*\)", match.group(2))]
+            points = [place[cell] for cell in cells if cell in place]
+            anchor[name] = points[0] if points else None
+    missing = wanted - {name for name, point in anchor.items() if point}
+    if missing:
+        sys.exit(f"spare_pick: no place for nets {sorted(missing)}")
+    for instance, pin, net in MOVES:
+        anchor[net] = place[instance]
+
+    chosen = {}
+    rows = []
+    pending = list(FIX)
+    while pending:
+        # the gate with most pins already placed goes next
+        def known(gate):
+            return sum(1 for net in list(gate[2].values()) + [gate[3]] if net in anchor)
+        pending.sort(key=lambda gate: -known(gate))
+        name, kind, pins, output = pending.pop(0)
+        points = [anchor[net] for net in list(pins.values()) + [output] if net in anchor]
+        if not points:
+            sys.exit(f"spare_pick: {name} has no placed pin")
+        x = sum(p[0] for p in points) / len(points)
+        y = sum(p[1] for p in points) / len(points)
+        best = None
+        for spare_kind, cost, pin_map, ties in KINDS[kind]:
+            for instance, (group, spare, sx, sy) in spares.items():
+                if spare != spare_kind or instance in chosen:
+                    continue
+                distance = math.hypot(sx - x, sy - y) + cost
+                if best is None or distance < best[0]:
+                    best = (distance, instance, group, pin_map, ties, sx, sy)
+        if best is None:
+            sys.exit(f"spare_pick: no free spare for {name}")
+        distance, instance, group, pin_map, ties, sx, sy = best
+        chosen[instance] = name
+        for pin, net in pins.items():
+            rows.append((name, instance, pin_map[pin], net))
+        for pin, level in ties.items():
+            rows.append((name, instance, pin, f"spare_{group}_tie" if level == "low" else f"spare_{group}_high"))
+        rows.append((name, instance, OUTPUT[spares[instance][1]], output))
+        anchor.setdefault(output, (sx, sy))
+        print(f"spare_pick: {name:12s} {instance:20s} {distance:6.1f} um from its pins")
+    for instance, pin, net in MOVES:
+        rows.append(("move", instance, pin, net))
+
+    with open(out_path, "w") as out:
+        out.write("# generated by scripts/spare_pick.py from views/cwb_spare_map.csv and the routed DEF of release 2.2\n")
+        out.write("gate,instance,pin,net\n")
+        for row in rows:
+            out.write(",".join(row) + "\n")
+
+
+if __name__ == "__main__":
+    main()
