@@ -274,3 +274,11 @@ views-commit: views
 	cp $(VIEW_BUILD)/views/cwb.lef $(VIEW_BUILD)/views/*.lib $(VIEW_BUILD)/views/*.sdc $(VIEW_BUILD)/views/cwb_pin_order.csv \
 	  $(VIEW_BUILD)/views/cwb_spare_map.csv views/
 	ls -l views
+
+# setup and hold into the registers that the metal-only fix feeds, in every mode and corner
+.PHONY: fix-paths
+fix-paths: $(BUILD)/final.odb $(BUILD)/final/cwb.spef flow/fix_paths.tcl flow/metal_fix_2_3.csv
+	status=0; for scene in $(ECO_SCENES); do \
+	  REPORT_SCENE=$$scene $(call PNR_RUN,flow/fix_paths.tcl,$(BUILD)/fix_paths_$$scene.log) || status=1; \
+	  grep "^fix_paths:" $(BUILD)/fix_paths_$$scene.log || { echo "fix_paths: $$scene printed no result"; status=1; }; \
+	done; exit $$status

@@ -32,3 +32,11 @@ scan-capture: $(SCAN_CAPTURE_INPUTS)
 .PHONY: decap-estimate
 decap-estimate:
 	$(PYTHON) scripts/decap_estimate.py --output flow/decap_estimate.csv
+
+# Layers of the fixed block whose shapes differ from the base's GDS, which are the masks that the
+# metal-only fix remakes. The front end, V0 and M1 must not differ.
+BASE_KEEP_LAYERS := 1/0 2/0 7/0 8/0 10/0 11/0 12/0 13/0 16/0 17/0 18/0 19/0
+.PHONY: layer-diff
+layer-diff: $(BUILD)/base/final/cwb.gds $(BUILD)/final/cwb.gds
+	$(PYTHON) scripts/layer_diff.py $^ --keep $(BASE_KEEP_LAYERS) > $(BUILD)/layer_diff.csv; \
+	  status=$$?; cat $(BUILD)/layer_diff.csv; exit $$status
