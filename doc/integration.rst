@@ -607,14 +607,20 @@ A fix that changes metal and vias only is made on the routed database as follows
 3. In a copy of the routed database, take each used input off the group's tie net and connect it to its
    functional net, and connect the spare's output where the change needs it, taking the old driver off that
    load. No cell is added, moved, resized or removed, and the fill stays as it is, so the base layers do not
-   change. The spares keep their names and their dont_touch mark.
+   change. The database refuses a connection to a dont_touch cell or net, so the mark is lifted on the spare
+   and on the tie net for each connection and set again at once. A gate that needs a constant high input
+   takes it from its group's tie-high cell, whose output gets a net of its own (``spare_NN_high``). The
+   spares keep their names and their dont_touch mark. ``flow/metal_fix.tcl`` does this step and the next from
+   a connection table, one pin a row.
 4. Route the changed nets incrementally: ``global_route -start_incremental``, ``odb::dbWire_destroy`` on each
-   net whose pins changed, ``global_route -end_incremental``, then ``detailed_route``. The router may also move
-   wires of neighbouring nets.
-5. Extract the parasitics again and time all four modes at SS and FF one session each
-   (``flow/timing_report.tcl``), run the equivalence proof of the new netlist against the new RTL, and run
-   sign-off with the new synthesis as ``files.synth`` and a ``[frozen]`` entry that keeps the base layers, the
-   pins, the pin order and the outline of this database.
+   net whose pins changed, the tie nets that lost inputs among them, ``global_route -end_incremental``, then
+   ``detailed_route``. The router may also move wires of neighbouring nets.
+5. Extract the parasitics again and time all four modes at SS and FF (sign-off's slack check, and
+   ``make fix-paths`` for the registers that the fix feeds, one mode and corner a session), run the
+   equivalence proof of the new netlist against the new RTL (``make equiv-fix``), and run sign-off with the new
+   synthesis as ``files.synth`` and a ``[frozen]`` entry that keeps the base layers, the pins, the pin order
+   and the outline of the base database. ``make layer-diff`` lists the layers whose shapes differ from the base
+   GDS, which are the masks to remake.
 6. Rebuild the views. The spare map then lists the used spares with their nets, and the tie nets lose the
    inputs that the fix took.
 
