@@ -801,8 +801,13 @@ when the content of its inputs changes.
    * - ``make mbist-netlist``
      - The memory test on the routed netlist with its delays at SS and FF, in full and in reduced mode: power-up,
        a start write over the control port, polling of MBIST_STATUS until done, and the outcome, the run
-       length and the timing checks of each run. ``NETLIST`` and ``SDF_DIR`` name another netlist and its SDF
-       folder.
+       length and the timing checks of each run. Each corner and mode runs four cases, one simulation each:
+       no fault, two data banks failing on the same read, both range tables failing on the same read, and one
+       stuck bit in one bank. MBIST_STATUS and the whole MBIST_FAIL word must equal the values that the
+       specification gives for the case, and must stay through a control reset and read 0 after a second
+       request and a core reset. ``NETLIST`` and ``SDF_DIR`` name another netlist and its SDF folder,
+       ``CASES`` a subset of the cases (``none banks ranges single``), and ``MBIST_JOBS`` the simulations run
+       side by side (4).
    * - ``make scan-enable``
      - The fan-out of ``scan_en``, which must reach the SE pin of every scan flop and register gate without
        inversion, with the clock unit's root gates on ``test_mode``.

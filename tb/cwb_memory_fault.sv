@@ -11,12 +11,16 @@ package cwb_memory_fault;
   // every macro model enrols its hierarchical name at time 0
   string macros[$];
 
-  int target = -1;
-  int kind = NONE;
-  logic [7:0] address = '0;
-  logic [7:0] other = '0;
-  int bit_index = 0;
-  logic value = 1'b0;
+  // Two faults can be set at once, each in its own macro, so that two macros fail on the same operation.
+  // Slot 0 holds the first fault and slot 1 the one added to it.
+  localparam int SLOTS = 2;
+
+  int target [SLOTS] = '{-1, -1};
+  int kind [SLOTS] = '{NONE, NONE};
+  logic [7:0] address [SLOTS] = '{8'd0, 8'd0};
+  logic [7:0] other [SLOTS] = '{8'd0, 8'd0};
+  int bit_index [SLOTS] = '{0, 0};
+  logic value [SLOTS] = '{1'b0, 1'b0};
 
   // enabled edges of each macro, and those met while the testbench holds test_mode
   int unsigned reads [int];
@@ -81,42 +85,70 @@ package cwb_memory_fault;
     return found;
   endfunction
 
-  // the number of macros whose names end in name; the fault is set only when exactly one does
+  // The number of macros whose names end in name; the fault is set only when exactly one does. A fault in
+  // slot 0 clears slot 1, and one added in slot 1 must name another macro than slot 0, or it is not set and
+  // -1 is returned.
   function automatic int arm(string name, int fault_kind, logic [7:0] fault_address, logic [7:0] fault_other,
-                             int fault_bit, logic fault_value);
+                             int fault_bit, logic fault_value, int slot = 0);
     int found;
     int hits;
     hits = lookup(name, found);
-    if (hits == 1) begin
-      target = found;
-      kind = fault_kind;
-      address = fault_address;
-      other = fault_other;
-      bit_index = fault_bit;
-      value = fault_value;
-    end
+    if (hits != 1) return hits;
+    if (slot != 0 && (slot >= SLOTS || found == target[0])) return -1;
+    if (slot == 0) clear(1);
+    target[slot] = found;
+    kind[slot] = fault_kind;
+    address[slot] = fault_address;
+    other[slot] = fault_other;
+    bit_index[slot] = fault_bit;
+    value[slot] = fault_value;
     return hits;
   endfunction
 
+  function automatic void clear(int slot);
+    target[slot] = -1;
+    kind[slot] = NONE;
+  endfunction
+
   function automatic void disarm();
-    target = -1;
-    kind = NONE;
+    for (int slot = 0; slot < SLOTS; slot++) clear(slot);
+  endfunction
+
+  // the slot whose fault is in macro id, or -1
+  function automatic int slot_of(int id);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (target[slot] == id && kind[slot] != NONE) return slot;
+    end
+    return -1;
+  endfunction
+
+  function automatic bit faulty(int id);
+    return slot_of(id) >= 0;
   endfunction
 
   function automatic logic [7:0] location(int id, logic [7:0] addr);
-    if (id == target && kind == DECODER && addr == address) return other;
+    int slot;
+    slot = slot_of(id);
+    if (slot >= 0 && kind[slot] == DECODER && addr == address[slot]) return other[slot];
     return addr;
   endfunction
 
   function automatic logic [127:0] observed(int id, logic [7:0] cell_address, logic [127:0] word);
-    if (id == target && kind == STUCK && cell_address == address) word[bit_index] = value;
+    int slot;
+    slot = slot_of(id);
+    if (slot >= 0 && kind[slot] == STUCK && cell_address == address[slot]) word[bit_index[slot]] = value[slot];
     return word;
   endfunction
 
   function automatic logic [127:0] stored(int id, logic [7:0] cell_address, logic [127:0] old, logic [127:0] word);
-    if (id == target && cell_address == address && old[bit_index] === 1'b0 && word[bit_index] === 1'b1) begin
-      if (kind == TRANSITION) word[bit_index] = 1'b0;
-      if (kind == COUPLING) word[bit_index + 1] = 1'b1;
+    int slot;
+    int b;
+    slot = slot_of(id);
+    if (slot < 0 || cell_address != address[slot]) return word;
+    b = bit_index[slot];
+    if (old[b] === 1'b0 && word[b] === 1'b1) begin
+      if (kind[slot] == TRANSITION) word[b] = 1'b0;
+      if (kind[slot] == COUPLING) word[b + 1] = 1'b1;
     end
     return word;
   endfunction

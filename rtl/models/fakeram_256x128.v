@@ -18,7 +18,7 @@ module fakeram_256x128 (
 
   // read before write, whole-word write, output held while ce_in is low
 `ifdef CWB_MEMORY_FAULTS
-  // the testbench's fault acts only on the instance that it names, and the others run as below
+  // the testbench's faults act only on the instances that they name, and the others run as below
   integer fault_id;
   reg [7:0] fault_cell;
   reg [127:0] fault_read;
@@ -34,7 +34,7 @@ module fakeram_256x128 (
   end
 
   always @(posedge clk) begin
-    if (ce_in && fault_id != cwb_memory_fault::target) begin
+    if (ce_in && !cwb_memory_fault::faulty(fault_id)) begin
       rd_out <= mem[addr_in];
       if (we_in) begin
         mem[addr_in] <= wd_in;

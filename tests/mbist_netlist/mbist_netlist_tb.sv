@@ -114,6 +114,9 @@ module mbist_netlist_tb;
   int ready_fall_edge = -1;
   int ready_rise_edge = -1;
   int ready_changes;
+  string fault_case;
+  logic [31:0] expected_status;
+  logic [31:0] expected_fail;
 
   task automatic check(input bit condition, input string message);
     if (!condition) begin
@@ -129,6 +132,51 @@ module mbist_netlist_tb;
       $display("MBIST FAIL %0d errors", errors);
     end
     $finish;
+  endtask
+
+  task automatic arm_fault(input string name, input int kind, input logic [7:0] address, input int bit_index,
+                           input logic value, input int slot);
+    int hits;
+    hits = cwb_memory_fault::arm(name, kind, address, 8'd0, bit_index, value, slot);
+    check(hits == 1, $sformatf("fault in %s not set, %0d macro models match", name, hits));
+    $display("mbist: fault in %s: kind %0d, address 0x%02h, bit %0d, value %b", name, kind, address, bit_index, value);
+  endtask
+
+  // faults of each case, and the outcome that the specification gives for them
+  task automatic set_case(input string name);
+    expected_status = 32'h0000_0002;
+    expected_fail = 32'h0000_0000;
+    case (name)
+      "none": ;
+
+      // Element 0 writes solid zeros and element 1 reads upwards, so a bit stuck at 1 first fails on the
+      // element 1 read of its address. Both banks fail on that read, so bank 2 is recorded with bit 17, the
+      // lowest failing bit of the type, which is bank 5's, and the shared bit is set.
+      "banks": begin
+        arm_fault("u_qm.u_bank_2.u_macro", cwb_memory_fault::STUCK, 8'h5a, 40, 1'b1, 0);
+        arm_fault("u_qm.u_bank_5.u_macro", cwb_memory_fault::STUCK, 8'h5a, 17, 1'b1, 1);
+        expected_status = 32'h0024_0006;
+        expected_fail = 32'h8212_115a;
+      end
+
+      // range-table RAM 0 (macro 9) recorded and RAM 1 failing on the same read
+      "ranges": begin
+        arm_fault("u_cap.u_range_0.u_macro", cwb_memory_fault::STUCK, 8'h80, 100, 1'b1, 0);
+        arm_fault("u_cap.u_range_1.u_macro", cwb_memory_fault::STUCK, 8'h80, 3, 1'b1, 1);
+        expected_status = 32'h0600_0006;
+        expected_fail = 32'h8219_0380;
+      end
+
+      // A bit stuck at 0 passes element 1 and first fails when element 2 reads back the ones that element 1
+      // wrote. Only one macro fails, so the shared bit stays 0.
+      "single": begin
+        arm_fault("u_qm.u_bank_3.u_macro", cwb_memory_fault::STUCK, 8'h21, 50, 1'b0, 0);
+        expected_status = 32'h0008_0006;
+        expected_fail = 32'h8023_3221;
+      end
+
+      default: check(1'b0, $sformatf("unknown fault case %s", name));
+    endcase
   endtask
 
   // PLL clocks
@@ -226,11 +274,26 @@ module mbist_netlist_tb;
     ctl_step();
   endtask
 
+  // Resets are driven at a falling edge of the PLL clock, half a period from the edges that take them, so
+  // that the synchronizers see no recovery, removal or setup violation.
+  task automatic pulse_reset(input bit core);
+    @(negedge pll_clock);
+    if (core) core_rst_n = 1'b0;
+    else ctl_rst_n = 1'b0;
+    repeat (RESET_CYCLES) @(negedge pll_clock);
+    core_rst_n = 1'b1;
+    ctl_rst_n = 1'b1;
+    repeat (8) ctl_step();
+  endtask
+
 `ifdef GATE_LEVEL
   // drawn state of every flop, as silicon powers up
   task automatic set_start_state();
     int unsigned seed;
     bit drawn;
+    bit held_value;
+    int async_flops = 0;
+    int held_flops = 0;
     if (!$value$plusargs("start_seed=%d", seed)) seed = 1;
 `ifdef SIM_DEPOSIT
     void'($urandom(seed));
@@ -240,6 +303,19 @@ module mbist_netlist_tb;
 `define START_LOW(state) `SIM_DEPOSIT(state, 1'b0);
 `include "start_low.svh"
 `undef START_LOW
+`define START_ASYNC(name, state, clear, preset) \
+    async_flops++; \
+    if ($isunknown({clear, preset}) || (clear === 1'b0 && preset === 1'b0)) begin \
+      check(1'b0, $sformatf("start state of %s with clear %b and set %b", name, clear, preset)); \
+    end else if (clear === 1'b0 || preset === 1'b0) begin \
+      held_value = clear === 1'b0; \
+      `SIM_DEPOSIT(state, held_value); \
+      held_flops++; \
+      $display("start state: %s %s, as its held %s", name, held_value ? "cleared" : "set", held_value ? "clear" : "set"); \
+    end
+`include "start_async.svh"
+`undef START_ASYNC
+    $display("start state: %0d of %0d flops with a clear or set written in their held state", held_flops, async_flops);
 `else
     check(1'b0, "the simulator was given no way to set a start state");
 `endif
@@ -260,8 +336,9 @@ module mbist_netlist_tb;
     watching = 1'b0;
     ready_changes = 0;
     if (!$value$plusargs("clk_sel=%b", clk_sel)) clk_sel = 1'b0;
+    if (!$value$plusargs("fault_case=%s", fault_case)) fault_case = "none";
     core_period = clk_sel ? RED_PERIOD : FULL_PERIOD;
-    $display("mbist: %s mode", clk_sel ? "reduced" : "full");
+    $display("mbist: %s mode, case %s", clk_sel ? "reduced" : "full", fault_case);
 
 `ifdef GATE_LEVEL
     // gate latches rise from low with the supply
@@ -307,6 +384,7 @@ module mbist_netlist_tb;
     while (in_ready !== 1'b1) ctl_step();
     repeat (4) ctl_step();
     if (errors != 0) finish_run();
+    set_case(fault_case);
 
     // start
     window_start = $realtime;
@@ -337,11 +415,15 @@ module mbist_netlist_tb;
       finish_run();
     end
     check(polls < POLL_LIMIT, $sformatf("MBIST_STATUS still busy after %0d reads", polls));
-    check(value === 32'h0000_0002,
-          $sformatf("MBIST_STATUS 0x%08h at the end: busy %b, done %b, fail %b, refused %b, switched %b, macros %011b",
-                    value, value[0], value[1], value[2], value[3], value[4], value[26:16]));
+    $display("mbist: MBIST_STATUS 0x%08h at the end", value);
+    check(value === expected_status,
+          $sformatf("MBIST_STATUS 0x%08h at the end, not 0x%08h: busy %b, done %b, fail %b, refused %b, switched %b, macros %011b",
+                    value, expected_status, value[0], value[1], value[2], value[3], value[4], value[26:16]));
     read_register(MBIST_FAIL, value, edge_seen);
-    check(value === 32'd0, $sformatf("MBIST_FAIL 0x%08h after the run", value));
+    $display("mbist: MBIST_FAIL 0x%08h after the run", value);
+    check(value === expected_fail,
+          $sformatf("MBIST_FAIL 0x%08h after the run, not 0x%08h: valid %b, shared %b, background %b, element %0d, macro %0d, bit %0d, address 0x%02h",
+                    value, expected_fail, value[31], value[25], value[24], value[22:20], value[19:16], value[14:8], value[7:0]));
 
     // the core leaves the run as after a core reset
     while (ready_rise_edge < 0 && $realtime - window_start < 2.0 * RUN_CYCLES * core_period) ctl_step();
@@ -350,7 +432,7 @@ module mbist_netlist_tb;
     check(value[4] === 1'b0 && value[1:0] === 2'b11,
           $sformatf("STATUS 0x%08h after the run, not out of reset, idle and switch_ready", value));
     read_register(MBIST_STATUS, value, edge_seen);
-    check(value === 32'h0000_0002, $sformatf("MBIST_STATUS 0x%08h on a second read after the run", value));
+    check(value === expected_status, $sformatf("MBIST_STATUS 0x%08h on a second read after the run", value));
 
     // run length at the ports, and from the write response to the read that showed done
     check(ready_fall_edge >= 0 && ready_rise_edge > ready_fall_edge, "in_ready did not fall and rise around the run");
@@ -372,6 +454,33 @@ module mbist_netlist_tb;
     check(last_busy_edge >= 0, "no read showed busy");
     check(done_edge - ready_fall_edge <= RUN_CYCLES + (done_edge - last_busy_edge) + 16,
           $sformatf("done read %0d cycles after edge 0, later than one poll after the end", done_edge - ready_fall_edge));
+    watching = 1'b0;
+
+    // a control reset keeps the outcome
+    pulse_reset(1'b0);
+    read_register(MBIST_STATUS, value, edge_seen);
+    check(value === expected_status, $sformatf("MBIST_STATUS 0x%08h after a control reset", value));
+    read_register(MBIST_FAIL, value, edge_seen);
+    check(value === expected_fail, $sformatf("MBIST_FAIL 0x%08h after a control reset", value));
+
+    // A second request clears the outcome. Its first record is made hundreds of cycles later, so the read
+    // right after the write response shows the cleared record.
+    write_register(MBIST_CONTROL, 32'd1, response_edge);
+    read_register(MBIST_STATUS, value, edge_seen);
+    check(value === 32'h0000_0001, $sformatf("MBIST_STATUS 0x%08h after a second request", value));
+    read_register(MBIST_FAIL, value, edge_seen);
+    check(value === 32'd0, $sformatf("MBIST_FAIL 0x%08h after a second request", value));
+
+    // a core reset stops that run and clears both
+    pulse_reset(1'b1);
+    while (in_ready !== 1'b1 && $realtime - window_start < 4.0 * RUN_CYCLES * core_period) ctl_step();
+    read_register(STATUS, value, edge_seen);
+    check(value[4] === 1'b0 && value[1:0] === 2'b11,
+          $sformatf("STATUS 0x%08h after a core reset in a run, not out of reset, idle and switch_ready", value));
+    read_register(MBIST_STATUS, value, edge_seen);
+    check(value === 32'd0, $sformatf("MBIST_STATUS 0x%08h after a core reset in a run", value));
+    read_register(MBIST_FAIL, value, edge_seen);
+    check(value === 32'd0, $sformatf("MBIST_FAIL 0x%08h after a core reset in a run", value));
     finish_run();
   end
 

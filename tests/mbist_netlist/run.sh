@@ -7,6 +7,8 @@ cd "$root"
 # CORNERS takes SS and FF for the routed netlist with its SDF, and rtl for the RTL without delays
 corners=${CORNERS:-SS FF}
 modes=${MODES:-full reduced}
+cases=${CASES:-none banks ranges single}
+jobs=${MBIST_JOBS:-4}
 netlist=${NETLIST:-build/cwb/final/cwb.v}
 sdf_dir=${SDF_DIR:-build/cwb/sdf}
 seed=${SEED:-1}
@@ -50,7 +52,14 @@ for corner in $corners; do
   fi
   for mode in $modes; do
     case $mode in
-      full | reduced) runs+=("$corner $mode") ;;
+      full | reduced)
+        for fault_case in $cases; do
+          case $fault_case in
+            none | banks | ranges | single) runs+=("$corner $mode $fault_case") ;;
+            *) fail "$corner $mode $fault_case" "case must be none, banks, ranges or single" ;;
+          esac
+        done
+        ;;
       *) fail "$corner $mode" "mode must be full or reduced" ;;
     esac
   done
@@ -65,7 +74,13 @@ fi
 if printf '%s\n' "${runs[@]}" | grep -qE '^(SS|FF) '; then
   if python3 tests/mode_switch/netlist_setup.py "$netlist" "$out/netlist" --kit "$platform/verilog/stdcell" \
     --rams rtl/models > "$out/setup.log" 2>&1; then
-    { cat "$out/netlist/files.f"; echo "+define+GATE_LEVEL"; cat tests/mbist_netlist/files.f; } > "$out/netlist.f"
+    {
+      echo "+define+CWB_MEMORY_FAULTS"
+      echo "$root/tb/cwb_memory_fault.sv"
+      cat "$out/netlist/files.f"
+      echo "+define+GATE_LEVEL"
+      cat tests/mbist_netlist/files.f
+    } > "$out/netlist.f"
   else
     cat "$out/setup.log"
     for run in "${runs[@]}"; do
@@ -85,18 +100,22 @@ design = json.load(open(os.environ.get("DESIGN_JSON", "design.json")))["files"]
 models = [name for name in sorted(glob.glob("rtl/models/*.v")) if name not in design]
 bench = open("tests/mbist_netlist/files.f").read().split()
 with open(sys.argv[1], "w") as listing:
+    listing.write("+define+CWB_MEMORY_FAULTS\ntb/cwb_memory_fault.sv\n")
     listing.write("".join(name + "\n" for name in design + models + bench))
 PY
 fi
 
-# One run a corner and mode, side by side on one simulator thread each.
+# One run a corner, mode and case, MBIST_JOBS of them side by side on one simulator thread each.
 export SIM_THREADS=1
 pids=()
 for run in "${runs[@]}"; do
-  read -r corner mode <<< "$run"
+  read -r corner mode fault_case <<< "$run"
   select=0
   [ "$mode" = reduced ] && select=1
-  name=${corner}_$mode
+  name=${corner}_${mode}_$fault_case
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+    wait -n || true
+  done
   (
     begin=$SECONDS
     result=0
@@ -105,11 +124,11 @@ for run in "${runs[@]}"; do
         delays=max
         [ "$corner" = FF ] && delays=min
         timeout -k 30 "$limit" "$sdf_sim" "$out/netlist.f" mbist_netlist_tb dut "$sdf_dir/cwb_$corner.sdf" "$delays" \
-          +clk_sel=$select +start_seed="$seed" > "$out/$name.log" 2>&1 || result=$?
+          +clk_sel=$select +fault_case="$fault_case" +start_seed="$seed" > "$out/$name.log" 2>&1 || result=$?
         ;;
       rtl)
-        timeout -k 30 "$limit" "$rtl_sim" "$out/rtl.f" mbist_netlist_tb +clk_sel=$select > "$out/$name.log" 2>&1 ||
-          result=$?
+        timeout -k 30 "$limit" "$rtl_sim" "$out/rtl.f" mbist_netlist_tb +clk_sel=$select +fault_case="$fault_case" \
+          > "$out/$name.log" 2>&1 || result=$?
         ;;
     esac
     echo $((SECONDS - begin)) > "$out/$name.seconds"
@@ -121,15 +140,15 @@ for pid in "${pids[@]}"; do
   wait "$pid" || true
 done
 
-# judge CORNER MODE
+# judge CORNER MODE CASE
 judge() {
-  local corner=$1 mode=$2
-  local name=${corner}_$mode
+  local corner=$1 mode=$2 fault_case=$3
+  local name=${corner}_${mode}_$fault_case
   local log=$out/$name.log
   local result seconds
   result=$(cat "$out/$name.status" 2> /dev/null || echo 1)
   seconds=$(cat "$out/$name.seconds" 2> /dev/null || echo 0)
-  local summary="$corner $mode"
+  local summary="$corner $mode $fault_case"
 
   if [ "$result" -eq 124 ] || [ "$result" -eq 137 ]; then
     fail "$summary" "time-out after $seconds s, see $log"
@@ -189,17 +208,19 @@ judge() {
     return
   fi
 
-  local run_cycles run_us response
+  local run_cycles run_us response outcome
   run_cycles=$(sed -n 's/^FIGURE mbist_run_cycles //p' "$log")
   run_us=$(sed -n 's/^FIGURE mbist_run_us //p' "$log")
   response=$(sed -n 's/^FIGURE mbist_response_to_done_cycles //p' "$log")
-  echo "mbist_netlist $summary: PASS, run $run_cycles cycles ($run_us us), done read $response cycles after" \
-    "the write response, $seconds s"
+  outcome=$(sed -n 's/^mbist: \(MBIST_STATUS 0x[0-9a-f]*\) at the end$/\1/p; s/^mbist: \(MBIST_FAIL 0x[0-9a-f]*\) after the run$/\1/p' "$log" |
+    paste -sd ' ')
+  echo "mbist_netlist $summary: PASS, $outcome, run $run_cycles cycles ($run_us us), done read $response cycles" \
+    "after the write response, $seconds s"
 }
 
 for run in "${runs[@]}"; do
-  read -r corner mode <<< "$run"
-  judge "$corner" "$mode"
+  read -r corner mode fault_case <<< "$run"
+  judge "$corner" "$mode" "$fault_case"
 done
 if [ "$status" -ne 0 ]; then
   echo "mbist_netlist: FAIL"

@@ -473,6 +473,9 @@ module mode_switch_netlist_tb;
   task automatic set_start_state();
     int unsigned seed;
     bit drawn;
+    bit held_value;
+    int async_flops = 0;
+    int held_flops = 0;
     if (!$value$plusargs("start_seed=%d", seed)) begin
       if (power_up) begin
         $error("power-up run without +start_seed");
@@ -489,9 +492,19 @@ module mode_switch_netlist_tb;
 `define START_LOW(state) `SIM_DEPOSIT(state, 1'b0);
 `include "start_low.svh"
 `undef START_LOW
-`define START_HIGH(state) `SIM_DEPOSIT(state, 1'b1);
-`include "start_high.svh"
-`undef START_HIGH
+`define START_ASYNC(name, state, clear, preset) \
+    async_flops++; \
+    if ($isunknown({clear, preset}) || (clear === 1'b0 && preset === 1'b0)) begin \
+      check(1'b0, $sformatf("start state of %s with clear %b and set %b", name, clear, preset)); \
+    end else if (clear === 1'b0 || preset === 1'b0) begin \
+      held_value = clear === 1'b0; \
+      `SIM_DEPOSIT(state, held_value); \
+      held_flops++; \
+      $display("start state: %s %s, as its held %s", name, held_value ? "cleared" : "set", held_value ? "clear" : "set"); \
+    end
+`include "start_async.svh"
+`undef START_ASYNC
+    $display("start state: %0d of %0d flops with a clear or set written in their held state", held_flops, async_flops);
 `else
     $error("the simulator was given no way to set a start state");
     errors++;

@@ -156,6 +156,7 @@ def main():
     # nets driven by tie cells
     tied = {pins[pin] for master, _, pins in instances if master.startswith("TIE") for pin in outputs.get(master, ())
             if pin in pins}
+    tied_high = {pins["H"] for master, _, pins in instances if master.startswith("TIEHI") and "H" in pins}
 
     # leaves of the clk_core tree, one clock pin on every net that reaches registers
     leaves = {}
@@ -212,18 +213,25 @@ def main():
     if divider not in by_name or not by_name[divider][0].startswith("DFFHQN"):
         sys.exit(f"netlist_setup: no {divider} with an inverted output")
     start_low = [state_of(divider, by_name[divider][0])]
-    # The first stage of each reset synchronizer is cleared by clk_rst_n, which is low from time zero.
-    # A drawn value written into it would stay against the held clear, which silicon never does, so it
-    # is set to its cleared state: a zero, which the inverted state net holds as a one.
-    first_stages = sorted(name for name in by_name
-                          if re.fullmatch(r"u_clk\.u_(halt_sync|core_reset|ctl_reset|mbist_reset)\.first_stage(\$\w*|_reg)?", name)
-                          and is_flop(by_name[name][0]))
-    if len(first_stages) != 4:
-        sys.exit(f"netlist_setup: {len(first_stages)} reset synchronizer first stages, not 4")
-    for name in first_stages:
-        if not by_name[name][0].startswith("DFFASRHQN"):
-            sys.exit(f"netlist_setup: {name} is a {by_name[name][0]}, not a flop with an inverted output and a clear")
-    start_high = [state_of(name, by_name[name][0]) for name in first_stages]
+
+    # Every flop with a clear or set pin that no tie cell holds. The simulator keeps a value written
+    # against a held clear, which silicon never does, so the testbench reads these pins when it writes
+    # the start state and writes the held state where one is held. The kit's only such flop keeps Q
+    # inverted in its state net, which a clear (RESETN) sets and a set (SETN) clears.
+    async_flops = []
+    for name, (master, pins) in sorted(by_name.items()):
+        if not is_flop(master):
+            continue
+        used = [pin for pin in ASYNC_PINS if pin in pins and pins[pin] not in tied_high
+                and not re.fullmatch(r"\d*'b1", pins[pin])]
+        if not used:
+            continue
+        state = state_of(name, master)
+        if set(used) - {"RESETN", "SETN"} or not state.endswith("IQN"):
+            sys.exit(f"netlist_setup: no start state rule for {name} ({master}, pins {' '.join(used)})")
+        clear = reference(name, "RESETN") if "RESETN" in pins else "1'b1"
+        preset = reference(name, "SETN") if "SETN" in pins else "1'b1"
+        async_flops.append((name, master, state, clear, preset, {pin: pins[pin] for pin in used}))
 
     # probes for the testbench
     with open(os.path.join(args.out_dir, "probes.svh"), "w") as probes:
@@ -267,8 +275,12 @@ def main():
         probes.write(f"`define LEAF_COUNT {len(leaves)}\n")
     with open(os.path.join(args.out_dir, "start_low.svh"), "w") as out:
         out.writelines(f"`START_LOW({cell})\n" for cell in start_low)
-    with open(os.path.join(args.out_dir, "start_high.svh"), "w") as out:
-        out.writelines(f"`START_HIGH({cell})\n" for cell in start_high)
+    with open(os.path.join(args.out_dir, "start_async.svh"), "w") as out:
+        out.writelines(f"`START_ASYNC(\"{name}\", {state}, {clear}, {preset})\n"
+                       for name, _, state, clear, preset, _ in async_flops)
+    with open(os.path.join(args.out_dir, "async_flops.txt"), "w") as out:
+        for name, master, _, _, _, used in async_flops:
+            out.write(f"{name} {master} {' '.join(f'{pin}={net}' for pin, net in used.items())}\n")
     with open(os.path.join(args.out_dir, "start_cells.svh"), "w") as out:
         out.writelines(f"`START_CELL({cell})\n" for cell in start_cells)
     with open(os.path.join(args.out_dir, "leaves.svh"), "w") as out:
@@ -281,7 +293,8 @@ def main():
         for ram in RAMS:
             files.write(os.path.join(args.rams, ram + ".v") + "\n")
         files.write(os.path.join(args.out_dir, "cwb.v") + "\n")
-    print(f"netlist_setup: {len(instances)} cells, {len(leaves)} leaf nets of clk_core, stops {' '.join(sorted(stops))}")
+    print(f"netlist_setup: {len(instances)} cells, {len(leaves)} leaf nets of clk_core, {len(async_flops)} flops with a"
+          f" clear or set, stops {' '.join(sorted(stops))}")
 
 
 if __name__ == "__main__":
