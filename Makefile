@@ -68,7 +68,7 @@ ci-layout: place flow-check early-check equiv
 ci: model-check function mode-switch reset-x ci-layout
 
 # the own checks of the routed block
-own-checks: layout-figures clock-report clock-path scan-capture layer-diff
+own-checks: layout-figures clock-report clock-path scan-capture layer-diff mutants-review
 
 # The whole sign-off, with SIGNOFF_FLAGS=--release for the release bars, then the own checks of the
 # routed block. Every check runs before the verdict. The placed netlist and the SDF files are built first,
@@ -80,3 +80,8 @@ signoff: final views $(BUILD)/repair.v $(BUILD)/sdf/cwb_SS.sdf $(BUILD)/sdf/cwb_
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks mode-switch mode-switch-netlist mbist-netlist reset-x || status=1; \
 	exit $$status
+
+# mutants of the self-test controller and the top alone, where release 2.3 changed the RTL
+.PHONY: mutants-review
+mutants-review:
+	$(SIGNOFF) run tests/mutants/review.toml --only lock,design,bench,mutants --out build/signoff/mutants_review -j $(JOBS)

@@ -104,12 +104,12 @@
       "+case=open_frame,mbist_bits",
       "+case=ncp_pointers,mbist_faults",
       "+case=credits,test_mode",
-      "+case=backpressure",
+      "+case=backpressure,mbist_shared",
       "+case=reset_core",
       "+case=reset_ctl",
       "+case=reset_clk",
       "+case=clock_switch,mbist_reduced",
-      "+case=registers,mbist_full"
+      "+case=registers,mbist_full,mbist_shared_resets"
     ],
     "defines": [
       "CWB_MEMORY_FAULTS"

@@ -282,14 +282,16 @@ def background_word(width, address, background):
 
 class MemoryFault:
     """stuck: bit reads as value; transition: bit cannot rise; decoder: address reaches the cell of other;
-    coupling: a rise of bit forces bit + 1 to 1. All act on the cell at address."""
+    coupling: a rise of bit forces bit + 1 to 1. All act on the cell at address, in a run from the operation
+    after the first `after` operations."""
 
-    def __init__(self, kind, address, bit=0, value=0, other=0):
+    def __init__(self, kind, address, bit=0, value=0, other=0, after=0):
         self.kind = kind
         self.address = address
         self.bit = bit
         self.value = value
         self.other = other
+        self.after = after
 
 
 class Macro:
@@ -327,7 +329,22 @@ class Macro:
 
 def march(macros, backgrounds=(SOLID, CHECKERBOARD), limit=None):
     """One run on all macros at once, or its first limit operations: the fail flags and the first failing read
-    as (macro, address, lowest failing bit, element, background), or None."""
+    as (macro, address, lowest failing bit, element, background, shared), or None."""
+    # a fault that arrives during the run is taken out until its operation and put back at the end
+    arrivals = {}
+    for macro in macros:
+        if macro.fault and macro.fault.after:
+            arrivals.setdefault(macro.fault.after, []).append((macro, macro.fault))
+            macro.fault = None
+    try:
+        return march_operations(macros, backgrounds, limit, arrivals)
+    finally:
+        for arrived in arrivals.values():
+            for macro, fault in arrived:
+                macro.fault = fault
+
+
+def march_operations(macros, backgrounds, limit, arrivals):
     flags = 0
     first = None
     count = 0
@@ -338,6 +355,8 @@ def march(macros, backgrounds=(SOLID, CHECKERBOARD), limit=None):
                 for is_read, complement in operations:
                     if limit is not None and count == limit:
                         return flags, first
+                    for macro, fault in arrivals.get(count, ()):
+                        macro.fault = fault
                     count += 1
                     differences = {}
                     for number, macro in enumerate(macros):
@@ -360,7 +379,9 @@ def march(macros, backgrounds=(SOLID, CHECKERBOARD), limit=None):
                             if macro_type(other) == group:
                                 combined |= difference
                         bit = (combined & -combined).bit_length() - 1
-                        first = (number, address, bit, element, background)
+                        # another macro of the recorded type failed on this read, so the bit may be its own
+                        shared = int(any(other != number and macro_type(other) == group for other in differences))
+                        first = (number, address, bit, element, background, shared)
     return flags, first
 
 
@@ -376,8 +397,8 @@ def macro_type(number):
 def mbist_fail_word(first):
     if first is None:
         return 0
-    number, address, bit, element, background = first
-    return address | bit << 8 | number << 16 | element << 20 | background << 24 | 1 << 31
+    number, address, bit, element, background, shared = first
+    return address | bit << 8 | number << 16 | element << 20 | background << 24 | shared << 25 | 1 << 31
 
 
 def mbist_status_word(flags, done=True):
@@ -624,10 +645,14 @@ class CwbModel:
     # memory self-test
 
     def memory_fault(self, number=None, fault=None):
-        """One faulty macro at a time, or none."""
+        """One faulty macro, or none."""
+        self.memory_faults({} if number is None else {number: fault})
+
+    def memory_faults(self, faults):
+        """Faults as {macro number: fault}, which replace those set before."""
         for macro in self.macros:
             macro.fault = None
-        if number is not None:
+        for number, fault in faults.items():
             self.macros[number].fault = fault
 
     def mbist_request(self):
@@ -920,15 +945,15 @@ def check_mbist():
 
     # each fault gives its macro's flag alone and the first failing read derived by hand
     expected = [
-        (3, MemoryFault(FAULT_STUCK, 7, bit=5, value=1), (3, 7, 5, 1, SOLID)),
-        (3, MemoryFault(FAULT_STUCK, 7, bit=5, value=0), (3, 7, 5, 2, SOLID)),
-        (8, MemoryFault(FAULT_TRANSITION, 200, bit=9), (8, 200, 9, 2, SOLID)),
-        (10, MemoryFault(FAULT_DECODER, 10, other=20), (10, 20, 0, 1, SOLID)),
-        (10, MemoryFault(FAULT_DECODER, 20, other=10), (10, 20, 0, 1, SOLID)),
+        (3, MemoryFault(FAULT_STUCK, 7, bit=5, value=1), (3, 7, 5, 1, SOLID, 0)),
+        (3, MemoryFault(FAULT_STUCK, 7, bit=5, value=0), (3, 7, 5, 2, SOLID, 0)),
+        (8, MemoryFault(FAULT_TRANSITION, 200, bit=9), (8, 200, 9, 2, SOLID, 0)),
+        (10, MemoryFault(FAULT_DECODER, 10, other=20), (10, 20, 0, 1, SOLID, 0)),
+        (10, MemoryFault(FAULT_DECODER, 20, other=10), (10, 20, 0, 1, SOLID, 0)),
         # bit 6 of word 9 is 1 in the checkerboard, so it rises in element 0 and bit 7 fails the read of
         # element 1; bit 6 of word 8 is 0 and rises in element 1 instead
-        (0, MemoryFault(FAULT_COUPLING, 9, bit=6), (0, 9, 7, 1, CHECKERBOARD)),
-        (0, MemoryFault(FAULT_COUPLING, 8, bit=6), (0, 8, 7, 2, CHECKERBOARD)),
+        (0, MemoryFault(FAULT_COUPLING, 9, bit=6), (0, 9, 7, 1, CHECKERBOARD, 0)),
+        (0, MemoryFault(FAULT_COUPLING, 8, bit=6), (0, 8, 7, 2, CHECKERBOARD, 0)),
     ]
     for number, fault, first_fail in expected:
         for seed in (None, 5):
@@ -941,20 +966,21 @@ def check_mbist():
             fault = MemoryFault(FAULT_COUPLING, 77, bit=bit)
             assert mbist_with({number: fault}, backgrounds=(SOLID,))[:2] == (0, None), "solid sees the coupling"
             flags, first, _ = mbist_with({number: fault})
-            assert flags == 1 << number and first[4] == CHECKERBOARD and first[2] == bit + 1
+            assert flags == 1 << number and first[4] == CHECKERBOARD and first[2] == bit + 1 and first[5] == 0
 
     # two macros failing on the same read: the lower number is recorded, and both flags are set
     fault = MemoryFault(FAULT_STUCK, 40, bit=3, value=1)
     flags, first, _ = mbist_with({9: fault, 2: MemoryFault(FAULT_STUCK, 40, bit=60, value=1)})
-    assert flags == (1 << 9) | (1 << 2) and first == (2, 40, 60, 1, SOLID)
+    assert flags == (1 << 9) | (1 << 2) and first == (2, 40, 60, 1, SOLID, 0)
     # two data banks failing on the same read: the lower bank, with the lowest bit of either
     flags, first, _ = mbist_with({2: MemoryFault(FAULT_STUCK, 40, bit=60, value=1),
                                   5: MemoryFault(FAULT_STUCK, 40, bit=7, value=1)})
-    assert flags == (1 << 2) | (1 << 5) and first == (2, 40, 7, 1, SOLID)
+    assert flags == (1 << 2) | (1 << 5) and first == (2, 40, 7, 1, SOLID, 1)
     # an earlier read wins over a lower macro number
     flags, first, _ = mbist_with({9: fault, 2: MemoryFault(FAULT_STUCK, 41, bit=0, value=1)})
-    assert first == (9, 40, 3, 1, SOLID)
-    assert mbist_fail_word((9, 40, 3, 1, SOLID)) == 0x8019_0328
+    assert first == (9, 40, 3, 1, SOLID, 0)
+    assert mbist_fail_word((9, 40, 3, 1, SOLID, 0)) == 0x8019_0328
+    assert mbist_fail_word((9, 40, 3, 1, SOLID, 1)) == 0x8219_0328
     assert mbist_status_word(1 << 9) == MBIST_DONE | MBIST_ANY_FAIL | 1 << 25
 
     # the model's registers through a run, a refusal and a core reset in mid-run
@@ -986,6 +1012,77 @@ def check_mbist():
     assert model.read(MBIST_STATUS) == 0 and model.ranges[0][0][0] is None
 
 
+def check_mbist_shared():
+    def stuck(address, bit):
+        return MemoryFault(FAULT_STUCK, address, bit=bit, value=1)
+
+    # A bit stuck at 1 fails the read of element 1 at its address. Each row gives the faults, the flags and the
+    # record (macro, address, bit, element, background, shared).
+    rows = [
+        # two data banks, the recorded bit from either
+        ({1: stuck(40, 50), 6: stuck(40, 12)}, (1, 40, 12, 1, SOLID, 1)),
+        ({0: stuck(40, 5), 3: stuck(40, 40)}, (0, 40, 5, 1, SOLID, 1)),
+        ({2: stuck(9, 1), 4: stuck(9, 1), 7: stuck(9, 63)}, (2, 9, 1, 1, SOLID, 1)),
+        # a macro of another type on the same read, whose lower bit is not taken
+        ({4: stuck(40, 33), LINK_MACRO: stuck(40, 3)}, (4, 40, 33, 1, SOLID, 0)),
+        ({7: stuck(40, 20), RANGE_MACROS[1]: stuck(40, 2)}, (7, 40, 20, 1, SOLID, 0)),
+        ({0: stuck(40, 20), RANGE_MACROS[0]: stuck(40, 2)}, (0, 40, 20, 1, SOLID, 0)),
+        # both range tables, and range table 1 with the link RAM
+        ({RANGE_MACROS[0]: stuck(40, 100), RANGE_MACROS[1]: stuck(40, 20)}, (9, 40, 20, 1, SOLID, 1)),
+        ({RANGE_MACROS[1]: stuck(40, 7), LINK_MACRO: stuck(40, 30)}, (8, 40, 30, 1, SOLID, 0)),
+        # a second bank failing two operations later, on the next read, or in a later element
+        ({2: stuck(40, 9), 5: stuck(41, 9)}, (2, 40, 9, 1, SOLID, 0)),
+        ({2: stuck(40, 9), 5: MemoryFault(FAULT_TRANSITION, 40, bit=3)}, (2, 40, 9, 1, SOLID, 0)),
+    ]
+    for faults, record in rows:
+        expected_flags = sum(1 << number for number in faults)
+        flags, first, _ = mbist_with(faults)
+        assert flags == expected_flags and first == record, f"faults in {sorted(faults)}: {flags:x} {first}"
+
+    # Faults that arrive after element 4 has passed their addresses fail in element 5, whose reads come one an
+    # operation: address 32 is read in operation 2,528 and address 31 in the next.
+    late = MemoryFault(FAULT_STUCK, 32, bit=12, value=1, after=2272)
+    for other, record in ((32, (1, 32, 12, 5, SOLID, 1)), (31, (1, 32, 50, 5, SOLID, 0))):
+        faults = {1: MemoryFault(FAULT_STUCK, 32, bit=50, value=1, after=2272),
+                  6: MemoryFault(FAULT_STUCK, other, bit=12, value=1, after=2272)}
+        flags, first, macros = mbist_with(faults)
+        assert flags == 1 << 1 | 1 << 6 and first == record, f"faults arriving in element 5: {first}"
+        assert macros[6].fault.after == 2272
+        for operations, expected in ((2527, None), (2528, record)):
+            macros = [Macro(width) for width in MACRO_WIDTHS]
+            for number, fault in faults.items():
+                macros[number].fault = fault
+            assert march(macros, limit=operations)[1] == expected
+    assert mbist_with({6: late})[1] == (6, 32, 12, 5, SOLID, 0)
+
+    # the record word through a run, resets and a new request
+    model = CwbModel()
+    model.memory_faults({1: stuck(40, 50), 6: stuck(40, 12)})
+    assert model.read(MBIST_FAIL) == 0
+    assert model.mbist_request()
+    # the read of address 40 in element 1 is operation 256 + 2 x 40 + 1
+    assert model.mbist_progress(336) == (MBIST_BUSY, 0)
+    shared_word = 0x8211_0C28
+    assert model.mbist_progress(337) == (MBIST_BUSY | MBIST_ANY_FAIL | 1 << 17 | 1 << 22, shared_word)
+    model.mbist_finish()
+    assert model.read(MBIST_FAIL) == shared_word
+    model.reset(2)
+    assert model.read(MBIST_FAIL) == shared_word
+    model.reset(1)
+    assert model.read(MBIST_FAIL) == 0 and model.read(MBIST_STATUS) == 0
+    model.memory_fault(6, stuck(40, 12))
+    assert model.mbist_request()
+    model.mbist_finish()
+    assert model.read(MBIST_FAIL) == 0x8016_0C28
+    model.memory_faults({RANGE_MACROS[0]: stuck(3, 100), RANGE_MACROS[1]: stuck(3, 20)})
+    assert model.mbist_request()
+    assert model.read(MBIST_FAIL) == 0
+    model.mbist_finish()
+    assert model.read(MBIST_FAIL) == 0x8219_1403
+    model.reset(3)
+    assert model.read(MBIST_FAIL) == 0
+
+
 def check_words():
     queue = Queue()
     for size, complete in ((20, True), (100, True), (70, False)):
@@ -1005,6 +1102,7 @@ def self_test(corrupt_bit=None):
     check_packer()
     check_words()
     check_mbist()
+    check_mbist_shared()
     generator = random.Random(1)
     for dbytes in (FULL_BYTES, 1, 777, 1778):
         data = generator.randbytes(dbytes)

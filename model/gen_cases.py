@@ -52,6 +52,13 @@ Cases:
   test_mode       data-bank reads and writes counted over full and shortened codewords and over a run; then test
                   mode on clk_scan with beats and control port accesses offered, in which no macro may be enabled
                   and a range write must not reach its table; then traffic as after power-up
+  mbist_shared    MBIST_FAIL read after power-up with no run, then faults in two macros that fail on one read:
+                  pairs of data banks, a data bank with the link RAM and with a range table, both range tables,
+                  range table 1 with the link RAM, and a second bank that fails on a later read; the run so far
+                  read before and after the first failing read, and the record compared whole with its shared bit
+  mbist_shared_resets
+                  a record with the shared bit at 1 cleared by a core reset, a clock reset, an accepted request and
+                  a refused one, and kept over a control reset after the run and in the run after the record
 
 How the cases use the commands:
   - Expected results do not depend on timing. Queues are loaded with CONTROL.enable = 0 wherever the commit rule
@@ -83,8 +90,13 @@ How the cases use the commands:
     returned, and a refused request only with work in hand. arg32 of both carries the model's run length, or the
     pending cycles of a refused request for the 0x0D.
   - A memory fault (setting 12) stays in its macro's simulation model until it is cleared, and only one run is
-    made while it is set. A credit pulse placed in a run (setting 13) is counted by the model only from the edge
-    at which the counters load after the run.
+    made while it is set. A second fault in another macro is added by a setting 12 with arg32[31] at 1. Faults
+    set during a run act from the operation that the model gives them, and the case checks that the outcome
+    holds if they arrive later. A credit pulse placed in a run (setting 13) is counted by the model only from
+    the edge at which the counters load after the run.
+  - A setting 14 turns the next read, of MBIST_FAIL in a run, into back-to-back reads across the record, which
+    may find it without its shared bit in one read at most.
+  - A 0x0E with arg8 = 1 also writes MBIST_CONTROL.start in test mode, offers no beat and reads MBIST_FAIL there.
   - A 0x0E enters test mode as the scan procedure of doc/integration.rst says, runs arg32 cycles of clk_scan with
     scan_en low and leaves test mode with clk_rst_n clocked in by clk_scan pulses. The testbench offers beats
     and control port accesses in every cycle, among them a write of data64[31:0] to the range entry at arg16.
@@ -102,7 +114,7 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from cwb_model import (  # noqa: E402
     CELL_BYTES, CHANNELS, FAULT_COUPLING, FAULT_DECODER, FAULT_STUCK, FAULT_TRANSITION, FULL_BYTES, LINK_MACRO,
-    MACRO_WIDTHS, MBIST_CONTROL, MBIST_CREDIT_LOAD_EDGE, MBIST_FAIL, MBIST_FIRST_OPERATION_EDGE,
+    MACRO_WIDTHS, MBIST_CONTROL, MBIST_CREDIT_LOAD_EDGE, MBIST_FAIL, MBIST_FIRST_OPERATION_EDGE, MBIST_OPERATIONS,
     MBIST_PENDING_CYCLES, MBIST_RUN_CYCLES, MBIST_STATUS, PROFILES, RANGE_BASE, RANGE_MACROS, CHECKERBOARD, SOLID,
     CwbModel, MemoryFault, mbist_fail_word, range_entry,
 )
@@ -144,6 +156,7 @@ SET_WRITE_BEHIND_READ = 10
 SET_RELEASE = 11
 SET_MEMORY_FAULT = 12
 SET_RUN_PULSE = 13
+SET_RECORD_POLL = 14
 CREDIT_RETURN_OFF = 0xFFFFFF
 
 # arg8 of an AXI command: SLVERR expected, and taken by the reset before it (setting 11)
@@ -214,6 +227,9 @@ class Case:
         self.pulse_after_reset = 0
         self.refusal = False
         self.run_pulse = None
+        self.run_waited = 0
+        self.run_reads = 0
+        self.arrived = False
         self.counted = [(0, 0)] * len(MACRO_WIDTHS)
         for c in range(CHANNELS):
             self.setting(SET_CREDIT_RETURN, (c << 24) | CREDIT_RETURN_OFF)
@@ -312,6 +328,8 @@ class Case:
     def wait(self, cycles):
         self.emit(OP_WAIT, arg32=cycles)
         self.cycles += cycles
+        if self.model.mbist_running:
+            self.run_waited += cycles
         self.drain_if_enabled()
 
     def drain_if_enabled(self):
@@ -425,9 +443,13 @@ class Case:
         CONTROL.enable is 1. A run ends at the next mbist_wait, or at a core or clock reset. background: the
         case goes on with its next commands while the write is under way."""
         self.drain_if_enabled()
+        if self.arrived:
+            raise ValueError(f"{self.name}: faults set in the last run must be cleared before the next")
         if self.model.mbist_request() == refused:
             raise ValueError(f"{self.name}: the model {'takes' if refused else 'refuses'} a self-test request")
         self.refusal = refused
+        self.run_waited = 0
+        self.run_reads = 0
         flags = (REQUEST_REFUSED if refused else 0) | (REQUEST_BACKGROUND if background else 0)
         self.emit(OP_MBIST_REQUEST, arg8=flags, arg32=MBIST_RUN_CYCLES)
         self.cycles += 12
@@ -446,17 +468,35 @@ class Case:
         self.setting(SET_RUN_PULSE, channel << 24 | edge)
 
     def mbist_so_far(self, cycles):
-        """MBIST_STATUS and MBIST_FAIL after a wait into a run. The reads land some cycles after the wait, so
-        the values must hold over that spread."""
+        """MBIST_STATUS and MBIST_FAIL after a further wait into a run. The reads land some cycles after the
+        waits, later with each earlier pair of reads in the run, so the values must hold over that spread."""
         self.wait(cycles)
-        values = self.model.mbist_progress(max(0, cycles - MBIST_FIRST_OPERATION_EDGE))
-        if values != self.model.mbist_progress(cycles + 80):
+        self.run_reads += 1
+        elapsed = self.run_waited
+        values = self.model.mbist_progress(max(0, elapsed - MBIST_FIRST_OPERATION_EDGE))
+        if values != self.model.mbist_progress(elapsed + 80 * self.run_reads):
             raise ValueError(f"{self.name}: the run so far changes within the spread of the reads")
         status, fail = values
         self.emit(OP_READ, arg16=MBIST_STATUS, arg32=status, data64=0xFFFFFFFF)
         self.emit(OP_READ, arg16=MBIST_FAIL, arg32=fail, data64=0xFFFFFFFF)
         self.cycles += 24
         return values
+
+    def mbist_poll(self, cycles, span, delay=0):
+        """MBIST_FAIL read back to back for span cycles, from delay clk_ctl cycles after a further wait into a
+        run. The poll must start before the first failing read and end after it, on the record."""
+        self.wait(cycles)
+        self.run_reads += 1
+        start = self.run_waited
+        _, before = self.model.mbist_progress(max(0, start - MBIST_FIRST_OPERATION_EDGE))
+        _, record = self.model.mbist_progress(max(0, start - MBIST_FIRST_OPERATION_EDGE) + 2 * delay + 24)
+        _, after = self.model.mbist_progress(max(0, start + span - MBIST_FIRST_OPERATION_EDGE))
+        if before or record or not after or after != self.model.mbist_progress(start + span + 80)[1]:
+            raise ValueError(f"{self.name}: the poll does not cross the record")
+        self.setting(SET_RECORD_POLL, span | delay << 16)
+        self.emit(OP_READ, arg16=MBIST_FAIL, arg32=after, data64=0xFFFFFFFF)
+        self.cycles += span + 2 * delay
+        return after
 
     def mbist_wait(self, measured=True):
         """The end of a refused request's pending cycles, or of a run. A measured run is checked against the
@@ -478,12 +518,40 @@ class Case:
 
     def memory_fault(self, number, kind, address, bit=0, value=0, other=0):
         """A fault in the simulation model of one macro, until clear_fault."""
-        if kind == FAULT_COUPLING and bit + 1 >= MACRO_WIDTHS[number] or bit >= MACRO_WIDTHS[number]:
-            raise ValueError(f"{self.name}: bit {bit} is outside macro {number}")
-        self.model.memory_fault(number, MemoryFault(kind, address, bit=bit, value=value, other=other))
-        self.setting(SET_MEMORY_FAULT, number | kind << 4 | value << 7 | address << 8 | other << 16 | bit << 24)
+        self.memory_faults([(number, kind, address, bit, value, other)])
+
+    def memory_faults(self, faults, in_run=False):
+        """Faults in one or two macros at once, as (macro, kind, address, bit, stuck value, other address), until
+        clear_fault. The second is added to the first by arg32[31] of its setting. in_run: set after the waits
+        into a run, which must come to the same outcome if they arrive up to 80 cycles later."""
+        if len(faults) > 2 or len({fault[0] for fault in faults}) != len(faults):
+            raise ValueError(f"{self.name}: faults must be in one or two different macros")
+        for number, kind, address, bit, value, other in faults:
+            if kind == FAULT_COUPLING and bit + 1 >= MACRO_WIDTHS[number] or bit >= MACRO_WIDTHS[number]:
+                raise ValueError(f"{self.name}: bit {bit} is outside macro {number}")
+        if in_run != self.model.mbist_running:
+            raise ValueError(f"{self.name}: faults set {'outside' if in_run else 'in'} a run")
+
+        def arrive(after):
+            self.model.memory_faults({number: MemoryFault(kind, address, bit=bit, value=value, other=other,
+                                                          after=after)
+                                      for number, kind, address, bit, value, other in faults})
+
+        after = max(0, self.run_waited - MBIST_FIRST_OPERATION_EDGE) if in_run else 0
+        if in_run:
+            arrive(after + 80)
+            later = self.model.mbist_progress(MBIST_OPERATIONS)
+            arrive(after)
+            if self.model.mbist_progress(MBIST_OPERATIONS) != later:
+                raise ValueError(f"{self.name}: the run depends on when its faults arrive")
+        arrive(after)
+        self.arrived = in_run
+        for added, (number, kind, address, bit, value, other) in enumerate(faults):
+            self.setting(SET_MEMORY_FAULT,
+                         number | kind << 4 | value << 7 | address << 8 | other << 16 | bit << 24 | added << 31)
 
     def clear_fault(self):
+        self.arrived = False
         self.model.memory_fault()
         self.setting(SET_MEMORY_FAULT, 0)
 
@@ -496,14 +564,15 @@ class Case:
             self.emit(OP_ACCESSES, arg8=number, arg16=int(check), arg32=writes, data64=reads)
             self.counted[number] = (model.reads[number], model.writes[number])
 
-    def test_mode(self, cycles, address, data):
+    def test_mode(self, cycles, address, data, request=False):
         """Test mode with traffic offered, which leaves the block as a clock reset does. The range write offered in
-        it must not reach its macro."""
+        it must not reach its macro. request: a self-test request is written in test mode too, and MBIST_FAIL is
+        read there with its shared bit at 0."""
         self.drain_if_enabled()
         self.since_settle = []
         self.segment_done = False
         self.model.reset(RESET_CLK)
-        self.emit(OP_TEST_MODE, arg16=address, arg32=cycles, data64=data)
+        self.emit(OP_TEST_MODE, arg8=int(request), arg16=address, arg32=cycles, data64=data)
         self.cycles += 10 * cycles + 100
 
     def refused_write(self, address, data):
@@ -1582,10 +1651,142 @@ def case_mbist_bits():
         case.memory_fault(number, FAULT_STUCK, 0x00, bit=bit, value=1)
         case.mbist_request()
         _, fail = case.mbist_so_far(MBIST_BIT_WAIT)
-        if fail != mbist_fail_word((number, 0x00, bit, 1, SOLID)):
+        if fail != mbist_fail_word((number, 0x00, bit, 1, SOLID, 0)):
             raise ValueError(f"mbist_bits: bit {bit} of macro {number} gives MBIST_FAIL {fail:08x}")
         case.reset(RESET_CORE, 24)
         case.clear_fault()
+    mbist_results(case)
+    return case
+
+
+# Faults in two macros that fail together, with the shared bit that each pair must give. A bit stuck at 1
+# at address 0x80 fails the read of element 1 there, operation 513, and a transition fault there the read of
+# element 2, operation 1,025. The run so far is read at 300 cycles, before the first failing read, and at
+# 700, after it.
+SHARED_ADDRESS = 0x80
+SHARED_READS = (300, 400)
+SHARED_PAIRS = [
+    # two data banks, where the lower bank's failing bit lies above the other's
+    ([(1, FAULT_STUCK, SHARED_ADDRESS, 50, 1, 0), (6, FAULT_STUCK, SHARED_ADDRESS, 12, 1, 0)], 1),
+    ([(0, FAULT_STUCK, SHARED_ADDRESS, 5, 1, 0), (3, FAULT_STUCK, SHARED_ADDRESS, 40, 1, 0)], 1),
+    ([(5, FAULT_STUCK, SHARED_ADDRESS, 63, 1, 0), (7, FAULT_STUCK, SHARED_ADDRESS, 0, 1, 0)], 1),
+    # a data bank with a macro of another type
+    ([(4, FAULT_STUCK, SHARED_ADDRESS, 33, 1, 0), (LINK_MACRO, FAULT_STUCK, SHARED_ADDRESS, 3, 1, 0)], 0),
+    ([(7, FAULT_STUCK, SHARED_ADDRESS, 20, 1, 0), (RANGE_MACROS[1], FAULT_STUCK, SHARED_ADDRESS, 2, 1, 0)], 0),
+    # both range tables, and range table 1 with the link RAM
+    ([(RANGE_MACROS[0], FAULT_STUCK, SHARED_ADDRESS, 100, 1, 0),
+      (RANGE_MACROS[1], FAULT_STUCK, SHARED_ADDRESS, 20, 1, 0)], 1),
+    ([(RANGE_MACROS[1], FAULT_STUCK, SHARED_ADDRESS, 7, 1, 0), (LINK_MACRO, FAULT_STUCK, SHARED_ADDRESS, 30, 1, 0)],
+     0),
+    # a second bank failing on the next read, and in a later element
+    ([(2, FAULT_STUCK, SHARED_ADDRESS, 9, 1, 0), (5, FAULT_STUCK, SHARED_ADDRESS + 1, 9, 1, 0)], 0),
+    ([(2, FAULT_STUCK, SHARED_ADDRESS, 9, 1, 0), (5, FAULT_TRANSITION, SHARED_ADDRESS, 3, 0, 0)], 0),
+]
+
+
+# MBIST_FAIL polled across a record made in element 5, whose reads come one a cycle, so that the record can
+# fall on either phase of clk_ctl. Bits stuck at 1 at address 0x20, set 2,280 cycles into the run after element
+# 4 has passed it, fail operation 2,528, compared at edge 2,536, and one at 0x1F fails the next read. The poll
+# runs from 2,470 cycles for 120 cycles. Its reads come every six clk_ctl cycles, and the seven delays put a
+# read on every clk_ctl edge near the record. Delay 4 goes first because on the first run after power-up it
+# was seen to land a read between the record and its shared bit, while the shared bit's flops still hold their
+# power-up state.
+POLL_ADDRESS = 0x20
+POLL_ARRIVAL = 2280
+POLL_WAIT = 190
+POLL_SPAN = 120
+POLL_PHASES = (4, 0, 1, 2, 3, 5, 6)
+
+# clk_scan cycles of a test-mode stretch with a self-test run in it
+TEST_MODE_RUN_CYCLES = 600
+
+
+def shared_run(case, faults, shared, reads=()):
+    """A run with its faults, the run so far read after each wait in reads, and its outcome checked against the
+    stated shared bit."""
+    case.memory_faults(faults)
+    case.mbist_request()
+    for cycles in reads:
+        case.mbist_so_far(cycles)
+    flags, first = case.mbist_wait()
+    if flags != sum(1 << fault[0] for fault in faults) or first[5] != shared:
+        numbers = [fault[0] for fault in faults]
+        raise ValueError(f"{case.name}: faults in {numbers} give flags {flags:x}, first {first}")
+    mbist_results(case)
+    case.clear_fault()
+
+
+def case_mbist_shared():
+    case = Case("mbist_shared")
+    mbist_results(case)
+    for faults, shared in SHARED_PAIRS:
+        shared_run(case, faults, shared, SHARED_READS)
+    return case
+
+
+def case_mbist_shared_resets():
+    case = Case("mbist_shared_resets")
+    banks = SHARED_PAIRS[0][0]
+    tables = SHARED_PAIRS[5][0]
+    mbist_results(case)
+
+    # The record polled across the edge that makes it, with two banks failing on one read after power-up or a
+    # run whose shared bit was 0, and on two reads one cycle apart after one whose bit was 1. Each run is ended
+    # by a core reset.
+    same = [(number, kind, POLL_ADDRESS, bit, value, other) for number, kind, _, bit, value, other in banks]
+    following = [same[0], same[1][:2] + (POLL_ADDRESS - 1,) + same[1][3:]]
+    for delay in POLL_PHASES:
+        for faults in (same, following):
+            case.mbist_request()
+            case.wait(POLL_ARRIVAL)
+            case.memory_faults(faults, in_run=True)
+            case.mbist_poll(POLL_WAIT, POLL_SPAN, delay)
+            case.reset(RESET_CORE, 24)
+            case.clear_fault()
+    mbist_results(case)
+
+    # a core reset clears the shared bit, and a run with one of the two faults records it at 0
+    shared_run(case, banks, 1)
+    case.reset(RESET_CORE, 24)
+    mbist_results(case)
+    shared_run(case, banks[1:], 0)
+
+    # a control reset after the run and one in the run after the record leave it
+    shared_run(case, tables, 1)
+    case.reset(RESET_CTL, 20)
+    mbist_results(case)
+    case.memory_faults(banks)
+    case.mbist_request()
+    case.wait(1200)
+    case.reset(RESET_CTL, 20)
+    case.mbist_wait()
+    mbist_results(case)
+    case.clear_fault()
+
+    # an accepted request clears it before the new run fails
+    case.memory_fault(*banks[1])
+    case.mbist_request()
+    case.mbist_so_far(SHARED_READS[0])
+    case.mbist_wait()
+    mbist_results(case)
+    case.clear_fault()
+
+    # so does a refused request
+    shared_run(case, banks, 1)
+    case.enable()
+    case.settle()
+    case.mbist_request(refused=True)
+    case.mbist_wait()
+    mbist_results(case)
+    case.enable(False)
+
+    # and clk_rst_n
+    shared_run(case, tables, 1)
+    case.reset(RESET_CLK, 30)
+    mbist_results(case)
+
+    # a run requested in test mode, where the shared bit reads 0
+    case.test_mode(TEST_MODE_RUN_CYCLES, range_address(0, 0, 1), 0x0001_0FFF, request=True)
     mbist_results(case)
     return case
 
@@ -1661,6 +1862,8 @@ CASES = [
     case_mbist_interlocks,
     case_mbist_bits,
     case_test_mode,
+    case_mbist_shared,
+    case_mbist_shared_resets,
 ]
 
 
