@@ -370,7 +370,7 @@ The shared bit is taken one clk_core edge after the record. In that cycle the ma
 fails of the recorded read, because every read before it passed and the flags were cleared at the request. It
 reads 0 until that edge, after a core or clock reset, after an accepted request and in test_mode, and a control
 reset leaves it as it is. Its two flops are spare flops without reset or scan, built into the 2.2 base layers
-by a metal-only change (see Metal-only fix of release 2.3 below), so the bit is shown only while the record is
+by a metal-only change (integration notes, Metal-only fixes), so the bit is shown only while the record is
 valid, the record has been valid for a cycle and test_mode is 0. Neither flop's power-up, shift or capture
 state reaches a register read, an output or a scan flop.
 
@@ -478,7 +478,9 @@ with the ten XOR gates of the observation word on its other input. In capture it
 logic at clk_scan. With ``test_mode`` at 0 the bypass passes the macro's read data.
 
 The controller's flops, the fail flags and the record are scan flops in the chains like any other, and the
-comparators are combinational. The capture simulation has no masked flop.
+comparators are combinational. The capture simulation has no masked flop. The two spare flops of the shared bit
+(release 2.3) are outside the chains, because the spare flops have no scan input. Their outputs reach the
+register read only through ``test_mode`` at 0, so no scan flop captures them.
 
 Cost
 ~~~~
@@ -984,6 +986,10 @@ the registers free, so a spare whose output drives nothing takes no part in it, 
 in becomes part of the logic that is compared. The gated-flop figure counts a spare flop whose clock is still
 tied apart from the design's flops. The spare map (``views/cwb_spare_map.csv``) lists each spare with its
 group, cell, place and free inputs, and is written from the routed block.
+
+Release 2.3 uses 29 gates, 2 flops and 2 tie-high cells of groups 05, 06, 39, 40, 42 and 45 for the shared
+bit of the self-test record, and leaves 639 spare cells. The two flops take their clock from the flag clock gate
+of the self-test controller. The integration notes give the fix, its paths and the spare map after it.
 
 Decoupling capacitance
 ----------------------
