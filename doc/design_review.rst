@@ -575,3 +575,77 @@ before the RTL.
        clock the resets in through the scan leg. The design is unchanged, and the entry and exit are written as
        steps in the integration notes.
      - case ``test_mode`` (run ``memtest_1``)
+
+Review of the shared bit
+------------------------
+
+The plan of release 2.3 (the shared bit of MBIST_FAIL, its RTL as the spares build it, the connection table and
+the metal-only procedure) was reviewed after the fix had been routed and before its tests were final, against
+the requirements, the specification's self-test section and the integration notes. The review worked these
+cases through the RTL and the gate table, by reasoning and by simulation of the RTL and of the fixed netlist
+without delays: two data banks failing on one read, a data bank with the link RAM and with a range table, both
+range tables, a later read failing in a second bank, a core reset and a new run after a failing run, MBIST_FAIL
+after power-up with no run, capture and shift with the spare flops unknown, control and clock resets, a refused
+request and a first failure on the last read of a run. Each case held. The gate table was compared with the RTL
+gate by gate over 114,688 input and state combinations without a mismatch. Seven findings were made, none of
+them a logic fault of the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - S-1
+     - The testbench's fault package and reference model took one faulty macro at a time and the model had no
+       bit 25, so no case could make the bit read 1. A mutant that matters only when two macros fail on one read
+       would pass.
+     - medium
+     - The fault package holds a fault in each of two macros and the model holds the shared bit and faults in
+       several macros. Cases with two faults on the RTL, and on the routed netlist at SS and FF.
+     - cases ``mbist_shared`` and ``mbist_shared_resets`` (run ``shared_1``); ``make mbist-netlist`` (run
+       ``bist_2``)
+   * - S-2
+     - A read of MBIST_FAIL in the cycle after the record shows the record valid with bit 25 still 0.
+     - low
+     - As specified: the bit is taken one edge after the record. The register notes and the tester's steps say
+       that it is final once MBIST_STATUS.busy reads 0.
+     - case ``mbist_shared_resets`` (reads across the record edge)
+   * - S-3
+     - The integration notes' short definition ("both range tables") disagreed with the specification when a
+       data bank is recorded and both tables fail, where the bit reads 0.
+     - low
+     - Wording of the specification used in the notes.
+     - case ``mbist_shared`` (bank 7 with range table 1, both range tables)
+   * - S-4
+     - Software cannot tell a 2.2 block from a 2.3 block: the ID register is unchanged, and bit 25 reads 0 on
+       2.2.
+     - low
+     - Not fixed, because a new ID needs more spare logic in the read path than the fix. The interface says so, and
+       it is an open item of the README.
+     - none
+   * - S-5
+     - The plan gave eight and four gate levels where the database has seven and three; the flag clock gate's
+       test enable is on ``scan_en``, so the spare flops are clocked in shift; a core reset shorter than a
+       flag-clock cycle can leave ``record_valid_late`` at 1 until the next request.
+     - low
+     - Plan text corrected. The last two are harmless, because the read needs ``record_valid`` and test_mode at
+       0, and the next request's flag clocks clear ``record_valid_late`` before its record.
+     - scan capture (run ``metal_1``); case ``mbist_shared_resets``
+   * - S-6
+     - Scan cannot test the fix: in test_mode the ``test_mode`` term blocks the 26 gates and the two flops
+       behind it.
+     - low
+     - Stated in the specification's spare section and the integration notes. The fix rests on the proofs and
+       the simulations.
+     - sign-off equiv and rtl; ``make mbist-netlist``
+   * - S-7
+     - The fix remakes all twelve routing masks (M2 to M7, V1 to V6), while its nets are short (34.6 um at most,
+       671 um in all).
+     - low
+     - Not changed, since no limit asks for fewer masks. The run record says that holding the changed nets to
+       lower layers was not tried.
+     - ``make layer-diff`` (run ``metal_1``)

@@ -452,7 +452,8 @@ Both registers are cleared by a core or clock reset and by an accepted request, 
 them as they are. Where several macros fail on the same operation, MBIST_FAIL records the lowest number, with
 the lowest failing bit of any macro of its type, because the macros of one type share one bit index. From
 release 2.3 MBIST_FAIL[25] (shared) is 1 when another macro of the recorded macro's type failed on the recorded
-read (two or more data banks, or both range tables), so that the bit field may be that macro's. It reads 0
+read (two or more data banks, or range table 0 recorded with range table 1 failing too), so that the bit
+field may be that macro's. It reads 0
 after a core or clock reset and an accepted request until one clk_core edge after the record is made.
 
 The core takes the request on the clk_core edge at which ``s_axi_bvalid`` of the start write rises. A run takes
@@ -469,7 +470,9 @@ A tester runs the memory test as follows.
 4. Poll MBIST_STATUS until busy reads 0. Every read whose address is accepted after the write response shows
    busy or the outcome.
 5. Read the outcome. Done at 1 with fail and refused at 0 is a pass. With fail at 1, bits [26:16] name the
-   failing macros and MBIST_FAIL the first failing read. With MBIST_FAIL[25] at 1 the bit field is the lowest
+   failing macros and MBIST_FAIL the first failing read. MBIST_FAIL[25] is final once busy reads 0, since it
+   is taken one clk_core edge after the record, and a read in the run can show the record valid with [25] still
+   0. With MBIST_FAIL[25] at 1 the bit field is the lowest
    failing bit of either macro of the type, so failure analysis takes the bit for each failing macro of that
    type from a bitmap or a further run, and not from the record. Refused at 1 means that step 2 was not met, and the run
    did not take place. Busy, done and refused all at 0 mean that a core or clock reset stopped the request or
@@ -662,8 +665,8 @@ The fix reads only flop outputs and two existing decodes, so that each of its pa
    * - the old D of ``access_rdata[25]``
      - goes through an inverter and an OAI21 that adds the flag, and the OAI21 drives the flop's D
 
-The logic from the fail flags to ``shared_hold`` is eight gate levels, all in the flag and record flops'
-neighbourhood, and the read path from the spare flops to ``access_rdata[25]`` is four levels between
+The logic from the fail flags to ``shared_hold`` is seven gate levels, all in the flag and record flops'
+neighbourhood, and the read path from the spare flops to ``access_rdata[25]`` is three levels between
 clk_core and clk_ctl registers. Both are short against a clk_core cycle of 976.6 ps at SS, where the record
 fields' paths meet timing from the same flops. The fix takes 29 gates and 2 flops from groups 42 (10 cells),
 06 (8), 39 (4), 45 (4), 40 (3) and 05 (2), and the tie-high cells of groups 42 and 45. The table gives each
@@ -673,7 +676,12 @@ The spare flops have no reset and no scan. ``record_valid_late`` is cleared one 
 ``record_valid``, which every reset and accepted request clear with the flag clocks open, and the flag is
 shown only while ``record_valid``, ``record_valid_late`` and ``test_mode`` at 0 allow it. A power-up, shift or
 capture state of either flop therefore reaches no register read, output or scan flop. The flops are outside
-the scan chains, and their D and clock pins are not on ``scan_en``.
+the scan chains. Their clock gate's test enable is on ``scan_en`` like every register gate's, so they are
+clocked by every shift pulse, and their state is unknown after shift and capture. A core reset shorter than
+one flag-clock cycle after the record can leave ``record_valid_late`` at 1 with ``record_valid`` at 0, which
+reads 0 and is cleared by the flag clocks of the next accepted request before its record. Scan cannot test the
+fix: in test_mode the repeater of ``test_mode`` blocks every gate ahead of the read data flop, so the 26 gates
+and two flops behind it are covered by the proofs and the simulations only.
 
 Hand-off views
 --------------

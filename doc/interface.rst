@@ -482,7 +482,8 @@ The STATUS, CREDIT, POSITION and CODEWORDS values are read from core flops and c
 STATUS.switch_ready is STATUS.idle with all credit counters equal to their CREDIT_INIT values. MBIST_STATUS and
 MBIST_FAIL are core flops of the self-test controller. They are cleared by a core or clock reset and by a request
 that the core takes, and a control reset leaves them as they are. MBIST_FAIL[25] reads 0 until one clk_core edge after the record
-is made, and in test_mode. A range entry reads back whole as last
+is made, and in test_mode, so it is final once MBIST_STATUS.busy reads 0. The ID register is unchanged from
+release 2.2, so software cannot tell a 2.2 block, which reads [25] as 0, from a 2.3 block by its registers. A range entry reads back whole as last
 written. The range tables have no reset, so the entries that a profile's walk reaches must be written before the
 profile is used.
 
