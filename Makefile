@@ -68,7 +68,7 @@ ci-layout: place flow-check early-check equiv
 ci: model-check function mode-switch reset-x ci-layout
 
 # the own checks of the routed block
-own-checks: layout-figures clock-report clock-path scan-capture layer-diff
+own-checks: layout-figures clock-report clock-path scan-capture layer-diff mutants-review
 
 # The whole sign-off, with SIGNOFF_FLAGS=--release for the release bars, then the own checks of the
 # routed block. Every check runs before the verdict. The placed netlist and the SDF files are built first,

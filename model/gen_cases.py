@@ -96,7 +96,8 @@ How the cases use the commands:
     the edge at which the counters load after the run.
   - A setting 14 turns the next read, of MBIST_FAIL in a run, into back-to-back reads across the record, which
     may find it without its shared bit in one read at most.
-  - A 0x0E with arg8 = 1 also writes MBIST_CONTROL.start in test mode, offers no beat and reads MBIST_FAIL there.
+  - A 0x0E with arg8 = 1 also writes MBIST_CONTROL.start in test mode, offers no beat and reads MBIST_FAIL and
+    MBIST_STATUS there.
   - A 0x0E enters test mode as the scan procedure of doc/integration.rst says, runs arg32 cycles of clk_scan with
     scan_en low and leaves test mode with clk_rst_n clocked in by clk_scan pulses. The testbench offers beats
     and control port accesses in every cycle, among them a write of data64[31:0] to the range entry at arg16.
@@ -567,7 +568,7 @@ class Case:
     def test_mode(self, cycles, address, data, request=False):
         """Test mode with traffic offered, which leaves the block as a clock reset does. The range write offered in
         it must not reach its macro. request: a self-test request is written in test mode too, and MBIST_FAIL is
-        read there with its shared bit at 0."""
+        read there with its shared bit at 0 and MBIST_STATUS with its refused bit at 0."""
         self.drain_if_enabled()
         self.since_settle = []
         self.segment_done = False
@@ -1785,7 +1786,7 @@ def case_mbist_shared_resets():
     case.reset(RESET_CLK, 30)
     mbist_results(case)
 
-    # a run requested in test mode, where the shared bit reads 0
+    # a run requested in test mode, where the shared and refused bits read 0
     case.test_mode(TEST_MODE_RUN_CYCLES, range_address(0, 0, 1), 0x0001_0FFF, request=True)
     mbist_results(case)
     return case

@@ -135,3 +135,25 @@ Not checked
   review. Three of them are in the test-mode observation word of an SRAM wrapper, and the others include
   ``u_bch.take_in``, ``~other_on`` of a clock leg, ``element[0]`` in the decode of elements 2 and 4 and the
   hold of ``refused``. They are not in the sign-off draw and were not followed up.
+
+Review draw
+-----------
+
+``make mutants-review`` runs sign-off's mutant check over the self-test controller and the top alone
+(``tests/mutants/review.toml``). Its first run left two survivors, both in logic of 2.2:
+
+- ``refused`` with its hold path inverted, so that it toggled on every clk_core edge while its flag clock was
+  open. Every control-port read of the functional cases lands on the clk_ctl phase at which it reads 0, and a
+  run's 5,130 edges are even. In test mode clk_scan clocks both domains, so the run requested in test mode
+  (case ``mbist_shared_resets``) now also reads MBIST_STATUS and expects refused at 0. With the mutant in a copy
+  of the RTL the case fails (``MBIST_STATUS read in test mode answered 0 with 00000009, refused not 0``).
+- ``element[0]`` stuck at 1 in the ``element == 4`` term of the write data's inversion. It changes ``invert``
+  only in the read of element 4, where no write takes the data and the macros ignore it with test_mode at 0.
+  With test_mode at 1 the wrappers observe the write data, but a run started in test mode fails in every macro
+  on its first read and holds its record from then on. Only raising test_mode in element 4 of a running test
+  without ``clk_rst_n`` would show it, which the interface does not allow, so it is taken as equivalent. No
+  simulation of this mutant was made.
+
+With the new read the review draw caught 29 of 30 (the survivor being the second above) and 20 of 20 in
+control logic, one shown equivalent by sign-off's proof, which the 85% and 70% bars pass. It is one of the own
+checks.
