@@ -5,6 +5,40 @@ One Thornbill-CWB block serves one RF port, and the chip carries sixteen of them
 port's traffic manager on its west side and the port's symbol mapper on its east side, with its control port,
 clocks, resets and scan pins on the south side.
 
+Changes in 2.3
+--------------
+
+Release 2.3 adds MBIST_FAIL[25] (shared), built into the base layers of 2.2 by a metal-only fix from spare
+cells. The base layers, pins, pin order, outline and LEF are those of 2.2, so the chip's floorplan and the
+front-end masks stay. The metal and via masks M2 to M7 and V1 to V6 change. Traffic, the other registers and the
+self-test's run are as in 2.2. A test program of 2.2 needs no change, and may read MBIST_FAIL[25] after a
+failing run as the memory test below says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - 2.2
+     - 2.3
+   * - registers
+     - MBIST_FAIL[25] reserved, reads 0
+     - MBIST_FAIL[25] shared
+   * - Liberty and SDC
+     - models of the 2.2 database
+     - models of the fixed database: the same pins and arcs within the figures of the run record, clk_core
+       insertion 321.1 ps in full mode (321.2 in 2.2); the port budgets' reference register moved with the
+       mean clock arrival
+   * - cells in the GDS and netlist
+     - 58,703 placed cells, 720 spares and 14,301 decaps
+     - the same cells in the same places; 33 spares connected, 639 left (spare map)
+   * - scan
+     - 8 chains of 1,455 flops (1,453 in the last)
+     - unchanged; the two spare flops that the fix uses are outside the chains
+   * - masks
+     - the masks of 2.2
+     - M2 to M7 and V1 to V6 remade; front end, V0 and M1 unchanged
+
 Changes in 2.2
 --------------
 
