@@ -16,6 +16,9 @@ The first two attempts stopped at the database's dont_touch guard, first on a sp
 tie-high cell. The stage now lifts the mark for each connection and sets it again, which the procedure in the
 integration notes now says.
 
+The fixed routed DEF has the checksum ``d794dc6861c268971f839c3235f7ad7b``, which a rebuild from a clean clone
+gave again (``release_10``).
+
 Spares
 ------
 
@@ -129,3 +132,27 @@ nets, 39 reach M4, 26 M5, 12 M6 and 5 M7 (among them the shared flag's own nets 
 ``test_mode`` repeater output). A fix that remakes fewer masks would hold the changed nets to the lower layers
 in the fix stage, at some cost in detours in the dense region around the self-test's flags. This run did not try
 it, because no limit asks for fewer masks.
+
+Own checks
+----------
+
+``make -k own-checks`` on the fixed database (32 minutes at 4 threads) passed every check. Against 2.2
+(``release_9``):
+
+======================================  ==========================  ==========================
+figure                                  2.2                         2.3
+======================================  ==========================  ==========================
+clk_core insertion, full/reduced/shift  321.2 / 322.4 / 310.2 ps    321.1 / 322.7 / 309.8 ps
+clk_core skew                           26.7 ps                     26.7 ps
+clk_ctl insertion, full/reduced/shift   290.9 / 292.2 / 306.3 ps    290.9 / 292.5 / 306.7 ps
+flops behind clock gates                98.66% of 11,697            98.66% of 11,699
+idle standard-cell power                5.34% (0.625 of 11.71 mW)   5.34% (0.625 of 11.71 mW)
+SLVT share                              3.74%                       3.74%
+scan chains                             8 of 8, 1,455 (1,453)       8 of 8, 1,455 (1,453)
+scan_en fan-out                         12,804 of 12,804            12,804 of 12,804
+scan capture, SS and FF                 0 of 93,104 bits differ     0 of 93,104 bits differ, 0 unknown
+======================================  ==========================  ==========================
+
+The spare flops that the fix uses are now counted with the design's flops (94 unused ones apart). The clock
+figures move by up to 0.4 ps, because the two flops load the flag clock gate's output and the extraction of the
+neighbouring wires changed.
