@@ -72,10 +72,11 @@ own-checks: layout-figures clock-report clock-path scan-capture layer-diff mutan
 
 # The whole sign-off, with SIGNOFF_FLAGS=--release for the release bars, then the own checks of the
 # routed block. Every check runs before the verdict. The placed netlist and the SDF files are built first,
-# because sign-off's faults check plants its faults in copies of them.
+# because sign-off's faults check plants its faults in copies of them, and so is the synthesis of the whole
+# RTL, which sign-off takes as files.synth.
 SIGNOFF_FLAGS ?=
 
-signoff: final views $(BUILD)/repair.v $(BUILD)/sdf/cwb_SS.sdf $(BUILD)/sdf/cwb_FF.sdf
+signoff: final views $(BUILD)/repair.v $(BUILD)/synth_fix/cwb.v $(BUILD)/sdf/cwb_SS.sdf $(BUILD)/sdf/cwb_FF.sdf
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks mode-switch mode-switch-netlist mbist-netlist reset-x || status=1; \
