@@ -814,20 +814,36 @@ when the content of its inputs changes.
        design, bench, coverage, mutants), the mode-switch simulations at RTL (switches, power-up cases, resets
        around a switch, shift entry), the four-state reset simulation, the flow through placement with the
        floorplan and scan plan check, the early sign-off of the placed block in every mode and corner, and the
-       equivalence proof of the synthesized and the placed netlist against the RTL.
+       equivalence proof of the synthesized and the placed netlist against the RTL of the base layers
+       (``CWB_BASE_2_2``), and of the whole RTL's synthesis against the whole RTL.
    * - ``make signoff``
      - The block from a clean checkout to GDS, the hand-off views, the whole sign-off (``signoff/cwb.toml``) and
        the own checks of the routed block: clock insertion and skew in each mode, flops behind clock gates by
        level, SLVT share, idle power, scan shift, the fan-out of ``scan_en``, the clock stage split, scan capture
        at SS and FF, the mode switch at RTL and on the routed netlist at SS and FF, the memory test on the routed
-       netlist, and the four-state reset.
+       netlist, the four-state reset, the layers that differ from the base GDS and the review draw of mutants.
        ``SIGNOFF_FLAGS=--release`` applies sign-off's release bars. It ends with make's status 2 while a check
        fails.
    * - ``make synth``, ``make synth-circ1``
      - Synthesis with two circulants a cycle, and with one for its cell count alone.
+   * - ``make synth-fix``
+     - Synthesis of the whole RTL, the 2.3 logic included, for the proofs and sign-off's ``files.synth``.
+   * - ``make base``
+     - The routed database of release 2.2 with its GDS, built from the RTL with ``CWB_BASE_2_2``: the base
+       layers of the metal-only fix.
+   * - ``make spare-pick``
+     - The connection table of the metal-only fix from the spare map and the base DEF (committed).
+   * - ``make equiv-fix``, ``make fix-paths``, ``make layer-diff``
+     - The fixed routed netlist proved against the whole RTL; setup and hold into the fix's registers in
+       every mode and corner; the layers whose shapes differ from the base GDS, which fails if the front end,
+       V0 or M1 differ.
+   * - ``make mutants-review``
+     - Sign-off's mutant check with a draw over the self-test controller and the top alone
+       (``tests/mutants/review.toml``).
    * - ``make place``, ``make cts``, ``make route``, ``make final``
-     - The flow up to each stage; ``make final`` ends at the GDS and prints setup and hold of every mode and
-       corner before and after the hold ECO (``make eco-report``).
+     - The flow up to each stage; ``make final`` ends at the fixed block's GDS, after the base and the
+       ``metal_fix`` stage, and prints setup and hold of every mode and corner of the base before and after the
+       hold ECO (``make eco-report``).
    * - ``make flow-check``, ``make early-check``, ``make equiv``
      - The floorplan and scan plan check, the early sign-off of the placed block, and the equivalence proof.
    * - ``make clock-report``, ``make clock-stages``, ``make clock-path``
