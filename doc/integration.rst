@@ -656,7 +656,8 @@ A fix that changes metal and vias only is made on the routed database as follows
    ``make fix-paths`` for the registers that the fix feeds, one mode and corner a session), run the
    equivalence proof of the new netlist against the new RTL (``make equiv-fix``), and run sign-off with the new
    synthesis as ``files.synth`` and a ``[frozen]`` entry that keeps the base layers, the pins, the pin order
-   and the outline of the base database. ``make layer-diff`` lists the layers whose shapes differ from the base
+   and the outline of the base database. In release 2.3 the project's own proof (``make equiv-fix``) ran out of its budget on
+   the fixed netlist, which sign-off's ``equiv`` and ``rtl`` proved (run ``metal_1``). ``make layer-diff`` lists the layers whose shapes differ from the base
    GDS, which are the masks to remake.
 6. Rebuild the views. The spare map then lists the used spares with their nets, and the tie nets lose the
    inputs that the fix took.

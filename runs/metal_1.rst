@@ -90,6 +90,17 @@ Sign-off's figures moved as follows: setup +57.55 to +57.58 ps (full, SS), hold 
 wire length 461,245 to 461,830 um, synthesized cells 53,130 to 53,365 (the whole RTL against the base's),
 power 66.877 mW unchanged.
 
+The project's own proof of the fixed routed netlist against the whole RTL (``make equiv-fix``) did not
+decide. Its main job used up its budget without finding a relation between the registers::
+
+    equiv: main job exit 2 after 504 s: Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 502 s; no-proof no relation between the registers was found
+    equiv: FAIL build/cwb/final/cwb.v: job main
+
+The same script proved the 2.2 routed netlist (the base) against the RTL with ``CWB_BASE_2_2`` in 16 s, so the
+fixed netlist's spare flops or gates stop its register pairing. That was not traced. Sign-off's own ``equiv``
+(against the whole RTL's synthesis) and ``rtl`` (against the RTL) proved the fixed netlist, and the netlist
+simulations of ``bist_2`` pass, so the fix stands on those. ``make equiv-fix`` stays in as a listed miss.
+
 Paths of the fix
 ----------------
 
