@@ -73,4 +73,5 @@ shared_1    bench, shared bit      n/a    n/a    n/a    n/a       n/a    n/a    
 bist_2      self-test, faults      n/a    n/a    n/a    n/a       n/a    n/a         bist_2.rst
 ci_28       make ci, clean clone   n/a    n/a    n/a    n/a       n/a    n/a         release_10.rst
 release_10  clean clone, FAIL      +57.6  0      +12.0  n/r       0      9,489       release_10.rst
+release_11  clean clone, release   +57.6  0      +12.0  n/r       0      9,489       release_11.rst
 ==========  =====================  =====  =====  =====  ========  =====  ==========  ================
