@@ -405,6 +405,9 @@ module cwb #(
     .clk               (gclk_free),
     .rst_n             (mbist_rst_n),
     .test_mode         (test_mode),
+`ifndef CWB_BASE_2_3
+    .ctl_rst_n         (ctl_rst_n_sync),
+`endif
     .start             (mbist_start),
     .switch_ready      (switch_ready),
     .ctl_enable        (ctl_enable),

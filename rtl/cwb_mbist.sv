@@ -2,6 +2,9 @@ module cwb_mbist (
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 test_mode,
+`ifndef CWB_BASE_2_3
+  input  logic                 ctl_rst_n,
+`endif
 
   input  logic                 start,
   input  logic                 switch_ready,
@@ -101,9 +104,30 @@ module cwb_mbist (
   // request
   // The start pulse lasts one clk_ctl cycle, two clk_core edges, and this flop takes only its first
   // edge. It sees every edge and has no reset, so a pulse that a reset overlaps is not taken afterwards.
+`ifdef CWB_BASE_2_3
   always_ff @(posedge clk) begin
     request <= start && !request;
   end
+`else
+  // Release 2.4, built from spare cells on the 2.3 layout. With the three resets released together, this
+  // controller leaves its reset at the second clk_core edge, while start keeps its power-up value until
+  // the first clk_ctl edge and takes a value from unreset control flops at that edge. A start is
+  // therefore taken only where it rose from 0 at the edge before, with the control reset synchronizer
+  // released, so that neither power-up value becomes a request. start_delayed is a spare flop without
+  // reset or scan, and test_mode keeps its unknown value out of capture.
+  logic start_delayed;
+  logic start_allowed;
+
+  always_ff @(posedge clk) begin
+    start_delayed <= start;
+  end
+
+  assign start_allowed = (!start_delayed && ctl_rst_n) || test_mode;
+
+  always_ff @(posedge clk) begin
+    request <= start && !request && start_allowed;
+  end
+`endif
 
   assign busy = pending || run;
   assign take = request && !busy;

@@ -54,6 +54,8 @@ module cwb_register_file (
 );
 
   localparam logic [31:0] ID_VALUE = 32'h43574231;
+  // A later metal revision changes it by moving the tie inputs of its spare gates.
+  localparam logic [3:0] METAL_REVISION = 4'd1;
 
   logic        range_access;
   logic        register_space;
@@ -133,6 +135,10 @@ module cwb_register_file (
 `endif
         end
       end
+`ifndef CWB_BASE_2_3
+      // release 2.4, from spare cells: reads 0 on earlier releases, where the address is unmapped
+      5'd27: register_value = {28'd0, METAL_REVISION};
+`endif
       default: register_value = '0;
     endcase
     if (!register_space) begin
