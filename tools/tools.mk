@@ -33,6 +33,9 @@ export SDF_HOOK := tools/hooks/sdf.tcl
 # estimates from the extraction rules, which only this router takes
 export ESTIMATE_HOOK := tools/hooks/estimates.tcl
 
+# detailed route of a metal-only fix held to a range of layers, with options that only this router takes
+export FIX_ROUTE_HOOK := tools/hooks/fix_route.tcl
+
 # equivalence of a netlist with the rtl: netlist, stages folder, work folder, "scan" for a layout netlist,
 # text macros of the rtl
 EQUIV_RUN = EQUIV_DEFINES="$(5)" tools/equiv.sh $(1) $(2) $(3) $(4)
