@@ -9,8 +9,9 @@ read_sdc constraints/cwb_$mode.sdc
 set_propagated_clock [all_clocks]
 set_disable_inferred_clock_gating [get_cells u_clk.u_divider.u_bypass]
 
-# the fix's flops and the read data bit it joins
-set table [open flow/metal_fix_2_3.csv]
+# the fix's flops, and the pins that it moves: a register's pin as an endpoint, a gate's pin as a point
+# that the path passes
+set table [open $::env(FIX_TABLE)]
 set endpoints {}
 while {[gets $table line] >= 0} {
   lassign [split $line ,] gate instance pin net
@@ -21,8 +22,10 @@ while {[gets $table line] >= 0} {
 close $table
 
 foreach endpoint $endpoints {
+  set register [regexp {^(SDF|DFF|ASYNC)} [get_property [get_cells -of_objects $endpoint] ref_name]]
+  set point [expr {$register ? "-to" : "-through"}]
   foreach delay {max min} {
-    set path [lindex [find_timing_paths -to $endpoint -path_delay $delay -group_path_count 1] 0]
+    set path [lindex [find_timing_paths $point $endpoint -path_delay $delay -group_path_count 1] 0]
     if {$path eq ""} {
       puts [format "fix_paths: %s %s %s %s unconstrained" $mode $corner $delay [get_full_name $endpoint]]
       continue

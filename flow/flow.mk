@@ -22,11 +22,12 @@ endef
 FORCE:
 
 # synthesis
-# The layout's base layers are those of release 2.2: its stages start from the RTL with CWB_BASE_2_2
-# defined, which leaves out the logic that the metal-only fix adds, and give 2.2's routed database. The
-# fix is then built from spare cells on that database (metal_fix below), and the whole RTL is
-# synthesized apart (synth_fix) for the proofs.
-BASE_DEFINES := CWB_BASE_2_2
+# The layout's base layers are those of release 2.2: its stages start from the RTL with CWB_BASE_2_2 and
+# CWB_BASE_2_3 defined, which leave out the logic that the metal-only fixes of 2.3 and 2.4 add, and give
+# 2.2's routed database. The fixes are then built from spare cells on that database, one after the other
+# (metal_fix_2_3 and metal_fix below), and the whole RTL is synthesized apart (synth_fix) for the proofs.
+BASE_DEFINES := CWB_BASE_2_2 CWB_BASE_2_3
+FIX_2_3_DEFINES := CWB_BASE_2_3
 
 $(eval $(call content,synth,design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk))
 $(BUILD)/synth/cwb.v: $(STAMPS)/synth.md5
@@ -134,21 +135,39 @@ $(BUILD)/base/final/cwb.def: $(STAMPS)/final.md5
 $(BUILD)/base/final.odb: $(BUILD)/base/final/cwb.def
 
 # metal-only fix of release 2.3: spare cells connected by the table, the changed nets routed again
-$(eval $(call content,metal_fix,$(BUILD)/base/final/cwb.def flow/metal_fix.tcl flow/metal_fix_2_3.csv $(FLOW_COMMON)))
-$(BUILD)/final/cwb.def: $(STAMPS)/metal_fix.md5 $(BUILD)/base/final.odb
-	FIX_FROM=$(BUILD)/base/final.odb FIX_TABLE=flow/metal_fix_2_3.csv $(call PNR_RUN,flow/metal_fix.tcl,$(BUILD)/metal_fix.log) \
-	  || { tail -5 $(BUILD)/metal_fix.log; exit 1; }
+$(eval $(call content,metal_fix_2_3,$(BUILD)/base/final/cwb.def flow/metal_fix.tcl flow/metal_fix_2_3.csv $(FLOW_COMMON)))
+$(BUILD)/fix_2_3/final/cwb.def: $(STAMPS)/metal_fix_2_3.md5 $(BUILD)/base/final.odb
+	FIX_FROM=$(BUILD)/base/final.odb FIX_TABLE=flow/metal_fix_2_3.csv FIX_DIR=$(BUILD)/fix_2_3 \
+	  $(call PNR_RUN,flow/metal_fix.tcl,$(BUILD)/metal_fix_2_3.log) || { tail -5 $(BUILD)/metal_fix_2_3.log; exit 1; }
+	grep "^metal_fix: .*nets routed again" $(BUILD)/metal_fix_2_3.log
+
+$(BUILD)/fix_2_3/final.odb: $(BUILD)/fix_2_3/final/cwb.def
+
+# metal-only fix of release 2.4 on the 2.3 database, routed on M2 to M4 so that only the masks of M2 to
+# M4 and V1 to V3 change
+FIX_2_4_LAYERS := M2-M4
+$(eval $(call content,metal_fix,$(BUILD)/fix_2_3/final/cwb.def flow/metal_fix.tcl flow/metal_fix_2_4.csv $(FLOW_COMMON)))
+$(BUILD)/final/cwb.def: $(STAMPS)/metal_fix.md5 $(BUILD)/fix_2_3/final.odb
+	FIX_FROM=$(BUILD)/fix_2_3/final.odb FIX_TABLE=flow/metal_fix_2_4.csv FIX_DIR=$(BUILD) FIX_LAYERS=$(FIX_2_4_LAYERS) \
+	  $(call PNR_RUN,flow/metal_fix.tcl,$(BUILD)/metal_fix.log) || { tail -5 $(BUILD)/metal_fix.log; exit 1; }
 	grep "^metal_fix: .*nets routed again" $(BUILD)/metal_fix.log
 
-# The table is generated from the spare map and the base DEF and committed, so that a change of the
-# picking rule shows as a diff of the table.
-.PHONY: spare-pick
-spare-pick: $(BUILD)/base/final/cwb.def
-	python3 scripts/spare_pick.py views/cwb_spare_map.csv $< flow/metal_fix_2_3.csv
+# The tables are generated from the spare map and the DEF that each fix starts from, and committed, so
+# that a change of the picking rule shows as a diff of a table. A fix takes no spare of an earlier one.
+.PHONY: spare-pick spare-pick-2-3
+spare-pick: $(BUILD)/fix_2_3/final/cwb.def
+	python3 scripts/spare_pick.py 2.4 views/cwb_spare_map.csv $< flow/metal_fix_2_4.csv flow/metal_fix_2_3.csv
+
+spare-pick-2-3: $(BUILD)/base/final/cwb.def
+	python3 scripts/spare_pick.py 2.3 views/cwb_spare_map.csv $< flow/metal_fix_2_3.csv
 
 $(eval $(call content,final_gds,$(BUILD)/final/cwb.def flow/merge_gds.py))
 $(BUILD)/final/cwb.gds: $(STAMPS)/final_gds.md5
 	klayout -zz -r flow/merge_gds.py -rd def_file=$(BUILD)/final/cwb.def -rd gds_file=$@ > $(BUILD)/gds.log 2>&1
+
+$(eval $(call content,fix_2_3_gds,$(BUILD)/fix_2_3/final/cwb.def flow/merge_gds.py))
+$(BUILD)/fix_2_3/final/cwb.gds: $(STAMPS)/fix_2_3_gds.md5
+	klayout -zz -r flow/merge_gds.py -rd def_file=$(BUILD)/fix_2_3/final/cwb.def -rd gds_file=$@ > $(BUILD)/fix_2_3_gds.log 2>&1
 
 $(eval $(call content,base_gds,$(BUILD)/base/final/cwb.def flow/merge_gds.py))
 $(BUILD)/base/final/cwb.gds: $(STAMPS)/base_gds.md5
@@ -277,8 +296,8 @@ views-commit: views
 
 # setup and hold into the registers that the metal-only fix feeds, in every mode and corner
 .PHONY: fix-paths
-fix-paths: $(BUILD)/final.odb $(BUILD)/final/cwb.spef flow/fix_paths.tcl flow/metal_fix_2_3.csv
+fix-paths: $(BUILD)/final.odb $(BUILD)/final/cwb.spef flow/fix_paths.tcl flow/metal_fix_2_4.csv
 	status=0; for scene in $(ECO_SCENES); do \
-	  REPORT_SCENE=$$scene $(call PNR_RUN,flow/fix_paths.tcl,$(BUILD)/fix_paths_$$scene.log) || status=1; \
+	  REPORT_SCENE=$$scene FIX_TABLE=flow/metal_fix_2_4.csv $(call PNR_RUN,flow/fix_paths.tcl,$(BUILD)/fix_paths_$$scene.log) || status=1; \
 	  grep "^fix_paths:" $(BUILD)/fix_paths_$$scene.log || { echo "fix_paths: $$scene printed no result"; status=1; }; \
 	done; exit $$status

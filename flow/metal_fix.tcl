@@ -5,7 +5,17 @@ source $platform/setRC.tcl
 if {[info exists ::env(ESTIMATE_HOOK)]} {
   source $::env(ESTIMATE_HOOK)
 }
+# A fix may be held to a range of layers, so that the masks above and below it stay as they are. Only the
+# global route of the changed nets is held to it: the detailed router keeps the block's range, since with
+# a narrower one it takes every wire above it for a fault and routes the whole block again.
+lassign [split $signal_layers -] bottom top
+if {[info exists ::env(FIX_LAYERS)]} {
+  set signal_layers $::env(FIX_LAYERS)
+  set clock_layers $::env(FIX_LAYERS)
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set fix_dir $::env(FIX_DIR)
+file mkdir $fix_dir
 set block [ord::get_db_block]
 
 proc find_inst {name} {
@@ -88,11 +98,16 @@ foreach net [dict values $changed] {
   }
 }
 global_route -end_incremental
-lassign [split $signal_layers -] bottom top
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $build/metal_fix_drc.rpt
+set fix_nets [lmap net [dict values $changed] {$net getName}]
+set fix_route_options {}
+if {[info exists ::env(FIX_LAYERS)]} {
+  source $::env(FIX_ROUTE_HOOK)
+}
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top {*}$fix_route_options \
+  -output_drc $fix_dir/metal_fix_drc.rpt
 puts "metal_fix: [llength $rows] pins connected, [dict size $changed] nets routed again"
 
-file mkdir $build/final
-write_db $build/final.odb
-write_def $build/final/$design.def
-write_verilog $build/final/$design.v
+file mkdir $fix_dir/final
+write_db $fix_dir/final.odb
+write_def $fix_dir/final/$design.def
+write_verilog $fix_dir/final/$design.v

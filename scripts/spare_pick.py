@@ -1,12 +1,14 @@
 """Spare cells for a metal-only fix, nearest first.
 
-Reads a fix written as gates (FIX below), the spare map and the routed DEF, and writes the connection
-table that flow/metal_fix.tcl applies: one row a pin, with the spare instance, its pin and the net. Each
-gate takes the nearest free spare of its kind to the pins that it connects, placed or already chosen. A
-NAND2 may also be built from an AOI21 or AOI22 with the other inputs tied low, a NOR2 from an OAI21 with
-B tied high, at a cost of SUBSTITUTE um.
+Reads a fix written as gates (FIXES below), the spare map and the routed DEF that the fix starts from,
+and writes the connection table that flow/metal_fix.tcl applies: one row a pin, with the spare instance,
+its pin and the net. Each gate takes the nearest free spare of its kind to the pins that it connects,
+placed or already chosen, leaving out the spares that the tables of earlier fixes use. A NAND2 may also
+be built from an AOI21 or AOI22 with the other inputs tied low, a NOR2 from an OAI21 with B tied high, an
+AOI21 from an AOI22 with B2 tied high, at a cost of SUBSTITUTE um. A pin given as tie_low or tie_high
+goes to the tie-low net or the tie-high cell of the spare's own group.
 
-usage: spare_pick.py SPARE_MAP DEF OUT
+usage: spare_pick.py RELEASE SPARE_MAP DEF OUT [EARLIER_TABLE...]
 """
 
 import csv
@@ -21,7 +23,7 @@ SUBSTITUTE = 6.0
 # record_valid through its inverter, the word-26 register read select (low active), test_mode through a
 # repeater (low active), the old D of access_rdata[25] and the flag clock gate of u_mbist.
 NB = ["_001464_", "_001465_", "_001466_", "_001467_", "_001468_", "_001469_", "_001470_", "_001471_"]
-FIX = [
+FIX_2_3 = [
     # data banks in pairs: any and both
     ("pair01_any", "NAND2", {"A": NB[0], "B": NB[1]}, "eco_any01"),
     ("pair01_two", "NOR2", {"A": NB[0], "B": NB[1]}, "eco_two01"),
@@ -61,28 +63,80 @@ FIX = [
     ("read", "OAI21", {"A1": "eco_shown_n", "A2": "_035516_", "B": "eco_read_n"}, "eco_read"),
 ]
 # loads that move: pin, new net
-MOVES = [("u_ctl.u_registers.access_rdata[25]$_SDFFE_PP0P_", "D", "eco_read")]
+MOVES_2_3 = [("u_ctl.u_registers.access_rdata[25]$_SDFFE_PP0P_", "D", "eco_read")]
+
+# release 2.4: the self-test request taken only on a rising start with the control reset released, and
+# the REVISION register (see the specification)
+# Existing nets: mbist_start QN, the control reset synchronizer's second stage QN (control in reset),
+# test_mode through a repeater, request QN, a leaf of the free clk_core root, the old B of the request
+# flop's NOR2 (its D through a hold buffer); the register read decodes of word[3:2] 10, word[1:0] 11 and
+# register space, access_addr[6] QN (word[4] low active), and the old D of access_rdata[3:0].
+OLD_READ = ["_053485_", "_053464_", "_053491_", "_053409_"]
+FIX_2_4 = [
+    # request: start rose at this edge and the control reset is released, or test_mode
+    ("ctl_reset", "BUF", {"A": "_002872_"}, "eco_ctl_in_reset"),
+    ("test_n", "INV", {"A": "net1043"}, "eco_test_n"),
+    ("start_hold", "BUF", {"A": "_002992_"}, "eco_start_n_late"),
+    ("start_late", "DFF", {"D": "eco_start_n_late", "CLK": "clknet_leaf_2__012502_"}, "eco_start_late"),
+    ("allowed", "OAI21", {"A1": "eco_start_late", "A2": "eco_ctl_in_reset", "B": "eco_test_n"}, "eco_allowed"),
+    ("blocked", "NAND2", {"A": "_002860_", "B": "eco_allowed"}, "eco_blocked"),
+    # REVISION: register word 27 in register space
+    ("word_low_n", "NAND2", {"A": "_026968_", "B": "_018960_"}, "eco_word_low_n"),
+    ("word", "NOR2", {"A": "eco_word_low_n", "B": "_006267_"}, "eco_word"),
+    ("select_n", "NAND2", {"A": "eco_word", "B": "_027592_"}, "eco_revision_select_n"),
+    ("select", "INV", {"A": "eco_revision_select_n"}, "eco_revision_select"),
+] + [
+    # each bit reads the tie of its gate's A2 input: the tie-high cell for 1, the tie-low net for 0
+    gate
+    for bit, level in enumerate(["tie_high", "tie_low", "tie_low", "tie_low"])
+    for gate in (
+        (f"revision{bit}_n", "AOI21", {"A1": "eco_revision_select", "A2": level, "B": OLD_READ[bit]},
+         f"eco_revision{bit}_n"),
+        (f"revision{bit}", "INV", {"A": f"eco_revision{bit}_n"}, f"eco_revision{bit}"),
+    )
+]
+MOVES_2_4 = [("_062198_", "B", "eco_blocked")] + [
+    (f"u_ctl.u_registers.access_rdata[{bit}]$_SDFFE_PP0P_", "D", f"eco_revision{bit}") for bit in range(4)
+]
+
+FIXES = {"2.3": (FIX_2_3, MOVES_2_3, "2.2"), "2.4": (FIX_2_4, MOVES_2_4, "2.3")}
 
 KINDS = {
     "NAND2": [("nand2", 0.0, {"A": "A", "B": "B"}, {}), ("aoi21", SUBSTITUTE, {"A": "A1", "B": "A2"}, {"B": "low"}),
               ("aoi22", SUBSTITUTE, {"A": "A1", "B": "A2"}, {"B1": "low", "B2": "low"})],
     "NOR2": [("nor2", 0.0, {"A": "A", "B": "B"}, {}), ("oai21", SUBSTITUTE, {"A": "A1", "B": "A2"}, {"B": "high"})],
     "INV": [("inv", 0.0, {"A": "A"}, {})],
+    "BUF": [("buf", 0.0, {"A": "A"}, {})],
+    "AOI21": [("aoi21", 0.0, {p: p for p in ("A1", "A2", "B")}, {}),
+              ("aoi22", SUBSTITUTE, {"A1": "A1", "A2": "A2", "B": "B1"}, {"B2": "high"})],
     "AOI22": [("aoi22", 0.0, {p: p for p in ("A1", "A2", "B1", "B2")}, {})],
     "OAI21": [("oai21", 0.0, {p: p for p in ("A1", "A2", "B")}, {})],
     "DFF": [("flop", 0.0, {"D": "D", "CLK": "CLK"}, {})],
 }
-OUTPUT = {"nand2": "Y", "aoi21": "Y", "aoi22": "Y", "nor2": "Y", "oai21": "Y", "inv": "Y", "flop": "QN"}
+OUTPUT = {"nand2": "Y", "aoi21": "Y", "aoi22": "Y", "nor2": "Y", "oai21": "Y", "inv": "Y", "buf": "Y", "flop": "QN"}
+TIES = {"tie_low": "low", "tie_high": "high"}
+
+
+def tie_net(group, level):
+    return f"spare_{group}_tie" if level == "low" else f"spare_{group}_high"
 
 
 def main():
-    spare_map, def_path, out_path = sys.argv[1:]
+    release, spare_map, def_path, out_path = sys.argv[1:5]
+    if release not in FIXES:
+        sys.exit(f"spare_pick: no fix for release {release}")
+    fix, moves, start = FIXES[release]
+    used = set()
+    for table in sys.argv[5:]:
+        with open(table) as handle:
+            rows = [line for line in handle if not line.startswith("#")]
+        used |= {row["instance"] for row in csv.DictReader(rows) if row["gate"] != "move"}
     spares = {}
     with open(spare_map) as handle:
         rows = [line for line in handle if not line.startswith("#")]
     for row in csv.DictReader(rows):
         match = re.match(r"spare_(\d+)_([a-z0-9]+)_\d+$", row["instance"])
-        if match:
+        if match and row["instance"] not in used:
             spares[row["instance"]] = (match.group(1), match.group(2), float(row["x_um"]), float(row["y_um"]))
 
     # places of the cells on the nets that the fix reads or moves
@@ -93,7 +147,7 @@ def main():
                              components):
         place[match.group(1).replace("\\", "")] = (int(match.group(2)) / 1000, int(match.group(3)) / 1000)
     nets = text[text.index("\nNETS"):text.index("END NETS")]
-    wanted = {net for _, _, pins, _ in FIX for net in pins.values() if not net.startswith("eco_")}
+    wanted = {net for _, _, pins, _ in fix for net in pins.values() if not net.startswith("eco_") and net not in TIES}
     anchor = {}
     for match in re.finditer(r"-\s+(\S+)((?:\s+\(\s*\S+\s+\S+\s*\))+)", nets):
         name = match.group(1).replace("\\", "")
@@ -104,16 +158,16 @@ def main():
     missing = wanted - {name for name, point in anchor.items() if point}
     if missing:
         sys.exit(f"spare_pick: no place for nets {sorted(missing)}")
-    for instance, pin, net in MOVES:
+    for instance, pin, net in moves:
         anchor[net] = place[instance]
 
     chosen = {}
     rows = []
-    pending = list(FIX)
+    pending = list(fix)
     while pending:
         # the gate with most pins already placed goes next
         def known(gate):
-            return sum(1 for net in list(gate[2].values()) + [gate[3]] if net in anchor)
+            return sum(1 for net in list(gate[2].values()) + [gate[3]] if net in anchor or net in TIES)
         pending.sort(key=lambda gate: -known(gate))
         name, kind, pins, output = pending.pop(0)
         points = [anchor[net] for net in list(pins.values()) + [output] if net in anchor]
@@ -134,17 +188,17 @@ def main():
         distance, instance, group, pin_map, ties, sx, sy = best
         chosen[instance] = name
         for pin, net in pins.items():
-            rows.append((name, instance, pin_map[pin], net))
+            rows.append((name, instance, pin_map[pin], tie_net(group, TIES[net]) if net in TIES else net))
         for pin, level in ties.items():
-            rows.append((name, instance, pin, f"spare_{group}_tie" if level == "low" else f"spare_{group}_high"))
+            rows.append((name, instance, pin, tie_net(group, level)))
         rows.append((name, instance, OUTPUT[spares[instance][1]], output))
         anchor.setdefault(output, (sx, sy))
         print(f"spare_pick: {name:12s} {instance:20s} {distance:6.1f} um from its pins")
-    for instance, pin, net in MOVES:
+    for instance, pin, net in moves:
         rows.append(("move", instance, pin, net))
 
     with open(out_path, "w") as out:
-        out.write("# generated by scripts/spare_pick.py from views/cwb_spare_map.csv and the routed DEF of release 2.2\n")
+        out.write(f"# generated by scripts/spare_pick.py from views/cwb_spare_map.csv and the routed DEF of release {start}\n")
         out.write("gate,instance,pin,net\n")
         for row in rows:
             out.write(",".join(row) + "\n")
