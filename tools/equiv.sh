@@ -7,6 +7,7 @@ stages=$2
 work=$(realpath -m "$3")
 scan=$4
 tools=$(dirname "$0")
+threads=${EQUIV_THREADS:-8}
 
 fail() {
   echo "equiv: FAIL $netlist: $*"
@@ -120,6 +121,14 @@ for port in ports:
 open(target, "w").write(text)
 PY
 
+# spare flops of the metal-only fixes (EQUIV_SPARES, their connection tables)
+# The copy gives each used spare flop the name that synthesis gave the register it builds, because the
+# hints pair registers by name. Without that pairing the checker searches a relation between all registers
+# and runs out of budget.
+if [ -n "$EQUIV_SPARES" ]; then
+  python3 "$tools/equiv_spares.py" "$work/net.v" "$stages" $EQUIV_SPARES || fail "spare flops"
+fi
+
 # references
 remove=$(for port in $ports; do printf -- '--remove-port %s ' "$port"; done)
 gatesyn ref --top cwb $lib_flags $defines $remove -o "$work/ref.v" --findings "$work/findings.txt" \
@@ -135,7 +144,7 @@ python3 "$tools/equiv_cut.py" "$work/ref.v" "$work/main/in/ref.v" || fail "cut o
 python3 "$tools/equiv_cut.py" --cells "$work/net.v" "$work/main/in/net.v" || fail "cut of the netlist"
 cp -r "$stages/." "$work/main/in/stages" || fail "copy of the stages"
 (cd "$stages" && find . -type f \( -name '*.v' -o -name '*.v.gz' \)) \
-  | xargs -P 8 -I FILE python3 "$tools/equiv_cut.py" "$stages/FILE" "$work/main/in/stages/FILE" \
+  | xargs -P "$threads" -I FILE python3 "$tools/equiv_cut.py" "$stages/FILE" "$work/main/in/stages/FILE" \
   || fail "cut of the stages"
 
 # mux job: the lock cut at the clears of the enable flops, the gate latches shown at ports
@@ -171,7 +180,7 @@ clock_gates: as_enables
 hints: ['in/stages']
 $constants
 budget_wall_s: 600
-threads: 8
+threads: $threads
 report_json: report.json
 log_file: eqcheck.log
 YAML
@@ -203,7 +212,7 @@ coarse_cells: true
 clock: [$clocks]
 control_rule: off
 budget_wall_s: 120
-threads: 8
+threads: $threads
 report_json: report.json
 log_file: eqcheck.log
 YAML

@@ -37,5 +37,5 @@ export ESTIMATE_HOOK := tools/hooks/estimates.tcl
 export FIX_ROUTE_HOOK := tools/hooks/fix_route.tcl
 
 # equivalence of a netlist with the rtl: netlist, stages folder, work folder, "scan" for a layout netlist,
-# text macros of the rtl
-EQUIV_RUN = EQUIV_DEFINES="$(5)" tools/equiv.sh $(1) $(2) $(3) $(4)
+# text macros of the rtl, connection tables of the metal-only fixes that the netlist holds
+EQUIV_RUN = EQUIV_DEFINES="$(5)" EQUIV_SPARES="$(6)" EQUIV_THREADS=$(THREADS) tools/equiv.sh $(1) $(2) $(3) $(4)
