@@ -74,6 +74,9 @@ module cwb #(
   logic core_rst_n_sync;
   logic core_port_rst_n;
   logic ctl_rst_n_sync;
+`ifndef CWB_BASE_2_3
+  logic clock_reset;
+`endif
   logic ctl_port_rst_n;
   logic switching;
   logic clock_select;
@@ -239,6 +242,10 @@ module cwb #(
     .clock_select    (clock_select),
     .core_in_reset   (core_in_reset),
     .mbist_rst_n     (mbist_rst_n)
+`ifndef CWB_BASE_2_3
+    ,
+    .clock_reset     (clock_reset)
+`endif
   );
 
   cwb_idle_monitor u_idle (
@@ -449,6 +456,10 @@ module cwb #(
     .clk_free           (gclk_free),
     .rst_n              (core_rst_n_sync),
     .ctl_rst_n          (ctl_rst_n_sync),
+`ifndef CWB_BASE_2_3
+    .clock_reset        (clock_reset),
+    .test_mode          (test_mode),
+`endif
     .enable             (ctl_enable),
     .credit_init        (ctl_credit_init),
     .credit_load_toggle (ctl_credit_load_toggle),

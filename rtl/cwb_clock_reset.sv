@@ -32,6 +32,10 @@ module cwb_clock_reset (
   output logic clock_select,
   output logic core_in_reset,
   output logic mbist_rst_n
+`ifndef CWB_BASE_2_3
+  ,
+  output logic clock_reset
+`endif
 );
 
   logic red_enable;
@@ -67,6 +71,10 @@ module cwb_clock_reset (
     .rst_n      (halt_n),
     .port_rst_n ()
   );
+
+`ifndef CWB_BASE_2_3
+  assign clock_reset = ~halt_n;
+`endif
 
   cwb_clock_divider u_divider (
     .clk_core  (clk_core),

@@ -3,6 +3,10 @@ module cwb_packer (
   input  logic             clk_free,
   input  logic             rst_n,
   input  logic             ctl_rst_n,
+`ifndef CWB_BASE_2_3
+  input  logic             clock_reset,
+  input  logic             test_mode,
+`endif
 
   input  logic             enable,
   input  logic [3:0][7:0]  credit_init,
@@ -94,6 +98,10 @@ module cwb_packer (
     .clk           (clk_free),
     .rst_n         (rst_n),
     .ctl_rst_n     (ctl_rst_n),
+`ifndef CWB_BASE_2_3
+    .clock_reset   (clock_reset),
+    .test_mode     (test_mode),
+`endif
     .credit_init   (credit_init),
     .load_toggle   (credit_load_toggle),
     .commit_toggle (commit_toggle),
