@@ -35,6 +35,13 @@ $(BUILD)/synth/cwb.v: $(STAMPS)/synth.md5
 	python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > $(BUILD)/synth/files.txt
 	$(call SYNTH_RUN,$(BUILD)/synth,$(BUILD)/synth/files.txt,constraints/cwb_full.sdc,,$(BASE_DEFINES))
 
+# the rtl of release 2.3, for the proof of the 2.3 fixed netlist
+$(eval $(call content,synth_fix_2_3,design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk))
+$(BUILD)/synth_fix_2_3/cwb.v: $(STAMPS)/synth_fix_2_3.md5
+	mkdir -p $(BUILD)/synth_fix_2_3
+	python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > $(BUILD)/synth_fix_2_3/files.txt
+	$(call SYNTH_RUN,$(BUILD)/synth_fix_2_3,$(BUILD)/synth_fix_2_3/files.txt,constraints/cwb_full.sdc,,$(FIX_2_3_DEFINES))
+
 $(eval $(call content,synth_fix,design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk))
 $(BUILD)/synth_fix/cwb.v: $(STAMPS)/synth_fix.md5
 	mkdir -p $(BUILD)/synth_fix
@@ -189,11 +196,20 @@ equiv: $(BUILD)/synth/cwb.v $(BUILD)/repair.v $(BUILD)/synth_fix/cwb.v
 	$(call EQUIV_RUN,$(BUILD)/repair.v,$(BUILD)/synth/stages,$(BUILD)/equiv_repair,scan,$(BASE_DEFINES))
 	$(call EQUIV_RUN,$(BUILD)/synth_fix/cwb.v,$(BUILD)/synth_fix/stages,$(BUILD)/equiv_synth_fix)
 
-# the routed block after the metal-only fix against the whole rtl
-equiv-fix: $(BUILD)/final/cwb.def $(BUILD)/synth_fix/cwb.v
-	$(call EQUIV_RUN,$(BUILD)/final/cwb.v,$(BUILD)/synth_fix/stages,$(BUILD)/equiv_fix,scan)
+# The routed base against the rtl of the base layers, and the routed blocks after the metal-only fixes
+# against their rtl. The proof pairs the spare flops that a fix uses with the registers of the rtl by the
+# fix's connection table, so each netlist takes the tables of the fixes that it holds.
+equiv-base: $(BUILD)/base/final/cwb.def $(BUILD)/synth/cwb.v
+	$(call EQUIV_RUN,$(BUILD)/base/final/cwb.v,$(BUILD)/synth/stages,$(BUILD)/equiv_base_final,scan,$(BASE_DEFINES))
 
-.PHONY: synth synth-fix synth-circ1 floorplan place cts route final base flow-check early equiv equiv-fix eco-report
+equiv-fix-2-3: $(BUILD)/fix_2_3/final/cwb.def $(BUILD)/synth_fix_2_3/cwb.v
+	$(call EQUIV_RUN,$(BUILD)/fix_2_3/final/cwb.v,$(BUILD)/synth_fix_2_3/stages,$(BUILD)/equiv_fix_2_3,scan,$(FIX_2_3_DEFINES),flow/metal_fix_2_3.csv)
+
+equiv-fix: $(BUILD)/final/cwb.def $(BUILD)/synth_fix/cwb.v
+	$(call EQUIV_RUN,$(BUILD)/final/cwb.v,$(BUILD)/synth_fix/stages,$(BUILD)/equiv_fix,scan,,flow/metal_fix_2_3.csv flow/metal_fix_2_4.csv)
+
+.PHONY: synth synth-fix synth-circ1 floorplan place cts route final base flow-check early equiv equiv-base equiv-fix \
+  equiv-fix-2-3 eco-report
 synth: $(BUILD)/synth/cwb.v
 synth-fix: $(BUILD)/synth_fix/cwb.v
 synth-circ1: $(BUILD)/synth_circ1/cwb.v

@@ -65,26 +65,36 @@ FIX_2_3 = [
 # loads that move: pin, new net
 MOVES_2_3 = [("u_ctl.u_registers.access_rdata[25]$_SDFFE_PP0P_", "D", "eco_read")]
 
-# release 2.4: the self-test request taken only on a rising start with the control reset released, and
-# the REVISION register (see the specification)
+# release 2.4: the self-test request taken only on a rising start with the control reset released, the
+# REVISION register, and the credit counters' reset load held after a clock reset until the control reset
+# has been seen (see the specification)
 # Existing nets: mbist_start QN, the control reset synchronizer's second stage QN (control in reset),
-# test_mode through a repeater, request QN, a leaf of the free clk_core root, the old B of the request
+# test_mode through a repeater, request QN, leaves of the free clk_core root, the old B of the request
 # flop's NOR2 (its D through a hold buffer); the register read decodes of word[3:2] 10, word[1:0] 11 and
-# register space, access_addr[6] QN (word[4] low active), and the old D of access_rdata[3:0].
+# register space, access_addr[6] QN (word[4] low active), the read load enable with the control reset
+# released, and the old D of access_rdata[3:0]; the clock reset synchronizer's output (halt_n, through its
+# existing inverter), ctl_rst_late_n QN and the old D of load_pending in the credit counter.
 OLD_READ = ["_053485_", "_053464_", "_053491_", "_053409_"]
 FIX_2_4 = [
-    # request: start rose at this edge and the control reset is released, or test_mode
-    ("ctl_reset", "BUF", {"A": "_002872_"}, "eco_ctl_in_reset"),
-    ("test_n", "INV", {"A": "net1043"}, "eco_test_n"),
-    ("start_hold", "BUF", {"A": "_002992_"}, "eco_start_n_late"),
-    ("start_late", "DFF", {"D": "eco_start_n_late", "CLK": "clknet_leaf_2__012502_"}, "eco_start_late"),
-    ("allowed", "OAI21", {"A1": "eco_start_late", "A2": "eco_ctl_in_reset", "B": "eco_test_n"}, "eco_allowed"),
-    ("blocked", "NAND2", {"A": "_002860_", "B": "eco_allowed"}, "eco_blocked"),
+    # request: start rose at this edge and the control reset is released, or test_mode; the spare flop holds
+    # start in the polarity of the register that synthesis makes of start_delayed
+    ("ctl_released", "INV", {"A": "_002872_"}, "eco_ctl_released"),
+    ("start", "INV", {"A": "_002992_"}, "eco_start"),
+    ("start_delayed", "DFF", {"D": "eco_start", "CLK": "clknet_leaf_2__012502_"}, "eco_start_delayed_n"),
+    ("refused", "AOI21", {"A1": "eco_start_delayed_n", "A2": "eco_ctl_released", "B": "net1043"}, "eco_refused"),
+    ("blocked_n", "NOR2", {"A": "_018670_", "B": "eco_refused"}, "eco_blocked_n"),
+    ("blocked", "INV", {"A": "eco_blocked_n"}, "eco_blocked"),
     # REVISION: register word 27 in register space
     ("word_low_n", "NAND2", {"A": "_026968_", "B": "_018960_"}, "eco_word_low_n"),
     ("word", "NOR2", {"A": "eco_word_low_n", "B": "_006267_"}, "eco_word"),
-    ("select_n", "NAND2", {"A": "eco_word", "B": "_027592_"}, "eco_revision_select_n"),
-    ("select", "INV", {"A": "eco_revision_select_n"}, "eco_revision_select"),
+    ("space_n", "NAND2", {"A": "eco_word", "B": "_027592_"}, "eco_revision_space_n"),
+    ("load_n", "INV", {"A": "_035041_"}, "eco_read_load_n"),
+    ("select", "NOR2", {"A": "eco_revision_space_n", "B": "eco_read_load_n"}, "eco_revision_select"),
+    # credit load: after a clock reset, held until the control reset has been seen asserted
+    ("ctl_wait", "DFF", {"D": "eco_wait_next", "CLK": "clknet_leaf_5__012502_"}, "eco_wait_n"),
+    ("wait_next", "OAI21", {"A1": "eco_wait_n", "A2": "_002956_", "B": "_015830_"}, "eco_wait_next"),
+    ("pending_old_n", "INV", {"A": "_028192_"}, "eco_pending_old_n"),
+    ("pending", "OAI21", {"A1": "eco_wait_n", "A2": "net1043", "B": "eco_pending_old_n"}, "eco_pending"),
 ] + [
     # each bit reads the tie of its gate's A2 input: the tie-high cell for 1, the tie-low net for 0
     gate
@@ -95,7 +105,7 @@ FIX_2_4 = [
         (f"revision{bit}", "INV", {"A": f"eco_revision{bit}_n"}, f"eco_revision{bit}"),
     )
 ]
-MOVES_2_4 = [("_062198_", "B", "eco_blocked")] + [
+MOVES_2_4 = [("_062198_", "B", "eco_blocked"), ("u_pk.u_credit.load_pending$_SDFFE_PP1P_", "D", "eco_pending")] + [
     (f"u_ctl.u_registers.access_rdata[{bit}]$_SDFFE_PP0P_", "D", f"eco_revision{bit}") for bit in range(4)
 ]
 
