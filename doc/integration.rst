@@ -5,6 +5,43 @@ One Thornbill-CWB block serves one RF port, and the chip carries sixteen of them
 port's traffic manager on its west side and the port's symbol mapper on its east side, with its control port,
 clocks, resets and scan pins on the south side.
 
+Changes in 2.4
+--------------
+
+Release 2.4 is a second metal-only fix, made on the routed database of 2.3 and held to the metal and via
+layers M2 to M4 and V1 to V3. It takes no self-test request from the power-up state of the control domain, holds
+the credit counters' load after a clock reset until the control reset has been taken, so that the three resets
+may be released together, and adds the REVISION register. The base layers, pins, pin order, outline and LEF are
+those of 2.2 and 2.3. Traffic, the other registers and the self-test's run are as in 2.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - 2.3
+     - 2.4
+   * - registers
+     - 0x006C unmapped, reads 0
+     - REVISION at 0x006C reads 1
+   * - start-up
+     - ``core_rst_n`` and ``ctl_rst_n`` released at least 16 PLL cycles after ``clk_rst_n`` (erratum)
+     - the three resets may be released together
+   * - self-test request
+     - taken at any edge where it is 1 and was not taken at the edge before
+     - taken only where it rose from 0 at the edge before, with the control reset released
+   * - cells in the GDS and netlist
+     - 33 spares connected, 639 left
+     - the same cells in the same places; 58 spares connected, 614 left (spare map)
+   * - scan
+     - 8 chains; two spare flops outside them
+     - unchanged; four spare flops outside them
+   * - masks
+     - M2 to M7 and V1 to V6 remade against 2.2
+     - M2 to M4 and V1 to V3 remade against 2.3; against 2.2 the same layers as 2.3
+
+Software tells the releases apart by REVISION (0 on 2.2 and 2.3, 1 on 2.4). A test program of 2.3 needs no change.
+
 Changes in 2.3
 --------------
 
@@ -201,8 +238,10 @@ block.
 
 1. Hold ``clk_rst_n``, ``core_rst_n`` and ``ctl_rst_n`` low, ``test_mode`` and ``scan_en`` low and clk_scan low.
 2. Start both PLLs and set ``clk_sel`` (0 for full mode, 1 for reduced mode).
-3. Once the PLLs are locked, release ``clk_rst_n``. ``core_rst_n`` and ``ctl_rst_n`` can be released with it or
-   later. The selected clock starts, and the core and control resets end after their synchronizers.
+3. Once the PLLs are locked, release ``clk_rst_n``. On release 2.4, ``core_rst_n`` and ``ctl_rst_n`` can be
+   released with it or later. On releases 2.2 and 2.3 they must be released at least 16 cycles of the selected
+   PLL clock after it (see the erratum below). The selected clock starts, and the core and control resets end
+   after their synchronizers.
 4. Wait until the AXI ready outputs return and STATUS[4] (core in reset) reads 0.
 5. Program the range tables of the profiles in use, CREDIT_INIT, MAX_FRAME_CELLS and CELL_LIMIT, and then set
    CONTROL.enable.
@@ -212,6 +251,19 @@ supply is up. The clock mux's leg flops and gate latches have no reset and come 
 pass pulses, whole ones, until the flops settle, which takes 12 cycles of the slower PLL clock with ``clk_rst_n``
 low. ``clk_rst_n`` must stay low for those 12 cycles after both PLLs run. Release 1.1 had no lock, and both legs
 could pass pulses together in those cycles.
+
+Erratum for releases 2.2 and 2.3: earlier notes let ``core_rst_n`` and ``ctl_rst_n`` be released with
+``clk_rst_n``. Where no clock leg ran while ``clk_rst_n`` was low, the control domain then keeps its power-up
+state for about eight clk_core cycles after the core has left its reset. The self-test controller can take that
+state as a request, so that the core is held in reset for a run (about 5 us) and MBIST_STATUS reads done or
+refused after the start-up, and the credit counters can load unreset CREDIT_INIT values, so that CREDIT[c]
+differs from CREDIT_INIT[c] and STATUS.switch_ready stays 0. Releasing ``core_rst_n`` and ``ctl_rst_n`` 16
+cycles of the selected PLL clock after ``clk_rst_n`` avoids both, because the control reset is then taken
+before the core leaves its reset. A 2.2 or 2.3 block that was started with the three released together is
+brought to the documented state by waiting until MBIST_STATUS.busy reads 0 and then pulsing ``core_rst_n``,
+which clears MBIST_STATUS and MBIST_FAIL and loads the credit counters from CREDIT_INIT, before step 5. Release
+2.4 takes no such request and holds the counters' load until the control reset has been taken
+(specification, Resets).
 
 ``core_rst_n`` and ``ctl_rst_n`` must be held low for at least two cycles of their own domain's clock.
 ``clk_rst_n`` stops the clocks 17 cycles of clk_full or 11 cycles of clk_red after it falls, so it must be held
@@ -656,9 +708,10 @@ A fix that changes metal and vias only is made on the routed database as follows
    ``make fix-paths`` for the registers that the fix feeds, one mode and corner a session), run the
    equivalence proof of the new netlist against the new RTL (``make equiv-fix``), and run sign-off with the new
    synthesis as ``files.synth`` and a ``[frozen]`` entry that keeps the base layers, the pins, the pin order
-   and the outline of the base database. In release 2.3 the project's own proof (``make equiv-fix``) ran out of its budget on
-   the fixed netlist, which sign-off's ``equiv`` and ``rtl`` proved (run ``metal_1``). ``make layer-diff`` lists the layers whose shapes differ from the base
-   GDS, which are the masks to remake.
+   and the outline of the base database. The proof pairs each used spare flop with the RTL register that it
+   builds by the ``gate`` column of the connection table. A flop's gate must be the end of that register's name
+   (``valid_late`` for ``record_valid_late``), and must fit exactly one register that the netlist lacks.
+   ``make layer-diff`` lists the layers whose shapes differ from the base GDS, which are the masks to remake.
 6. Rebuild the views. The spare map then lists the used spares with their nets, and the tie nets lose the
    inputs that the fix took.
 
@@ -717,6 +770,55 @@ one flag-clock cycle after the record can leave ``record_valid_late`` at 1 with 
 reads 0 and is cleared by the flag clocks of the next accepted request before its record. Scan cannot test the
 fix: in test_mode the repeater of ``test_mode`` blocks every gate ahead of the read data flop, so the 26 gates
 and two flops behind it are covered by the proofs and the simulations only.
+
+Release 2.4 fix
+~~~~~~~~~~~~~~~
+
+Release 2.4 is made by the same procedure on the routed database of 2.3, which ``make`` rebuilds from the
+committed files first (stage ``metal_fix_2_3``, into ``build/cwb/fix_2_3``). ``CWB_BASE_2_3`` leaves the 2.4
+logic out of the RTL, so the same sources also give 2.3's synthesis byte for byte. The table
+``flow/metal_fix_2_4.csv`` is generated by ``make spare-pick``, which takes no spare of the 2.3 table. The 2.3
+wires stay as they are: only the nets whose pins change are routed again, and their global route is held to M2
+to M4 (``FIX_LAYERS``), with the changed nets routed first in the detailed route and kept to the layers of their
+guides. The detailed route keeps the block's layer range, since a lower top layer routes every net with wire
+above it again. The ``[frozen]`` entry of sign-off starts from the 2.3 DEF and also holds V4 to V9 and M5 to
+M9, and ``make layer-diff`` compares the GDS with 2.3's (only M2 to M4 and V1 to V3 may differ) and with 2.2's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Spares and nets
+   * - self-test request
+     - a spare flop (``start_delayed``, group 05) on a leaf of the free clk_core root takes ``mbist_start``
+       through a spare inverter of its QN (group 42), so that it holds the register's polarity; an AOI21 (an
+       AOI22 with B2 tied high, group 41) refuses a start from its QN, the control synchronizer's second stage
+       (through a spare inverter in group 24, beside the synchronizer) and a ``test_mode`` repeater; a NOR2
+       (group 43) and an inverter (group 06) add the request's own output and feed the existing NOR2 ahead of the
+       request flop's hold buffer in its place
+   * - REVISION
+     - a NAND2, NOR2 and NAND2 (groups 40 and 01) decode register word 27 in register space from existing read
+       decodes and ``access_addr[6]``, and a NOR2 (group 01) adds the read load enable, which also holds the
+       control reset (through an inverter in group 41); each of bits 0 to 3 takes the old D of ``access_rdata``
+       through an AOI21 (an AOI22 with B2 tied high for bit 1) and an inverter, whose A2 input is the bit's value
+   * - credit load
+     - a spare flop (``ctl_wait``, group 39) is set by the clock reset synchronizer's output and cleared once
+       the credit counter's late copy of the control reset has been 0; an OAI21 (group 01) builds its next
+       state, and an inverter and an OAI21 (group 39) hold ``load_pending`` at 1 while it is set and
+       ``test_mode`` is 0
+   * - spares
+     - 21 gates and 2 flops from groups 01 (6), 40 (5), 41 (4), 39 (3), 05, 06, 24, 42 and 43 (1 each), and the
+       tie-high cells of groups 40 and 41; 614 spares left
+
+Each REVISION bit reads the tie of its gate's A2 input: bit 0 is on the tie-high cell of group 40, and bits 1
+to 3 stay on the tie-low nets of groups 40, 41 and 01. A later metal revision changes the value by moving those
+A2 inputs between the tie-low net and the tie-high cell of the gate's own group, which touches the tie nets of
+those groups on M2 to M4 and V1 to V3 only.
+
+The spare flops have no reset and no scan. ``start_delayed`` follows ``mbist_start`` from the first clk_core
+edge, and ``ctl_wait`` is set at the second edge of any clock reset, so neither power-up value outlasts the
+resets, and ``test_mode`` keeps both out of every scan flop's D.
 
 Hand-off views
 --------------
@@ -834,10 +936,10 @@ when the content of its inputs changes.
        layers of the metal-only fix.
    * - ``make spare-pick``
      - The connection table of the metal-only fix from the spare map and the base DEF (committed).
-   * - ``make equiv-fix``, ``make fix-paths``, ``make layer-diff``
-     - The fixed routed netlist proved against the whole RTL; setup and hold into the fix's registers in
-       every mode and corner; the layers whose shapes differ from the base GDS, which fails if the front end,
-       V0 or M1 differ.
+   * - ``make equiv-base``, ``make equiv-fix``, ``make fix-paths``, ``make layer-diff``
+     - The base routed netlist proved against the RTL with ``CWB_BASE_2_2``; the fixed routed netlist proved
+       against the whole RTL; setup and hold into the fix's registers in every mode and corner; the layers whose
+       shapes differ from the base GDS, which fails if the front end, V0 or M1 differ.
    * - ``make mutants-review``
      - Sign-off's mutant check with a draw over the self-test controller and the top alone
        (``tests/mutants/review.toml``).

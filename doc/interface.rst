@@ -472,6 +472,12 @@ Register map
      - first failing read of the last run: [7:0] address, [14:8] bit, [19:16] macro, [22:20] element, [24]
        background (0 solid, 1 checkerboard), [25] shared (another macro of the recorded macro's type failed on
        the recorded read, so the bit may be that macro's), [31] valid
+   * - 0x006C
+     - REVISION
+     - RO
+     - 0x00000001
+     - [3:0] metal revision of the base layers of release 2.2: 1 in release 2.4. Releases 2.2 and 2.3 have no
+       such register, and the address reads 0
    * - 0x2000 to 0x3FFC
      - RANGE
      - RW
@@ -483,7 +489,9 @@ STATUS.switch_ready is STATUS.idle with all credit counters equal to their CREDI
 MBIST_FAIL are core flops of the self-test controller. They are cleared by a core or clock reset and by a request
 that the core takes, and a control reset leaves them as they are. MBIST_FAIL[25] reads 0 until one clk_core edge after the record
 is made, and in test_mode, so it is final once MBIST_STATUS.busy reads 0. The ID register is unchanged from
-release 2.2, so software cannot tell a 2.2 block, which reads [25] as 0, from a 2.3 block by its registers. A range entry reads back whole as last
+release 2.2. REVISION reads 0 on releases 2.2 and 2.3, where its address is unmapped, and 1 on release 2.4, so
+software tells 2.4 from the earlier releases by it. A 2.2 block cannot be told from a 2.3 block by its registers
+(a 2.2 block reads MBIST_FAIL[25] as 0 where a 2.3 block may read 1). A range entry reads back whole as last
 written. The range tables have no reset, so the entries that a profile's walk reaches must be written before the
 profile is used.
 

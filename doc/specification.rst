@@ -383,6 +383,12 @@ below. This is the one event between the two domains that crosses as a pulse rat
 control reset can clear a request but never raise one. A write with ``s_axi_wstrb[0]`` low, or with bit 0 clear,
 does nothing. Edges are counted on clk_core.
 
+From release 2.4 the core takes a request only at an edge where it was 0 at the edge before and the control
+reset synchronizer is released (``test_mode`` aside, where the old rule holds). A request raised by a write is 0
+before the write, so its timing is unchanged. The rule keeps out the request flop's power-up value and a value
+that it takes from unreset control flops at the first clk_ctl edge, which releases 2.2 and 2.3 can take as a
+request when the three resets are released together (see Resets).
+
 1. At edge 0 the request is taken: busy is set, and done, refused, switched, the fail flags and MBIST_FAIL are
    cleared. ``in_ready`` is 0 from edge 1 to edge 4, as during a clock switch, so the last beat taken before the
    check is one taken at edge 0. The memory and capacity-unit root clock gates are opened.
@@ -478,9 +484,11 @@ with the ten XOR gates of the observation word on its other input. In capture it
 logic at clk_scan. With ``test_mode`` at 0 the bypass passes the macro's read data.
 
 The controller's flops, the fail flags and the record are scan flops in the chains like any other, and the
-comparators are combinational. The capture simulation has no masked flop. The two spare flops of the shared bit
-(release 2.3) are outside the chains, because the spare flops have no scan input. Their outputs reach the
-register read only through ``test_mode`` at 0, so no scan flop captures them.
+comparators are combinational. The capture simulation has no masked flop. The spare flops that the metal-only
+fixes use are outside the chains, because the spare flops have no scan input: the two of the shared bit
+(release 2.3), and ``start_delayed`` of the self-test request and ``ctl_wait`` of the credit load (release
+2.4). Their outputs reach the register read, the request flop and the credit counters' load only through
+``test_mode`` at 0, so no scan flop captures them.
 
 Cost
 ~~~~
@@ -662,6 +670,25 @@ clock rises. This arises only at power-up, with the block in reset. The reset sy
 their first stage at once, so the core and control resets are asserted on the first clk_core edge even if no
 leg ran. ``clk_rst_n`` must stay low for those 12 cycles of clk_red after both clocks run.
 
+When the three resets are released together, clk_core restarts and the core and the self-test controller
+leave their resets at the second clk_core edge. clk_ctl starts only after the divider's clear delay, so its first
+edge comes at about the eighth clk_core edge, and the control reset is taken at that edge and the next. Where no
+leg ran while ``clk_rst_n`` was low, the control synchronizer's output and the control flops keep their power-up
+values until that first edge, and at it the control flops may take values from other unreset control flops.
+Two core functions read the control domain in that time:
+
+* The self-test controller takes a request from the control domain's request flop. Releases 2.2 and 2.3 can take
+  its power-up value, or a value that it takes at the first clk_ctl edge, as a self-test request: the core is
+  then held in reset for a run and MBIST_STATUS does not read 0 after the start-up, or the request is refused.
+  Release 2.4 takes only a rising request with the control reset released (Run sequence and time).
+* The credit counters load CREDIT_INIT once the core is out of reset and the control synchronizer's output is 1.
+  In releases 2.2 and 2.3 a power-up 1 there lets them load unreset CREDIT_INIT values, which the control reset
+  then does not replace, so CREDIT[c] differs from CREDIT_INIT[c] and STATUS.switch_ready stays 0 until
+  software writes CREDIT_INIT[c]. After a clock reset, release 2.4 holds the load until the control reset has
+  been seen asserted, so the counters load the reset values, as after a clock reset in operation.
+
+Release 2.4 may therefore have the three resets released together. For 2.2 and 2.3 the integration notes give a
+start-up order that avoids both.
 The effect of each reset on traffic, registers and range tables is given in the interface description.
 
 Idle and clock gating
@@ -989,7 +1016,10 @@ group, cell, place and free inputs, and is written from the routed block.
 
 Release 2.3 uses 29 gates, 2 flops and 2 tie-high cells of groups 05, 06, 39, 40, 42 and 45 for the shared
 bit of the self-test record, and leaves 639 spare cells. The two flops take their clock from the flag clock gate
-of the self-test controller. The integration notes give the fix, its paths and the spare map after it.
+of the self-test controller. Release 2.4 uses 21 gates, 2 flops and the tie-high cells of groups 40 and 41 from
+groups 01, 05, 06, 24, 39, 40, 41, 42 and 43 for the self-test request, the credit load and the REVISION
+register, and leaves 614. Its two flops take their clock from leaves of the free clk_core root. The integration notes give
+the fixes, their paths and the spare map after them.
 
 Decoupling capacitance
 ----------------------

@@ -37,9 +37,16 @@ Fix
 connection tables takes the name of the register that it builds, found by the table's ``gate`` column among the
 registers that the ladder keeps and the netlist lacks. The gate must be the end of the register's name and fit
 exactly one of them, and every register that the netlist lacks must be claimed, or the script fails. A later
-fix adds its own table, so ``make equiv-fix`` takes those of every fix that the netlist holds
-(``BASE_FIX_TABLES`` and ``FIX_TABLE`` in ``flow/flow.mk``). ``make equiv-base`` proves the base routed netlist,
-which holds no fix in 2.3. The jobs now run on ``THREADS`` threads.
+fix adds its own table, so each proof takes the tables of every fix that its netlist holds: ``make equiv-fix-2-3``
+proves the 2.3 netlist against the RTL with ``CWB_BASE_2_3`` and the 2.3 table, ``make equiv-fix`` the 2.4
+netlist against the whole RTL with both tables. ``make equiv-base`` proves the base routed netlist, which holds
+no fix. The jobs now run on ``THREADS`` threads.
+
+The pairing also needs the spare flop to hold the register in the polarity that synthesis gives it. The first
+2.4 table built ``start_delayed`` from ``mbist_start``'s QN, so its flop held the complement of the register's
+value, and the proof of that netlist ended without an answer after 517 s with 49,219 points undecided. With the
+flop's D taken through a spare inverter, so that it holds ``start`` as the register does, the 2.4 netlist proved
+in 15 s.
 
 ::
 
@@ -80,6 +87,18 @@ The main job compared all 1,078 points (104 outputs, 921 macro pins and 53 regis
      - whole
      - 502 s
      - no answer, budget spent: FAIL
+   * - 2.3 routed, with the 2.3 table (``metal_2``, 6 threads)
+     - ``CWB_BASE_2_3``
+     - 18 s
+     - equal (``make equiv-fix-2-3``)
+   * - 2.4 routed, first table (start inverted)
+     - whole
+     - 517 s
+     - no answer, budget spent: FAIL
+   * - 2.4 routed, with both tables (``metal_2``, 8 threads)
+     - whole
+     - 15 s
+     - equal (``make equiv-fix``)
 
 Bad input
 ---------
@@ -99,4 +118,4 @@ Not checked
 
 A table whose gate names swap the two flops was not run through the proof. The spare gates are compared as
 logic only, with the limits of ``runs/proof_2.rst`` (pin order within a cell, ``scan_en`` held low). The rule
-for a later fix rests on its gate names, which were tried only on the 2.3 table.
+for a later fix rests on its gate names, which were tried on the 2.3 and 2.4 tables.
