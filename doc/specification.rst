@@ -436,6 +436,10 @@ reset. This also closes every port and keeps the root clock gates open. The hold
      - The request or the run stops. Busy, done and refused all read 0, and the block leaves the reset as after
        any core reset. The macros may hold a partly written pattern, so software must treat the range tables as
        lost.
+   * - Control reset during the write of MBIST_CONTROL
+     - The AXI master gets no response, and the request may or may not be taken: release 2.4 takes none whose
+       pulse the control reset overlaps, and 2.3 may take one whose first cycle comes before it. Software reads
+       MBIST_STATUS once the control reset has ended and writes MBIST_CONTROL again only if busy and done read 0.
    * - Control reset during a run
      - The run goes on to the end, and its result registers are kept.
    * - ``clk_sel`` changed during a run
