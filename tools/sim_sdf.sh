@@ -28,9 +28,15 @@ trap 'rm -rf "$work"' EXIT
 # the testbench sets a start state with the simulator's deposit
 deposit=(-D 'SIM_DEPOSIT=$deposit')
 
+# SIM_BUILD_THREADS caps the threads of the build, which otherwise takes what it finds
+build=()
+if [ -n "${SIM_BUILD_THREADS:-}" ]; then
+  build=(--build-threads "$SIM_BUILD_THREADS")
+fi
+
 status=0
 poppy sim -f "$files" --top "$top" -sdf "$delays:$top.$scope=$sdf" -sdf_port_wires \
-  -tchk_report "$work/checks.tsv" --threads "${SIM_THREADS:-4}" "${deposit[@]}" "$@" > "$work/sim.log" 2>&1 || status=$?
+  -tchk_report "$work/checks.tsv" --threads "${SIM_THREADS:-4}" "${build[@]}" "${deposit[@]}" "$@" > "$work/sim.log" 2>&1 || status=$?
 cat "$work/sim.log"
 
 # The simulator reads a damaged SDF in part and goes on, so every count of its summary must be whole.
