@@ -12,7 +12,7 @@ CONFIG := signoff/cwb.toml
 JOBS ?= 8
 
 .PHONY: cases model-check bench function ci ci-layout early-check signoff own-checks mode-switch mode-switch-netlist reset-x \
-  bench-x views mbist-netlist
+  bench-x views mbist-netlist powerup-netlist powerup-order powerup-x
 
 # reference model and cases
 cases:
@@ -52,6 +52,25 @@ mbist-netlist: $(MBIST_NETLIST_INPUTS)
 reset-x:
 	bash tests/reset_x/run.sh
 
+# Power-up with clk_rst_n, core_rst_n and ctl_rst_n released together, on the routed netlist with its delays
+# at SS and FF in full and reduced mode, from drawn start states of every flop and at four release phases
+# against each PLL clock. NETLIST and SDF_DIR work as for mode-switch-netlist; SEEDS, QUIET_SEEDS and NAMED
+# set the runs, and SPARE_POINTS names a spare flop that stands for a register of a metal fix.
+POWERUP_INPUTS := $(if $(NETLIST),,$(BUILD)/sdf/cwb_SS.sdf $(BUILD)/sdf/cwb_FF.sdf $(BUILD)/final/cwb.v)
+
+powerup-netlist: $(POWERUP_INPUTS)
+	bash tests/powerup/run.sh
+
+# the same runs with core_rst_n and ctl_rst_n released 16 PLL cycles after clk_rst_n, the order of the
+# integration notes, into a folder of their own
+powerup-order: $(POWERUP_INPUTS)
+	RELEASE_GAP=16 BUILD_DIR=$(abspath build)/powerup_order bash tests/powerup/run.sh
+
+# the same release in four states on the routed netlist without delays, from every flop unknown, or on the
+# RTL with LEVEL=rtl
+powerup-x: $(if $(NETLIST)$(filter rtl,$(LEVEL)),,$(BUILD)/final/cwb.v)
+	bash tests/powerup/run_x.sh
+
 # one case of the testbench in the four-state simulator
 BENCH_CASE ?= reset_core
 
@@ -79,7 +98,8 @@ SIGNOFF_FLAGS ?=
 signoff: final views $(BUILD)/repair.v $(BUILD)/synth_fix/cwb.v $(BUILD)/sdf/cwb_SS.sdf $(BUILD)/sdf/cwb_FF.sdf
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k own-checks mode-switch mode-switch-netlist mbist-netlist reset-x || status=1; \
+	$(MAKE) -k own-checks mode-switch mode-switch-netlist mbist-netlist reset-x powerup-netlist powerup-order \
+	  powerup-x || status=1; \
 	exit $$status
 
 # mutants of the self-test controller and the top alone, where release 2.3 changed the RTL

@@ -10,8 +10,10 @@ Changes in 2.4
 
 Release 2.4 is a second metal-only fix, made on the routed database of 2.3 and held to the metal and via
 layers M2 to M4 and V1 to V3. It takes no self-test request from the power-up state of the control domain, holds
-the credit counters' load after a clock reset until the control reset has been taken, so that the three resets
-may be released together, and adds the REVISION register. The base layers, pins, pin order, outline and LEF are
+the credit counters' load after a clock reset until the control reset has been taken, and adds the REVISION
+register. Like the earlier releases it needs ``core_rst_n`` and ``ctl_rst_n`` released 16 PLL cycles after
+``clk_rst_n``, because the port gates that open early when the three are released together cannot be fixed from
+spare cells (erratum below). The base layers, pins, pin order, outline and LEF are
 those of 2.2 and 2.3. Traffic, the other registers and the self-test's run are as in 2.3.
 
 .. list-table::
@@ -26,7 +28,8 @@ those of 2.2 and 2.3. Traffic, the other registers and the self-test's run are a
      - REVISION at 0x006C reads 1
    * - start-up
      - ``core_rst_n`` and ``ctl_rst_n`` released at least 16 PLL cycles after ``clk_rst_n`` (erratum)
-     - the three resets may be released together
+     - the same order (erratum); released together, no self-test request and no wrong credit load, but the
+       handshake outputs can still open before the resets end
    * - self-test request
      - taken at any edge where it is 1 and was not taken at the edge before
      - taken only where it rose from 0 at the edge before, with the control reset released
@@ -238,10 +241,9 @@ block.
 
 1. Hold ``clk_rst_n``, ``core_rst_n`` and ``ctl_rst_n`` low, ``test_mode`` and ``scan_en`` low and clk_scan low.
 2. Start both PLLs and set ``clk_sel`` (0 for full mode, 1 for reduced mode).
-3. Once the PLLs are locked, release ``clk_rst_n``. On release 2.4, ``core_rst_n`` and ``ctl_rst_n`` can be
-   released with it or later. On releases 2.2 and 2.3 they must be released at least 16 cycles of the selected
-   PLL clock after it (see the erratum below). The selected clock starts, and the core and control resets end
-   after their synchronizers.
+3. Once the PLLs are locked, release ``clk_rst_n``. Release ``core_rst_n`` and ``ctl_rst_n`` at least 16
+   cycles of the selected PLL clock after it, together or in either order (see the erratum below). The selected
+   clock starts, and the core and control resets end after their synchronizers.
 4. Wait until the AXI ready outputs return and STATUS[4] (core in reset) reads 0.
 5. Program the range tables of the profiles in use, CREDIT_INIT, MAX_FRAME_CELLS and CELL_LIMIT, and then set
    CONTROL.enable.
@@ -252,18 +254,22 @@ pass pulses, whole ones, until the flops settle, which takes 12 cycles of the sl
 low. ``clk_rst_n`` must stay low for those 12 cycles after both PLLs run. Release 1.1 had no lock, and both legs
 could pass pulses together in those cycles.
 
-Erratum for releases 2.2 and 2.3: earlier notes let ``core_rst_n`` and ``ctl_rst_n`` be released with
-``clk_rst_n``. Where no clock leg ran while ``clk_rst_n`` was low, the control domain then keeps its power-up
-state for about eight clk_core cycles after the core has left its reset. The self-test controller can take that
-state as a request, so that the core is held in reset for a run (about 5 us) and MBIST_STATUS reads done or
-refused after the start-up, and the credit counters can load unreset CREDIT_INIT values, so that CREDIT[c]
-differs from CREDIT_INIT[c] and STATUS.switch_ready stays 0. Releasing ``core_rst_n`` and ``ctl_rst_n`` 16
-cycles of the selected PLL clock after ``clk_rst_n`` avoids both, because the control reset is then taken
-before the core leaves its reset. A 2.2 or 2.3 block that was started with the three released together is
-brought to the documented state by waiting until MBIST_STATUS.busy reads 0 and then pulsing ``core_rst_n``,
-which clears MBIST_STATUS and MBIST_FAIL and loads the credit counters from CREDIT_INIT, before step 5. Release
-2.4 takes no such request and holds the counters' load until the control reset has been taken
-(specification, Resets).
+Erratum for releases 2.2, 2.3 and 2.4: earlier notes let ``core_rst_n`` and ``ctl_rst_n`` be released with
+``clk_rst_n``. Where no clock leg ran while ``clk_rst_n`` was low, which the legs' power-up state decides, each
+reset synchronizer's second stage keeps its power-up value until the first edge of its clock after the release
+(specification, Resets). The handshake outputs can then open before the resets end: ``cw_valid``, ``ncp_valid``
+and ``in_ready`` until clk_core restarts (up to 6 PLL cycles), and the AXI ready and valid outputs until the
+first clk_ctl edge (up to 14 PLL cycles), so an AXI access can be accepted and dropped, a response can come
+without an access, and the symbol mapper can take a word that was never sent. On 2.2 and 2.3 the self-test
+controller can also take a request (MBIST_STATUS reads refused after the start-up), and the credit counters can
+load unreset CREDIT_INIT values (CREDIT[c] differs from CREDIT_INIT[c] and STATUS.switch_ready stays 0); 2.4
+has neither. Releasing ``core_rst_n`` and ``ctl_rst_n`` 16 cycles of the selected PLL clock after ``clk_rst_n``
+avoids all of them, since the clocks then clear both second stages while their reset inputs are low: the
+power-up simulations of every release pass with that order (runs ``powerup_1`` and ``metal_2``). A 2.2 or 2.3
+block that was started with the three released together is brought to the documented state by pulsing
+``core_rst_n`` once MBIST_STATUS.busy reads 0, which clears MBIST_STATUS and MBIST_FAIL and loads the credit
+counters from CREDIT_INIT, before step 5. The neighbours cannot tell what they took in that time, so they must
+be reset again too.
 
 ``core_rst_n`` and ``ctl_rst_n`` must be held low for at least two cycles of their own domain's clock.
 ``clk_rst_n`` stops the clocks 17 cycles of clk_full or 11 cycles of clk_red after it falls, so it must be held
@@ -924,7 +930,8 @@ when the content of its inputs changes.
        the own checks of the routed block: clock insertion and skew in each mode, flops behind clock gates by
        level, SLVT share, idle power, scan shift, the fan-out of ``scan_en``, the clock stage split, scan capture
        at SS and FF, the mode switch at RTL and on the routed netlist at SS and FF, the memory test on the routed
-       netlist, the four-state reset, the layers that differ from the base GDS and the review draw of mutants.
+       netlist, the four-state reset, the power-up with the three resets released together on the routed netlist
+       (with delays and in four states), the layers that differ from the base GDS and the review draw of mutants.
        ``SIGNOFF_FLAGS=--release`` applies sign-off's release bars. It ends with make's status 2 while a check
        fails.
    * - ``make synth``, ``make synth-circ1``
@@ -953,7 +960,7 @@ when the content of its inputs changes.
      - Clock insertion and skew in each mode, the rise and fall delay of each stage of the clk_full and clk_red
        legs at SS and FF, and the latest clk_core path in full mode at SS split into the rows of the clock plan.
    * - ``make own-checks``, ``make mode-switch``, ``make mode-switch-netlist``, ``make mbist-netlist``,
-       ``make reset-x``
+       ``make reset-x``, ``make powerup-netlist``, ``make powerup-x``
      - The own checks of the routed block, one at a time.
    * - ``make scan-capture``
      - Scan capture on the routed netlist with its delays at SS and FF, whose unloaded bits must equal those
@@ -969,6 +976,30 @@ when the content of its inputs changes.
        request and a core reset. ``NETLIST`` and ``SDF_DIR`` name another netlist and its SDF folder,
        ``CASES`` a subset of the cases (``none banks ranges single``), and ``MBIST_JOBS`` the simulations run
        side by side (4).
+   * - ``make powerup-netlist``
+     - Power-up of the routed netlist with its delays at SS and FF, in full and in reduced mode, with
+       ``clk_rst_n``, ``core_rst_n`` and ``ctl_rst_n`` released together once both PLLs have run 20 cycles of
+       clk_red. Every flop starts from a drawn value, and the release falls at four phases of clk_full and four of
+       clk_red. Each corner and mode runs 64 drawn starts, 32 drawn starts with the legs' flops cleared so that no
+       clock runs before the release, and three named starts at four phases each. After the release the AXI
+       ready and valid outputs must stay 0 until the control reset has ended and ``in_ready``, ``cw_valid`` and
+       ``ncp_valid`` until the core reset has ended, a STATUS read offered at the release must be accepted by
+       edge 18 and answered by edge 24 of the selected PLL clock with STATUS[4] at 0, and ``in_ready`` must be
+       1 from edge 11 and ``in_room`` 1111 from edge 17 to the end of a 2 us window. CONTROL, MBIST_STATUS and
+       MBIST_FAIL must read 0, STATUS idle and switch_ready at the end, every CREDIT its reset value, and no
+       timing check may fail after the release outside the synchronizers' first stages. ``NETLIST`` and
+       ``SDF_DIR`` name another netlist and its SDF folder, ``SEEDS`` and ``QUIET_SEEDS`` set the numbers of
+       drawn starts, ``NAMED`` the named starts (``mbist_start mbist_start_ctl request``), ``RELEASE_GAP`` the
+       edges from ``clk_rst_n`` to the other two resets (0), and ``SPARE_POINTS`` a spare flop that stands for a
+       register of a metal fix, such as ``start_delayed=spare_NN_flop_M``. Four simulations of two threads run
+       side by side (``POWERUP_JOBS``, ``POWERUP_THREADS``).
+   * - ``make powerup-x``
+     - The same release on the routed netlist without delays in four states, in full and in reduced mode, from
+       every flop unknown. The legs' gate latches are held low until the supply is up, as the power-up lock
+       brings them up in silicon. It fails where a port or a STATUS, CONTROL, MBIST_STATUS, MBIST_FAIL or CREDIT
+       read is unknown or wrong after the bounds above, and traces an unknown ``in_ready`` back through the
+       netlist to the flops that hold it. ``NETLIST`` names another netlist, and ``LEVEL=rtl`` runs the RTL
+       instead, without the trace.
    * - ``make scan-enable``
      - The fan-out of ``scan_en``, which must reach the SE pin of every scan flop and register gate without
        inversion, with the clock unit's root gates on ``test_mode``.

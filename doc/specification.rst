@@ -677,22 +677,36 @@ leg ran. ``clk_rst_n`` must stay low for those 12 cycles of clk_red after both c
 When the three resets are released together, clk_core restarts and the core and the self-test controller
 leave their resets at the second clk_core edge. clk_ctl starts only after the divider's clear delay, so its first
 edge comes at about the eighth clk_core edge, and the control reset is taken at that edge and the next. Where no
-leg ran while ``clk_rst_n`` was low, the control synchronizer's output and the control flops keep their power-up
-values until that first edge, and at it the control flops may take values from other unreset control flops.
-Two core functions read the control domain in that time:
+leg ran while ``clk_rst_n`` was low, each reset synchronizer's second stage keeps its power-up value until the
+first edge of its clock after the release, because the reset input clears only the first stage. Until then
+the control flops keep their power-up values, and at the first clk_ctl edge they may take values from other
+unreset control flops. This has four effects:
 
-* The self-test controller takes a request from the control domain's request flop. Releases 2.2 and 2.3 can take
-  its power-up value, or a value that it takes at the first clk_ctl edge, as a self-test request: the core is
-  then held in reset for a run and MBIST_STATUS does not read 0 after the start-up, or the request is refused.
-  Release 2.4 takes only a rising request with the control reset released (Run sequence and time).
+* The self-test controller takes a request from the control domain's request flop. Releases 2.2 and 2.3 can
+  take its power-up value, or a value that it takes at the first clk_ctl edge, as a request, which is then
+  refused at the check (MBIST_STATUS reads refused after the start-up) or starts a run. Release 2.4 takes only a
+  rising request with the control reset released (Run sequence and time).
 * The credit counters load CREDIT_INIT once the core is out of reset and the control synchronizer's output is 1.
   In releases 2.2 and 2.3 a power-up 1 there lets them load unreset CREDIT_INIT values, which the control reset
   then does not replace, so CREDIT[c] differs from CREDIT_INIT[c] and STATUS.switch_ready stays 0 until
   software writes CREDIT_INIT[c]. After a clock reset, release 2.4 holds the load until the control reset has
   been seen asserted, so the counters load the reset values, as after a clock reset in operation.
+* The port reset of each domain is its synchronizer's second stage gated by the reset input, so a power-up 1 of
+  the second stage opens the handshake outputs from the release to the domain's first edge: ``cw_valid``,
+  ``ncp_valid`` and ``in_ready`` until clk_core restarts, and the AXI ready and valid outputs until the first
+  clk_ctl edge. An AXI access can then be accepted and dropped, a response can come without an access, and the
+  symbol mapper can take a word that was never sent. This holds for every release.
+* A four-state simulation cannot follow the power-up values through these paths and leaves the core reset and
+  the outputs unknown, on 2.4 as on the earlier releases.
 
-Release 2.4 may therefore have the three resets released together. For 2.2 and 2.3 the integration notes give a
-start-up order that avoids both.
+The port gates can only be closed from the release by a flop that the reset input clears without a clock edge.
+In the base layers those are the synchronizers' first stages, and a reset synchronizer's first stage may feed
+nothing but its second stage, which sign-off's crossing check holds. The spare flops have no reset, so no
+metal-only fix can build it. A change of the base layers would give each synchronizer's second stage, or a third
+flop that gates the port, an asynchronous clear from the reset input, so that the port reset is asserted by the
+input at once and released two edges after it. Every release therefore needs ``core_rst_n`` and ``ctl_rst_n`` to
+be released 16 cycles of the selected PLL clock after ``clk_rst_n``, so that both second stages are cleared by
+clock edges while their reset inputs are still low. The integration notes give the order.
 The effect of each reset on traffic, registers and range tables is given in the interface description.
 
 Idle and clock gating

@@ -75,4 +75,5 @@ ci_28       make ci, clean clone   n/a    n/a    n/a    n/a       n/a    n/a    
 release_10  clean clone, FAIL      +57.6  0      +12.0  n/r       0      9,489       release_10.rst
 release_11  clean clone, release   +57.6  0      +12.0  n/r       0      9,489       release_11.rst
 proof_3     proof, fixed netlist   n/a    n/a    n/a    n/a       n/a    n/a         proof_3.rst
+powerup_1   power-up, FAIL         n/a    n/a    n/a    n/a       n/a    n/a         powerup_1.rst
 ==========  =====================  =====  =====  =====  ========  =====  ==========  ================
