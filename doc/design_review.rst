@@ -649,3 +649,87 @@ them a logic fault of the fix.
      - Not changed, since no limit asks for fewer masks. The run record says that holding the changed nets to
        lower layers was not tried.
      - ``make layer-diff`` (run ``metal_1``)
+
+Review of release 2.4
+---------------------
+
+The plan of release 2.4 (the self-test request rule, the REVISION register, the connection table and the
+metal-only procedure on the 2.3 database) was reviewed before the fix was final, against the requirements, the
+specification's reset, register and self-test sections and the integration notes' start-up and metal-only
+procedures. The review worked these cases through the plan, the RTL and the gate table, by reasoning and by
+two-state and four-state simulations of the RTL from drawn power-up states: the three resets released together
+at each phase of clk_red against clk_full in both modes, ``core_rst_n`` or ``ctl_rst_n`` released first,
+``clk_rst_n`` pulsed during traffic and during a self-test run, clk_red starting later than clk_full, a
+self-test request at the edge of a core, control and clock reset, REVISION read after each reset, in each mode
+and in test mode, and capture and shift with every spare flop unknown. The request rule held in every case (no
+request taken that nobody wrote, in 0 of 180 drawn power-ups, against 19 on 2.3), and so did the spare flops in
+capture and shift. Six findings were made. The power-up runs on the routed netlist (run ``powerup_1``) added a
+seventh.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - With the three resets released together, or the core reset first, a power-up 1 of the control
+       synchronizer's second stage lets the credit counters load unreset CREDIT_INIT values, which the control
+       reset then does not replace: CREDIT[c] is wrong and STATUS.switch_ready stays 0. The plan did not cover it,
+       and its sentence that 2.4 may have the three released together was wrong.
+     - high
+     - Fixed in 2.4: after a clock reset the load waits until the control reset has been seen asserted (spare
+       flop ``ctl_wait``, two OAI21 and an inverter). The start-up order of 16 PLL cycles stays for every release
+       (R-7).
+     - ``make powerup-netlist`` and ``make powerup-order`` (CREDIT reads, run ``metal_2``); ``make
+       mbist-netlist`` (CREDIT after power-up)
+   * - R-2
+     - The first table's REVISION select lacked the read load enable and the control reset, which the old D of
+       ``access_rdata`` holds, so bit 0 could hold 1 through a control reset after a REVISION read.
+     - medium
+     - The select takes the existing read load enable (``_035041_``) through an inverter and a NOR2.
+     - ``make equiv-fix`` and sign-off ``equiv`` and ``rtl`` (run ``metal_2``)
+   * - R-3
+     - The request's spare flop sits on a clock leaf that drives only clock gates, and its D is one buffer from
+       ``mbist_start``, where the existing path into ``request`` needed a hold buffer.
+     - medium
+     - Timed: every path into the fix's registers and through the moved pins meets setup and hold in all four
+       modes at SS and FF (worst hold +27.7 ps into the spare flop at FF).
+     - ``make fix-paths`` (run ``metal_2``)
+   * - R-4
+     - A start write cut by a control reset may or may not be taken, and 2.3 and 2.4 differ in one clk_ctl
+       cycle; the outcome was not specified.
+     - low
+     - The Interlocks table gives it: either outcome, and software reads MBIST_STATUS before writing again.
+     - bench cases of the control reset around the start write (run ``metal_2``)
+   * - R-5
+     - A four-state run cannot show the request fix, since ``start`` and ``start_delayed`` are unknown together;
+       two-state power-up runs need a falling reset edge, idle legs and a late clk_red, and must read
+       MBIST_STATUS and CREDIT.
+     - low
+     - The power-up checks draw every flop, include quiet starts (legs idle) and named starts, release at four
+       phases of each clock and read STATUS, CONTROL, MBIST_STATUS, MBIST_FAIL and CREDIT.
+     - ``make powerup-netlist``, ``make powerup-order``, ``make powerup-x`` (runs ``powerup_1``, ``metal_2``)
+   * - R-6
+     - The documents lacked the 2.4 text: step 3 still allowed the three released together, no start-up order for
+       2.2 and 2.3, no changes table, two spare flops in the scan section, nothing on a write to REVISION, the
+       order after test mode or the core reset released first.
+     - medium
+     - Integration notes (step 3 and its erratum, Changes in 2.4, Release 2.4 fix), specification (Resets, Run
+       sequence and time, Interlocks, Scan and test mode) and register map written.
+     - this document set
+   * - R-7
+     - Where no clock leg ran while ``clk_rst_n`` was low, each reset synchronizer's second stage keeps its
+       power-up value until its first clock edge, and the port gates read it: ``cw_valid``, ``ncp_valid`` and
+       ``in_ready`` can open until clk_core restarts, the AXI outputs until the first clk_ctl edge. Found on 2.3 by
+       the power-up runs; the same on 2.4.
+     - high
+     - Not fixable from spares: only the synchronizers' first stages are cleared without a clock edge, and a
+       trial that gated the ports with them failed sign-off's crossing check. The start-up order (core and control
+       resets 16 PLL cycles after the clock reset) is required for every release, as an erratum, and a change of
+       the base layers is described in the specification.
+     - ``make powerup-netlist`` and ``make powerup-x`` (listed misses), ``make powerup-order`` (runs
+       ``powerup_1``, ``metal_2``)

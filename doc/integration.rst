@@ -428,9 +428,12 @@ A tester leaves test mode as follows.
 
 1. Stop clk_scan low, set ``scan_en`` to 0 and assert ``clk_rst_n``.
 2. With ``test_mode`` still at 1, give at least two clk_scan pulses and stop clk_scan low again.
-3. Set ``test_mode`` to 0, and then release ``clk_rst_n``.
+3. Set ``test_mode`` to 0, and then release ``clk_rst_n``. Hold ``core_rst_n`` and ``ctl_rst_n`` low from step 1
+   and release them 16 PLL cycles after ``clk_rst_n``, as in Reset and start-up.
 
-The block then starts as after power-up. The pulses of step 2 are needed because the reset synchronizers take
+The block then starts as after power-up. The control domain's start flop holds shift data at the release, which
+releases 2.2 and 2.3 can take as a self-test request if the core and control resets are released with
+``clk_rst_n``; 2.4 takes no request from it. The pulses of step 2 are needed because the reset synchronizers take
 a reset into their second stage only on a clock edge, and in test mode clk_core comes from clk_scan alone:
 without them the core would run from its test-mode state on the first edge of the functional leg, with
 ``in_ready`` at 1 from the release (the ``test_mode`` case of the testbench, run ``memtest_1``).

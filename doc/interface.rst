@@ -477,7 +477,7 @@ Register map
      - RO
      - 0x00000001
      - [3:0] metal revision of the base layers of release 2.2: 1 in release 2.4. Releases 2.2 and 2.3 have no
-       such register, and the address reads 0
+       such register, and the address reads 0. A write has no effect and gets OKAY
    * - 0x2000 to 0x3FFC
      - RANGE
      - RW
