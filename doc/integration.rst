@@ -944,18 +944,21 @@ when the content of its inputs changes.
    * - ``make base``
      - The routed database of release 2.2 with its GDS, built from the RTL with ``CWB_BASE_2_2``: the base
        layers of the metal-only fix.
-   * - ``make spare-pick``
-     - The connection table of the metal-only fix from the spare map and the base DEF (committed).
-   * - ``make equiv-base``, ``make equiv-fix``, ``make fix-paths``, ``make layer-diff``
-     - The base routed netlist proved against the RTL with ``CWB_BASE_2_2``; the fixed routed netlist proved
-       against the whole RTL; setup and hold into the fix's registers in every mode and corner; the layers whose
-       shapes differ from the base GDS, which fails if the front end, V0 or M1 differ.
+   * - ``make spare-pick``, ``make spare-pick-2-3``
+     - The connection tables of the 2.4 fix (from the spare map and the 2.3 DEF, leaving out the spares of 2.3)
+       and of the 2.3 fix (from the 2.2 DEF), both committed.
+   * - ``make equiv-base``, ``make equiv-fix-2-3``, ``make equiv-fix``, ``make fix-paths``, ``make layer-diff``
+     - The base routed netlist proved against the RTL with ``CWB_BASE_2_2`` and ``CWB_BASE_2_3``; the 2.3
+       routed netlist against the RTL with ``CWB_BASE_2_3``; the 2.4 routed netlist against the whole RTL;
+       setup and hold into the 2.4 fix's registers and through its moved pins in every mode and corner; the
+       layers whose shapes differ from the 2.2 and 2.3 GDS, which fails if the front end, V0 or M1 differ from
+       2.2's or any layer but M2 to M4 and V1 to V3 from 2.3's.
    * - ``make mutants-review``
      - Sign-off's mutant check with a draw over the self-test controller and the top alone
        (``tests/mutants/review.toml``).
    * - ``make place``, ``make cts``, ``make route``, ``make final``
      - The flow up to each stage; ``make final`` ends at the fixed block's GDS, after the base and the
-       ``metal_fix`` stage, and prints setup and hold of every mode and corner of the base before and after the
+       ``metal_fix_2_3`` and ``metal_fix`` stages, and prints setup and hold of every mode and corner of the base before and after the
        hold ECO (``make eco-report``).
    * - ``make flow-check``, ``make early-check``, ``make equiv``
      - The floorplan and scan plan check, the early sign-off of the placed block, and the equivalence proof.
@@ -995,7 +998,11 @@ when the content of its inputs changes.
        drawn starts, ``NAMED`` the named starts (``mbist_start mbist_start_ctl request``), ``RELEASE_GAP`` the
        edges from ``clk_rst_n`` to the other two resets (0), and ``SPARE_POINTS`` a spare flop that stands for a
        register of a metal fix, such as ``start_delayed=spare_NN_flop_M``. Four simulations of two threads run
-       side by side (``POWERUP_JOBS``, ``POWERUP_THREADS``).
+       side by side (``POWERUP_JOBS``, ``POWERUP_THREADS``). It fails on 2.3 and 2.4 on the port gates (a listed
+       miss of the README).
+   * - ``make powerup-order``
+     - The same runs with ``core_rst_n`` and ``ctl_rst_n`` released 16 PLL cycles after ``clk_rst_n``, the order of
+       Reset and start-up, into ``build/powerup_order``.
    * - ``make powerup-x``
      - The same release on the routed netlist without delays in four states, in full and in reduced mode, from
        every flop unknown. The legs' gate latches are held low until the supply is up, as the power-up lock
