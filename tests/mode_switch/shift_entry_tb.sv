@@ -38,6 +38,7 @@ module shift_entry_tb;
   logic mbist_hold;
   logic mbist_active;
   logic mbist_rst_n;
+  logic clock_reset;
 
   // no self-test run here
   assign mbist_hold = 1'b0;
