@@ -49,8 +49,19 @@ MBIST_NETLIST_INPUTS := $(if $(NETLIST),,$(BUILD)/sdf/cwb_SS.sdf $(BUILD)/sdf/cw
 mbist-netlist: $(MBIST_NETLIST_INPUTS)
 	bash tests/mbist_netlist/run.sh
 
+# the four-state reset simulation from every flop unknown, then again from drawn two-state power-up states of
+# the control port, the register file, the self-test controller and the control reset synchronizer, among
+# them the self-test start at 1
+RESET_X_SEEDS ?= 1 2 3 4 5 6 7 8
+RESET_X_MODULES := cwb_axi_lite cwb_register_file cwb_mbist
+RESET_X_SCOPES := reset_x_tb.dut.u_clk.u_ctl_reset
+
 reset-x:
 	bash tests/reset_x/run.sh
+	for seed in $(RESET_X_SEEDS); do \
+	  SIM_START_SEED=$$seed SIM_START_MODULES="$(RESET_X_MODULES)" SIM_START_SCOPES="$(RESET_X_SCOPES)" \
+	    BUILD_DIR=build/reset_x_seed/$$seed bash tests/reset_x/run.sh || exit 1; \
+	done
 
 # Power-up with clk_rst_n, core_rst_n and ctl_rst_n released together, on the routed netlist with its delays
 # at SS and FF in full and reduced mode, from drawn start states of every flop and at four release phases
@@ -102,7 +113,16 @@ signoff: final views $(BUILD)/repair.v $(BUILD)/synth_fix/cwb.v $(BUILD)/sdf/cwb
 	  powerup-x || status=1; \
 	exit $$status
 
-# mutants of the self-test controller and the top alone, where release 2.3 changed the RTL
+# mutants of the self-test controller and the top alone, where release 2.3 changed the RTL, then of the
+# register file and the top alone, where release 2.4 added REVISION. The second draw takes seed 9, because
+# the default seed and seeds 1 to 8 draw no mutant of REVISION's own decode or value.
+REVIEW_CONTROL_SEED ?= 9
+
 .PHONY: mutants-review
 mutants-review:
-	$(SIGNOFF) run tests/mutants/review.toml --only lock,design,bench,mutants --out build/signoff/mutants_review -j $(JOBS)
+	status=0; \
+	$(SIGNOFF) run tests/mutants/review.toml --only lock,design,bench,mutants --out build/signoff/mutants_review \
+	  -j $(JOBS) || status=1; \
+	$(SIGNOFF) run tests/mutants/review_control.toml --only lock,design,bench,mutants \
+	  --out build/signoff/mutants_review_control -j $(JOBS) --seed $(REVIEW_CONTROL_SEED) || status=1; \
+	exit $$status

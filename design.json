@@ -106,8 +106,8 @@
       "+case=credits,test_mode",
       "+case=backpressure,mbist_shared",
       "+case=reset_core",
-      "+case=reset_ctl",
-      "+case=reset_clk",
+      "+case=reset_ctl,mbist_start",
+      "+case=reset_clk,revision",
       "+case=clock_switch,mbist_reduced",
       "+case=registers,mbist_full,mbist_shared_resets"
     ],

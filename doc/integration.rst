@@ -954,8 +954,17 @@ when the content of its inputs changes.
        layers whose shapes differ from the 2.2 and 2.3 GDS, which fails if the front end, V0 or M1 differ from
        2.2's or any layer but M2 to M4 and V1 to V3 from 2.3's.
    * - ``make mutants-review``
-     - Sign-off's mutant check with a draw over the self-test controller and the top alone
-       (``tests/mutants/review.toml``).
+     - Sign-off's mutant check with two review draws, one over the self-test controller and the top
+       (``tests/mutants/review.toml``) and one over the register file and the top
+       (``tests/mutants/review_control.toml``). Each keeps the other instantiated modules out of its draw. The
+       second takes seed 9 (``REVIEW_CONTROL_SEED``), whose draw holds the case match of REVISION's word.
+   * - ``make reset-x``
+     - The four-state reset simulation: the three resets released together from power-up with every flop
+       unknown, then each reset alone and ``clk_rst_n`` into reduced mode. No control output may be unknown
+       after a reset, ``in_ready`` must be 1 once it has settled, and MBIST_STATUS and MBIST_FAIL must read 0
+       and REVISION 1. It runs again with the control port, the register file, the self-test controller and
+       the control reset synchronizer started from a drawn two-state state for each seed in ``RESET_X_SEEDS``
+       (1 to 8), so that the self-test start is also 1 at power-up.
    * - ``make place``, ``make cts``, ``make route``, ``make final``
      - The flow up to each stage; ``make final`` ends at the fixed block's GDS, after the base and the
        ``metal_fix_2_3`` and ``metal_fix`` stages, and prints setup and hold of every mode and corner of the base before and after the
@@ -966,7 +975,7 @@ when the content of its inputs changes.
      - Clock insertion and skew in each mode, the rise and fall delay of each stage of the clk_full and clk_red
        legs at SS and FF, and the latest clk_core path in full mode at SS split into the rows of the clock plan.
    * - ``make own-checks``, ``make mode-switch``, ``make mode-switch-netlist``, ``make mbist-netlist``,
-       ``make reset-x``, ``make powerup-netlist``, ``make powerup-x``
+       ``make reset-x``, ``make powerup-netlist``, ``make powerup-order``, ``make powerup-x``
      - The own checks of the routed block, one at a time.
    * - ``make scan-capture``
      - Scan capture on the routed netlist with its delays at SS and FF, whose unloaded bits must equal those

@@ -32,6 +32,9 @@ RANGE_BASE = 0x2000
 MBIST_CONTROL = 0x0060
 MBIST_STATUS = 0x0064
 MBIST_FAIL = 0x0068
+REVISION = 0x006C
+# metal revision of the block, which 2.2 and 2.3 read as 0 from an unmapped word
+METAL_REVISION = 1
 
 
 # GF(2^14) and the BCH generator
@@ -563,6 +566,7 @@ class CwbModel:
 
     def write(self, address, data, strobe=0xF):
         """A byte with its strobe low keeps the stored value, and CREDIT_INIT without byte 0 is not written."""
+        address &= ~3
         if strobe != 0xF and self.writable(address):
             if 0x0010 <= address < 0x0020 and not strobe & 1:
                 return
@@ -588,6 +592,7 @@ class CwbModel:
         return 0x0010 <= address < 0x0020 or 0x0030 <= address < 0x0040
 
     def read(self, address):
+        address &= ~3
         if address >= RANGE_BASE:
             c, p, r = self.range_index(address)
             if self.ranges[c][p][r] is None:
@@ -616,6 +621,8 @@ class CwbModel:
             return self.mbist_status
         if address == MBIST_FAIL:
             return self.mbist_fail
+        if address == REVISION:
+            return METAL_REVISION
         return 0
 
     @staticmethod
@@ -1083,6 +1090,33 @@ def check_mbist_shared():
     assert model.read(MBIST_FAIL) == 0
 
 
+def check_revision():
+    model = CwbModel()
+    assert METAL_REVISION == 1 and model.read(REVISION) == 1, "REVISION after power-up"
+    assert model.read(MBIST_FAIL) == 0 and model.read(REVISION + 4) == 0, "neighbours of REVISION"
+    assert all(model.read(REVISION | offset) == 1 for offset in range(4)), "address bits [1:0] of REVISION"
+
+    # writes are ignored, whole or by byte, and leave the neighbours alone
+    for data, strobe in ((0xFFFFFFFF, 0xF), (0x0000000E, 0x1), (0, 0xF), (0xFFFFFFF0, 0xE)):
+        model.write(REVISION, data, strobe)
+        assert model.read(REVISION) == 1, f"REVISION after a write of {data:08x} with strobe {strobe:x}"
+    model.write(REVISION + 4, 0xFFFFFFFF)
+    assert model.read(REVISION + 4) == 0 and model.read(MBIST_FAIL) == 0
+
+    # every reset, both modes, and a run with a record beside it
+    for select in (0, 1):
+        model.clock_select = select
+        for kind in (1, 2, 3):
+            model.reset(kind)
+            assert model.read(REVISION) == 1, f"REVISION after reset {kind} in mode {select}"
+    model.clock_select = 0
+    model.memory_fault(2, MemoryFault(FAULT_STUCK, 1, bit=0, value=1))
+    assert model.mbist_request() and model.read(REVISION) == 1
+    model.mbist_finish()
+    assert model.read(MBIST_FAIL) == mbist_fail_word((2, 1, 0, 1, SOLID, 0)) and model.read(REVISION) == 1
+    assert model.read(REVISION + 4) == 0
+
+
 def check_words():
     queue = Queue()
     for size, complete in ((20, True), (100, True), (70, False)):
@@ -1103,6 +1137,7 @@ def self_test(corrupt_bit=None):
     check_words()
     check_mbist()
     check_mbist_shared()
+    check_revision()
     generator = random.Random(1)
     for dbytes in (FULL_BYTES, 1, 777, 1778):
         data = generator.randbytes(dbytes)

@@ -59,6 +59,16 @@ Cases:
   mbist_shared_resets
                   a record with the shared bit at 1 cleared by a core reset, a clock reset, an accepted request and
                   a refused one, and kept over a control reset after the run and in the run after the record
+  revision        REVISION and its neighbours MBIST_FAIL and 0x0070 after power-up; writes to REVISION and to every
+                  other read-only and unmapped word up to 0x007C answered OKAY and ignored, with the control
+                  registers holding patterns that set each bit once; REVISION's word with an address bit above
+                  the register space set; then REVISION read after each reset in full and reduced mode, after
+                  both clock switches, in a run beside a valid record, and in test mode
+  mbist_start     MBIST_STATUS and MBIST_FAIL after power-up; MBIST_CONTROL written twice back to back and once
+                  more in the run, and read after a write with bit 0 set; a start written just before a control reset, one cut by it (not
+                  taken, the last record kept) and one written right after it; in test mode a start cut by a
+                  control reset, which is taken; a start written right after a core reset and right after a clock
+                  reset
 
 How the cases use the commands:
   - Expected results do not depend on timing. Queues are loaded with CONTROL.enable = 0 wherever the commit rule
@@ -96,6 +106,8 @@ How the cases use the commands:
     the edge at which the counters load after the run.
   - A setting 14 turns the next read, of MBIST_FAIL in a run, into back-to-back reads across the record, which
     may find it without its shared bit in one read at most.
+  - A 0x0E with arg8[1] = 1 also reads REVISION in test mode and compares it with data64[63:32]. With arg8[2] = 1
+    its MBIST_CONTROL.start write is cut by a control reset, which test_mode must let through as a request.
   - A 0x0E with arg8 = 1 also writes MBIST_CONTROL.start in test mode, offers no beat and reads MBIST_FAIL and
     MBIST_STATUS there.
   - A 0x0E enters test mode as the scan procedure of doc/integration.rst says, runs arg32 cycles of clk_scan with
@@ -116,7 +128,8 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from cwb_model import (  # noqa: E402
     CELL_BYTES, CHANNELS, FAULT_COUPLING, FAULT_DECODER, FAULT_STUCK, FAULT_TRANSITION, FULL_BYTES, LINK_MACRO,
     MACRO_WIDTHS, MBIST_CONTROL, MBIST_CREDIT_LOAD_EDGE, MBIST_FAIL, MBIST_FIRST_OPERATION_EDGE, MBIST_OPERATIONS,
-    MBIST_PENDING_CYCLES, MBIST_RUN_CYCLES, MBIST_STATUS, PROFILES, RANGE_BASE, RANGE_MACROS, CHECKERBOARD, SOLID,
+    MBIST_PENDING_CYCLES, MBIST_RUN_CYCLES, MBIST_STATUS, PROFILES, RANGE_BASE, RANGE_MACROS, REVISION,
+    CHECKERBOARD, SOLID,
     CwbModel, MemoryFault, mbist_fail_word, range_entry,
 )
 
@@ -565,15 +578,19 @@ class Case:
             self.emit(OP_ACCESSES, arg8=number, arg16=int(check), arg32=writes, data64=reads)
             self.counted[number] = (model.reads[number], model.writes[number])
 
-    def test_mode(self, cycles, address, data, request=False):
+    def test_mode(self, cycles, address, data, request=False, revision=False, cut=False):
         """Test mode with traffic offered, which leaves the block as a clock reset does. The range write offered in
         it must not reach its macro. request: a self-test request is written in test mode too, and MBIST_FAIL is
-        read there with its shared bit at 0 and MBIST_STATUS with its refused bit at 0."""
+        read there with its shared bit at 0 and MBIST_STATUS with its refused bit at 0. revision: REVISION is read
+        there too. cut: the request's write is cut by a control reset, and test_mode still lets it start a run."""
         self.drain_if_enabled()
         self.since_settle = []
         self.segment_done = False
         self.model.reset(RESET_CLK)
-        self.emit(OP_TEST_MODE, arg8=int(request), arg16=address, arg32=cycles, data64=data)
+        if revision:
+            data |= self.model.read(REVISION) << 32
+        flags = int(request) | int(revision) << 1 | int(cut) << 2
+        self.emit(OP_TEST_MODE, arg8=flags, arg16=address, arg32=cycles, data64=data)
         self.cycles += 10 * cycles + 100
 
     def refused_write(self, address, data):
@@ -1792,6 +1809,191 @@ def case_mbist_shared_resets():
     return case
 
 
+# REVISION and the self-test start
+
+RESET_HOLDS = ((RESET_CORE, 24), (RESET_CTL, 20), (RESET_CLK, 30))
+
+
+# (channel, CREDIT_INIT, CELL_LIMIT) in the order written, then MAX_FRAME_CELLS
+REGISTER_PATTERNS = ((0, 0x80, 0x155), (1, 0x7F, 0x0AA), (2, 0xC3, 0x1AA), (3, 0x3C, 0x055), 0x1AB)
+REGISTER_PATTERNS_REVERSED = ((3, 0xC3, 0x1AA), (2, 0x3C, 0x055), (1, 0x80, 0x155), (0, 0x7F, 0x0AA), 0x054)
+
+READ_ONLY_WORDS = ([0x0000, STATUS] + [credit(c) for c in range(CHANNELS)] + [position(c) for c in range(CHANNELS)]
+                   + [codewords(c) for c in range(CHANNELS)] + [MBIST_STATUS, MBIST_FAIL, REVISION]
+                   + list(range(REVISION + 4, 0x0080, 4)))
+
+
+def register_reads(case):
+    case.read(CONTROL)
+    case.read(MAX_FRAME_CELLS)
+    for c in range(CHANNELS):
+        case.read(credit_init(c))
+        case.read(credit(c))
+        case.read(cell_limit(c))
+        case.read(position(c))
+        case.read(codewords(c))
+
+
+def revision_reads(case):
+    case.read(REVISION)
+    case.read(MBIST_FAIL)
+    case.read(REVISION + 4)
+
+
+def case_revision():
+    case = Case("revision")
+    case.read(0x0000)
+    revision_reads(case)
+    for offset in (1, 2, 3):
+        case.read(REVISION + offset)
+
+    # Writes to REVISION are answered OKAY and ignored, and so are writes to the other read-only and unmapped
+    # words, with the control registers holding a pattern that sets each of their bits in one of two rounds.
+    # Channels are written in turn, so that a write reaching another channel shows. A credit pulse keeps every
+    # counter one above its CREDIT_INIT, so that a counter loaded by a write to another word shows too.
+    for patterns in (REGISTER_PATTERNS, REGISTER_PATTERNS_REVERSED):
+        for c, init, limit in patterns[:-1]:
+            case.write(credit_init(c), init)
+            case.write(cell_limit(c), limit)
+        case.write(MAX_FRAME_CELLS, patterns[-1])
+        case.credit_pulse(0b1111)
+        case.wait(20)
+        for data, strobe in ((0xFFFFFFFF, 0xF), (0x0000000E, 0x1), (0x00000000, 0xF), (0xFFFFFFF0, 0xE)):
+            case.write(REVISION, data, strobe)
+            case.read(REVISION)
+        for address in READ_ONLY_WORDS:
+            case.write(address, 0xFFFFFFFF)
+        case.write(MBIST_CONTROL, 0xFFFFFFFE)
+        register_reads(case)
+
+        # a CREDIT_INIT write loads its own channel's counter alone, and one without byte 0 loads none
+        for c in (1, 2):
+            case.write(credit_init(c), case.model.credit_init[c])
+            for other in range(CHANNELS):
+                case.read(credit(other))
+        for c in range(CHANNELS):
+            case.write(credit_init(c), 0xFFFFFF00, strobe=0b1110)
+        register_reads(case)
+    revision_reads(case)
+    case.read(MBIST_STATUS)
+    case.read(STATUS, 0x1F)
+
+    # REVISION's word with one address bit above the register space set is unmapped
+    for bit in range(7, 13):
+        case.read(REVISION | 1 << bit)
+        case.write(CONTROL | 1 << bit, 0x1)
+    case.read(CONTROL)
+    for c in range(CHANNELS):
+        case.write(credit_init(c), 4)
+        case.write(cell_limit(c), 56)
+    case.write(MAX_FRAME_CELLS, 32)
+
+    # each reset in full mode, then in reduced mode, and after each switch
+    for kind, cycles in RESET_HOLDS:
+        case.reset(kind, cycles)
+        revision_reads(case)
+    case.switch(1, offer=False)
+    case.read(STATUS, 0x5)
+    revision_reads(case)
+    for kind, cycles in RESET_HOLDS:
+        case.reset(kind, cycles)
+        revision_reads(case)
+
+    # a run in reduced mode with a stuck bit, so that REVISION is read while MBIST_FAIL holds a record
+    case.memory_fault(3, FAULT_STUCK, 0x10, bit=7, value=1)
+    case.mbist_request()
+    case.mbist_so_far(400)
+    case.read(REVISION)
+    case.read(REVISION + 4)
+    case.mbist_so_far(100)
+    case.mbist_wait()
+    case.clear_fault()
+    mbist_results(case)
+    revision_reads(case)
+
+    case.switch(0, offer=False)
+    case.read(STATUS, 0x5)
+    revision_reads(case)
+
+    # test mode, and after it
+    case.test_mode(TEST_MODE_CYCLES, range_address(0, 0, 1), 0x0001_0FFF, revision=True)
+    revision_reads(case)
+    case.read(STATUS, 0x1F)
+    return case
+
+
+def case_mbist_start():
+    case = Case("mbist_start")
+    case.program(1, 3, MBIST_SYMBOL_0)
+    case.credit_return(1, 30)
+    mbist_results(case)
+    case.read(REVISION)
+
+    # a second write right behind the first and a third later in the run are ignored, and the run keeps its
+    # length
+    case.mbist_request()
+    case.mbist_ignored()
+    case.wait(100)
+    case.mbist_ignored()
+    case.mbist_wait()
+    mbist_results(case)
+
+    # a read of MBIST_CONTROL after a write with bit 0 set requests nothing
+    case.write(cell_limit(0), 57)
+    case.read(MBIST_CONTROL)
+    case.wait(100)
+    case.read(STATUS, 0x1F)
+    mbist_results(case)
+    case.write(cell_limit(0), 56)
+
+    # A start written just before a control reset is taken, and its run goes on. One whose write the reset
+    # cuts is not taken, so the record of that run stays, and nothing starts later.
+    case.memory_fault(6, FAULT_STUCK, 0x21, bit=40, value=1)
+    case.mbist_request()
+    case.reset(RESET_CTL, 20)
+    case.mbist_wait()
+    case.clear_fault()
+    mbist_results(case)
+    case.posted_write(MBIST_CONTROL, 0x1, applied=False)
+    case.reset(RESET_CTL, 20)
+    mbist_results(case)
+    case.wait(200)
+    case.read(STATUS, 0x1F)
+    mbist_results(case)
+
+    # a start written once the control reset has ended is taken and clears that record
+    case.reset(RESET_CTL, 20)
+    case.mbist_request()
+    case.mbist_wait()
+    mbist_results(case)
+
+    # in test mode a start is taken even where a control reset cuts its write
+    case.test_mode(TEST_MODE_RUN_CYCLES, range_address(0, 0, 1), 0x0001_0FFF, request=True, cut=True)
+    mbist_results(case)
+
+    # right after a core reset and right after a clock reset
+    for kind, cycles in ((RESET_CORE, 24), (RESET_CLK, 30)):
+        case.memory_fault(1, FAULT_STUCK, 0x05, bit=kind, value=1)
+        case.mbist_request()
+        case.mbist_wait()
+        case.clear_fault()
+        mbist_results(case)
+        case.reset(kind, cycles)
+        case.mbist_request()
+        case.mbist_wait()
+        mbist_results(case)
+
+    # traffic as after a core reset, once the range table is written again
+    case.program(1, 3, MBIST_SYMBOL_0)
+    case.frames(1, 3, [1779, 600])
+    case.enable()
+    case.settle()
+    case.read(codewords(1))
+    case.read(position(1), 0x1FFF)
+    case.read(REVISION)
+    return case
+
+
 def case_test_mode():
     case = Case("test_mode")
     case.program(0, 0, MBIST_SYMBOL_0)
@@ -1865,6 +2067,8 @@ CASES = [
     case_test_mode,
     case_mbist_shared,
     case_mbist_shared_resets,
+    case_revision,
+    case_mbist_start,
 ]
 
 

@@ -4,6 +4,9 @@ module reset_x_tb;
 
   localparam realtime FULL_PERIOD = 976.5625;
   localparam realtime RED_PERIOD = 1627.604;
+  localparam logic [13:0] MBIST_STATUS = 14'h0064;
+  localparam logic [13:0] MBIST_FAIL = 14'h0068;
+  localparam logic [13:0] REVISION = 14'h006C;
 
   logic clk_full;
   logic clk_red;
@@ -101,6 +104,38 @@ module reset_x_tb;
     end
   end
 
+  // inputs change at the falling edge of clk_ctl_out, so each is sampled half a cycle later
+  task automatic read_register(input logic [13:0] address, output logic [31:0] data);
+    int unsigned edges;
+    @(negedge clk_ctl_out);
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    edges = 0;
+    while (s_axi_arready !== 1'b1 && edges < 100) begin
+      @(negedge clk_ctl_out);
+      edges++;
+    end
+    @(negedge clk_ctl_out);
+    s_axi_arvalid = 1'b0;
+    while (s_axi_rvalid !== 1'b1 && edges < 100) begin
+      @(negedge clk_ctl_out);
+      edges++;
+    end
+    data = edges < 100 ? s_axi_rdata : 'x;
+    @(negedge clk_ctl_out);
+  endtask
+
+  task automatic expect_register(string name, logic [13:0] address, logic [31:0] expected);
+    logic [31:0] data;
+    read_register(address, data);
+    if (data !== expected) begin
+      $error("%s reads %h, expected %h, at %0.1f ps", name, data, expected, $realtime);
+      errors++;
+    end
+  endtask
+
+  // A self-test request taken after the release would hold in_ready at 0 for its run, or leave MBIST_STATUS
+  // at refused.
   task automatic release_and_settle();
     clk_rst_n = 1'b1;
     core_rst_n = 1'b1;
@@ -108,6 +143,13 @@ module reset_x_tb;
     repeat (40) @(posedge clk_full);
     after_reset = 1'b1;
     repeat (200) @(posedge clk_full);
+    if (in_ready !== 1'b1) begin
+      $error("in_ready is %b 240 cycles after the release", in_ready);
+      errors++;
+    end
+    expect_register("MBIST_STATUS", MBIST_STATUS, 32'h0);
+    expect_register("MBIST_FAIL", MBIST_FAIL, 32'h0);
+    expect_register("REVISION", REVISION, 32'h1);
   endtask
 
   initial begin
@@ -141,8 +183,10 @@ module reset_x_tb;
     core_rst_n = 1'b0;
     ctl_rst_n = 1'b0;
 
-    // power-up
+    // power-up, with the three resets released together
     #50000.0;
+    $display("power-up: mbist_start %b, request %b, control reset synchronizer %b", dut.u_ctl.u_registers.mbist_start,
+             dut.u_mbist.request, dut.ctl_rst_n_sync);
     release_and_settle();
 
     // each reset alone, then all in reduced mode
