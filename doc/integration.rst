@@ -984,7 +984,8 @@ when the content of its inputs changes.
    * - ``make mbist-netlist``
      - The memory test on the routed netlist with its delays at SS and FF, in full and in reduced mode: power-up,
        a start write over the control port, polling of MBIST_STATUS until done, and the outcome, the run
-       length and the timing checks of each run. Each corner and mode runs four cases, one simulation each:
+       length and the timing checks of each run. After power-up REVISION must read 0x00000001 and each
+       CREDIT[c] the CREDIT_INIT reset value 4. Each corner and mode runs four cases, one simulation each:
        no fault, two data banks failing on the same read, both range tables failing on the same read, and one
        stuck bit in one bank. MBIST_STATUS and the whole MBIST_FAIL word must equal the values that the
        specification gives for the case, and must stay through a control reset and read 0 after a second

@@ -28,6 +28,11 @@ module mbist_netlist_tb;
   localparam logic [13:0] MBIST_CONTROL = 14'h0060;
   localparam logic [13:0] MBIST_STATUS = 14'h0064;
   localparam logic [13:0] MBIST_FAIL = 14'h0068;
+  localparam logic [13:0] REVISION = 14'h006C;
+  localparam logic [13:0] CREDIT = 14'h0020;
+  localparam int CHANNELS = 4;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0001;
+  localparam logic [31:0] CREDIT_INIT_RESET = 32'h0000_0004;
 
   logic clk_full = 1'b0;
   logic clk_red = 1'b0;
@@ -381,6 +386,19 @@ module mbist_netlist_tb;
     check(value === 32'd0, $sformatf("MBIST_STATUS 0x%08h after power-up", value));
     read_register(MBIST_FAIL, value, edge_seen);
     check(value === 32'd0, $sformatf("MBIST_FAIL 0x%08h after power-up", value));
+
+    // metal revision and credit counters after power-up
+    read_register(REVISION, value, edge_seen);
+    $display("mbist: REVISION 0x%08h after power-up", value);
+    check(value === REVISION_VALUE,
+          $sformatf("REVISION 0x%08h after power-up, not 0x%08h", value, REVISION_VALUE));
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      read_register(CREDIT + 14'(4 * channel), value, edge_seen);
+      $display("mbist: CREDIT[%0d] 0x%08h after power-up", channel, value);
+      check(value === CREDIT_INIT_RESET,
+            $sformatf("CREDIT[%0d] 0x%08h after power-up, not the CREDIT_INIT reset value 0x%08h", channel, value,
+                      CREDIT_INIT_RESET));
+    end
     while (in_ready !== 1'b1) ctl_step();
     repeat (4) ctl_step();
     if (errors != 0) finish_run();

@@ -212,8 +212,9 @@ judge() {
   run_cycles=$(sed -n 's/^FIGURE mbist_run_cycles //p' "$log")
   run_us=$(sed -n 's/^FIGURE mbist_run_us //p' "$log")
   response=$(sed -n 's/^FIGURE mbist_response_to_done_cycles //p' "$log")
-  outcome=$(sed -n 's/^mbist: \(MBIST_STATUS 0x[0-9a-f]*\) at the end$/\1/p; s/^mbist: \(MBIST_FAIL 0x[0-9a-f]*\) after the run$/\1/p' "$log" |
-    paste -sd ' ')
+  outcome=$(sed -n -e 's/^mbist: \(REVISION 0x[0-9a-f]*\) after power-up$/\1/p' \
+    -e 's/^mbist: \(MBIST_STATUS 0x[0-9a-f]*\) at the end$/\1/p' \
+    -e 's/^mbist: \(MBIST_FAIL 0x[0-9a-f]*\) after the run$/\1/p' "$log" | paste -sd ' ')
   echo "mbist_netlist $summary: PASS, $outcome, run $run_cycles cycles ($run_us us), done read $response cycles" \
     "after the write response, $seconds s"
 }
