@@ -697,8 +697,9 @@ seventh.
        ``mbist_start``, where the existing path into ``request`` needed a hold buffer.
      - medium
      - Timed: every path into the fix's registers and through the moved pins meets setup and hold in all four
-       modes at SS and FF (worst hold +27.7 ps into the spare flop at FF).
-     - ``make fix-paths`` (run ``metal_2``)
+       modes at SS and FF (worst hold +27.7 ps into the spare flop at FF). The flop is the earliest clk_core sink
+       (284.7 ps), which raises the skew from 26.7 to 36.4 ps, within the 80 ps limit.
+     - ``make fix-paths`` (run ``metal_2``), clock check (run ``release_12``)
    * - R-4
      - A start write cut by a control reset may or may not be taken, and 2.3 and 2.4 differ in one clk_ctl
        cycle; the outcome was not specified.
