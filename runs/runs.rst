@@ -77,6 +77,8 @@ release_11  clean clone, release   +57.6  0      +12.0  n/r       0      9,489  
 proof_3     proof, fixed netlist   n/a    n/a    n/a    n/a       n/a    n/a         proof_3.rst
 powerup_1   power-up, FAIL         n/a    n/a    n/a    n/a       n/a    n/a         powerup_1.rst
 start_1     bench, 2.4 changes     n/a    n/a    n/a    n/a       n/a    n/a         start_1.rst
-metal_2     metal-only fix, 2.4    +57.6  0      +12.0  n/r       0      9,574       metal_2.rst
+metal_2     metal-only fix, 2.4    +57.6  0      +12.0  n/r       0      9,489       metal_2.rst
 bist_3      netlist checks, 2.4    n/a    n/a    n/a    n/a       n/a    n/a         bist_3.rst
+ci_29       make ci, clean clone   n/a    n/a    n/a    n/a       n/a    n/a         release_12.rst
+release_12  clean clone, release   +57.6  0      +12.0  n/r       0      9,489       release_12.rst
 ==========  =====================  =====  =====  =====  ========  =====  ==========  ================

@@ -13,11 +13,11 @@ cwb,hold_slack_ns,0.012032
 cwb,max_delays_ns,19.3672
 cwb,multicycles,3
 cwb,period_ns,0.976562
-cwb,power_mw,66.8774
-cwb,setup_slack_ns,0.057576
-cwb,synth_cells,53365
-cwb,timed_endpoints,114744
-cwb,wire_length_um,461830
+cwb,power_mw,66.8826
+cwb,setup_slack_ns,0.057550
+cwb,synth_cells,53500
+cwb,timed_endpoints,114760
+cwb,wire_length_um,462445
 cwb_eco,bench_codeword_cycles,1013
 cwb_eco,bench_idle_end_ns,17871
 cwb_eco,bench_idle_start_ns,15919
