@@ -33,6 +33,10 @@ those of 2.2 and 2.3. Traffic, the other registers and the self-test's run are a
    * - self-test request
      - taken at any edge where it is 1 and was not taken at the edge before
      - taken only where it rose from 0 at the edge before, with the control reset released
+   * - Liberty and SDC
+     - models of the 2.3 database
+     - models of the 2.4 database: the same pins and arcs, clk_core insertion 321.2 ps in full mode (321.1 in
+       2.3); the port budgets' reference register moved with the mean clock arrival; LEF unchanged
    * - cells in the GDS and netlist
      - 33 spares connected, 639 left
      - the same cells in the same places; 58 spares connected, 614 left (spare map)
