@@ -99,7 +99,7 @@
     "seconds": 40,
     "plusargs": [
       "+case=workload +figures",
-      "+case=shortening",
+      "+case=shortening,bounds",
       "+case=long_frames,mbist_interlocks",
       "+case=open_frame,mbist_bits",
       "+case=ncp_pointers,mbist_faults",

@@ -253,10 +253,10 @@ block.
    CONTROL.enable.
 
 Each PLL output must be held low until it starts, with its first rising edge at least 150 ps after the block's
-supply is up. The clock mux's leg flops and gate latches have no reset and come up at random. The mux's power-up lock lets at most one leg
-pass pulses, whole ones, until the flops settle, which takes 12 cycles of the slower PLL clock with ``clk_rst_n``
-low. ``clk_rst_n`` must stay low for those 12 cycles after both PLLs run. Release 1.1 had no lock, and both legs
-could pass pulses together in those cycles.
+supply is up. The clock mux's leg flops and gate latches have no reset and come up at random. The mux's power-up
+lock lets only one leg at a time pass pulses, and each starts and stops on whole pulses, until the flops settle,
+which takes 12 cycles of the slower PLL clock with ``clk_rst_n`` low. ``clk_rst_n`` must stay low for those 12
+cycles after both PLLs run. Release 1.1 had no lock, and both legs could pass pulses together in those cycles.
 
 Erratum for releases 2.2, 2.3 and 2.4: earlier notes let ``core_rst_n`` and ``ctl_rst_n`` be released with
 ``clk_rst_n``. Where no clock leg ran while ``clk_rst_n`` was low, which the legs' power-up state decides, each
@@ -301,14 +301,14 @@ every channel a quarter of the 224 cells and frames of up to 2,048 bytes. A fram
 frame's last beat, so ``in_room`` already counts every cell of the earlier frames when the next frame can start.
 A frame may follow another of the same channel directly.
 
-``in_ready`` is 0 for one cycle after every beat that completes a cell (the eighth beat of a cell or the last
-beat of a frame), while the cell's link entry is written, even when free cells are prefetched. A long frame is
-therefore taken at most 8 beats in 9 cycles (58.3 Gb/s at 1,024 MHz), and a frame of n beats takes at least
-n + ceil(n / 8) cycles. ``in_ready`` can also fall for a cycle at any time, because an ingress write gives way to
-a packer read of the same bank, and the packer reads one bank word every 4 cycles. Full mode needs at most the
-data part of a full codeword every 1,013 cycles, 1,779 bytes or 14.05 bits a cycle (14.4 Gb/s). The frame length
-that suits the ingress worst, 65 bytes (9 beats in 11 cycles, 47.3 bits a cycle), still takes more than twice
-that with every fourth cycle lost to a packer read.
+``in_ready`` is 0 for one cycle after every beat that completes a cell (the eighth beat of a cell or the last beat
+of a frame), while the cell's link entry is written, even when free cells are prefetched. A long frame is therefore
+taken at most 8 beats in 9 cycles (58.3 Gb/s at 1,024 MHz), and a frame of n beats takes at least n + ceil(n / 8)
+cycles. ``in_ready`` can also fall for a cycle at any time, because an ingress write gives way to a packer read of
+the same bank, and the packer reads one bank word every 4 cycles on average. Full mode needs at most the data part
+of a full codeword every 1,013 cycles, 1,779 bytes or 14.05 bits a cycle (14.4 Gb/s). The frame length that suits
+the ingress worst, 65 bytes (9 beats in 11 cycles, 47.3 bits a cycle), still takes more than twice that with every
+fourth cycle lost to a packer read.
 
 Symbol mapper
 -------------

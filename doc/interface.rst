@@ -299,8 +299,9 @@ The traffic manager must observe these rules.
 
 * Frames are sent whole and one at a time. A frame does not start while another is open.
 * ``in_channel`` and ``in_profile`` are the same on every beat of a frame.
-* A frame of channel c is started only when ``in_room[c]`` is 1, and holds at most MAX_FRAME_CELLS cells of 64
-  bytes.
+* A frame of channel c is started only when ``in_room[c]`` is 1 or, with MAX_FRAME_CELLS at most CELL_LIMIT[c],
+  while the core reset is asserted or before ``in_room`` rises after it. It holds at most MAX_FRAME_CELLS cells of
+  64 bytes.
 * ``in_valid`` is held low across a clock switch.
 
 ``in_room[c]`` is 1 when the cells held by channel c plus MAX_FRAME_CELLS are at most CELL_LIMIT[c]. The cells
@@ -385,11 +386,16 @@ Control port
 
 The control port is an AXI4-Lite slave with a 14-bit byte address and 32-bit data. Address bits [1:0] are
 ignored. Accesses are served one at a time, and the next address is accepted after the response of the last
-has been taken. The write address and write data are accepted together once both are offered, and a read waits
-while a write address is offered. The response of a write is given once the write has been applied, so a later
-read returns the new value. All accesses get OKAY, except a range-table access during a core reset, which gets
-SLVERR. Unmapped addresses read 0, and writes to them, to read-only registers and to unlisted bits are ignored.
-Unlisted bits read 0.
+has been taken. The write address and write data are accepted together once both are offered. At each edge at
+which the port is idle it picks a write whose address is offered, taken once its data is offered too, and
+otherwise an offered read. An address offered after that edge waits for the access picked. The response of a
+write is given once the write has been applied, so a later read returns the new value. All accesses get OKAY,
+except a range-table access during a core reset, which gets SLVERR. Unmapped addresses read 0, and writes to
+them, to read-only registers and to unlisted bits are ignored. Unlisted bits read 0.
+
+The response of a register access (``s_axi_bvalid`` or ``s_axi_rvalid``) rises on the second clk_ctl edge after
+the address handshake. A range access is answered by the sixth clk_ctl edge after it, or by the 53rd when it
+meets a walk of the capacity unit, which takes up to 95 clk_core cycles with its two divisions.
 
 A write changes only the bytes whose strobe is high, in a register and in a range entry alike. A range write
 merges its bytes into the entry in the read-modify-write of its RAM word. A write to CREDIT_INIT[c] with
@@ -484,7 +490,9 @@ Register map
      - none
      - range entry (c, p, r) at 0x2000 + ((8c + p) x 64 + r) x 4
 
-The STATUS, CREDIT, POSITION and CODEWORDS values are read from core flops and can be a few clk_core cycles old.
+The STATUS, CREDIT, POSITION and CODEWORDS values are sampled from core flops at the second clk_core edge after
+the read address handshake, so a read shows every change that these flops made up to the first clk_core edge
+after the handshake, three clk_core cycles before ``s_axi_rvalid`` rises.
 STATUS.switch_ready is STATUS.idle with all credit counters equal to their CREDIT_INIT values. MBIST_STATUS and
 MBIST_FAIL are core flops of the self-test controller. They are cleared by a core or clock reset and by a request
 that the core takes, and a control reset leaves them as they are. MBIST_FAIL[25] reads 0 until one clk_core edge after the record
@@ -551,9 +559,14 @@ at which a reset arrives, and they stay 0 until the internal reset has been rele
      - Contents are kept. The write of an access in progress is applied or dropped whole.
 
 The clock reset (``clk_rst_n``) also clears the divider and stops clk_core, clk_ctl and ``clk_ctl_out`` 17
-cycles of clk_full or 11 cycles of clk_red after it falls, once the core and control resets have been clocked. When it is released the leg that ``clk_sel`` selects starts, and the core and control resets are
-released after their synchronizers. ``in_room`` is 0 while the core reset is asserted, and after it shows
-the rule above with no cells held.
+cycles of clk_full or 11 cycles of clk_red after it falls, once the core and control resets have been clocked.
+With a switch in progress or ``clk_sel`` changed under the reset, either leg may run first, and the clocks stop
+within 11 cycles of clk_red of the fall. When the clock reset is released the leg that ``clk_sel`` selects
+starts, and the core and control resets are released after their synchronizers.
+
+``in_room`` is 0 from the second clk_core edge after the core reset input falls until the reset ends (at
+power-up, from the second clk_core edge). It then shows the rule above with no cells held, from edge 3 after
+``core_rst_n`` rises and from edge 8 after ``clk_rst_n`` rises, counted as in End of a reset.
 
 A codeword cut by a core reset ends without ``cw_last``, and the first word after the reset carries
 ``cw_start``. A frame cut by a core reset is lost whole, and the traffic manager must start again with a new
@@ -575,6 +588,11 @@ edge, waits for its ready output, and a word or record waits in the same way for
 lost. A control reset does not reach the stream ports, so beats, words, records and credit pulses go on through
 its end unchanged.
 
+``in_ready`` rises on edge 4 after ``core_rst_n`` rises if ``in_valid`` is 1 by edge 3, and otherwise on edge 4
+or 5, because the root clock gates of an empty block can close for edge 4. The same holds at the end of a memory
+self-test run, whose last edge is edge 1. After ``clk_rst_n``, released together with ``core_rst_n``, it rises
+on edge 9.
+
 After a core or clock reset the credit counters are loaded from CREDIT_INIT on the first clk_core edge at which
 the core and the control unit are both out of reset, and a credit pulse is counted only if it is sampled on that
 edge or later. That is edge 3 after ``core_rst_n`` rises, and edge 16 after ``clk_rst_n`` rises in full mode,
@@ -582,10 +600,9 @@ so pulses on the edges before are lost.
 
 A range access gets SLVERR, with no write applied and read data 0, if the core samples its request on edge 1 or
 2 after ``core_rst_n`` rises, and OKAY from edge 3 on. At an idle control port the core samples the request on
-the clk_core edge after the third clk_ctl edge that follows the offer. An access offered three or more clk_ctl
-edges before the rise therefore gets SLVERR, and one offered two or fewer edges before it, or after it, gets
-OKAY. After a control or clock reset an access waits for the ready outputs, which rise only once the core is
-out of reset, so it gets OKAY.
+the clk_core edge after the third clk_ctl edge that follows the offer. After a control or clock reset the ready
+outputs rise once the control reset has ended. A range access that the core samples before it has left its
+reset gets SLVERR, as during a core reset, so software waits for STATUS[4] to read 0 first.
 
 The reset inputs are asynchronous, so an input that rises close to a clock edge can be taken on the next edge
 instead, and each boundary above then moves one edge later.
@@ -624,8 +641,8 @@ Concurrent requests
    * - Frame arriving while the packer decides a codeword of its queue
      - The decision uses the queue as it was when it was made, and the frame waits for a later codeword.
    * - CONTROL.enable written to 0 while a codeword is being committed
-     - Whether that commit still happens is free. Commits stop a few clk_core cycles after the write, and a
-       committed codeword is always sent whole.
+     - Whether that commit still happens is free. No codeword is committed after the clk_core edge two cycles
+       before the write's ``s_axi_bvalid`` rises, and a committed codeword is always sent whole.
    * - ``clk_sel`` changed while STATUS.switch_ready is 1
      - The switch runs, and STATUS[2] shows the new select once it is done and STATUS[3] is back at 0.
    * - ``clk_sel`` changed again before STATUS[2] shows the previous change, or while switch_ready is 0 outside a

@@ -95,9 +95,9 @@ and accumulator input and changes only the area.
 
 The ingress takes one 64-bit beat a cycle, 65.5 Gb/s, but pauses for one cycle after each beat that completes a
 cell, while the cell's link entry is written, so its peak is 8 beats in 9 cycles (58.3 Gb/s). The packer reads 2
-bytes per cycle from the buffer, which is one bank word every 4 cycles. A packer read takes priority over an
-ingress write to the same bank, so ingress keeps at least three quarters of that peak, several times the 14.4 Gb/s
-of frame data that a full codeword every 1,013 cycles carries.
+bytes per cycle from the buffer, which is one bank word every 4 cycles on average. A packer read takes priority
+over an ingress write to the same bank, so ingress keeps at least three quarters of that peak, several times the
+14.4 Gb/s of frame data that a full codeword every 1,013 cycles carries.
 
 Codeword construction
 ---------------------
@@ -118,7 +118,7 @@ Commit rule
 A queue is eligible when Qb >= 1,779 or B > 0.
 
 When Qb >= 1,779, the codeword is full. It carries D = 1,779 bytes from the queue and can end inside a frame,
-even an open one. A frame longer than the buffer therefore passes as full codewords.
+even an open one. A frame longer than a codeword therefore passes as full codewords while it arrives.
 
 Otherwise the codeword carries all B bytes of the complete frames, and an open frame stays queued. Let C be the
 number of bits from the start subcarrier S to the end of the symbol (see Capacity and position).
@@ -437,9 +437,10 @@ reset. This also closes every port and keeps the root clock gates open. The hold
        any core reset. The macros may hold a partly written pattern, so software must treat the range tables as
        lost.
    * - Control reset during the write of MBIST_CONTROL
-     - The AXI master gets no response, and the request may or may not be taken: release 2.4 takes none whose
-       pulse the control reset overlaps, and 2.3 may take one whose first cycle comes before it. Software reads
-       MBIST_STATUS once the control reset has ended and writes MBIST_CONTROL again only if busy and done read 0.
+     - The AXI master gets no response, and the request may or may not be taken: release 2.4 takes none once
+       the control reset synchronizer has asserted, and refuses at edge 4 one that it took before. Release 2.3
+       may take one whose first cycle comes before it. Software reads MBIST_STATUS once the control reset has
+       ended and writes MBIST_CONTROL again only if busy and done read 0.
    * - Control reset during a run
      - The run goes on to the end, and its result registers are kept.
    * - ``clk_sel`` changed during a run
@@ -664,8 +665,8 @@ synchronous resets are clocked.
 
 At power-up ``clk_rst_n`` is low and both PLL clocks run. The legs' flops start in any state, and a leg may
 pass pulses until its synchronizers and hold chain have seen the reset, at most 12 cycles of the slower clock.
-The power-up lock lets at most one leg do so, and that leg starts and stops on whole pulses, so clk_core has no
-pulse shorter than the clk_full phase from the time the PLL clocks start. The lock needs a latch to open and
+The power-up lock lets only one leg at a time do so, and each starts and stops on whole pulses, so clk_core has
+no pulse shorter than the clk_full phase from the time the PLL clocks start. The lock needs a latch to open and
 one loop delay (latch, clear to output, latch) to act, so the PLL outputs must be held low until they start, with
 their first rising edge at least 150 ps after the supply is up. Where both latches open with an enable at one,
 a short pulse on a clear can leave the other leg's enable flop metastable; its latch is then open, and it has at
@@ -674,13 +675,14 @@ clock rises. This arises only at power-up, with the block in reset. The reset sy
 their first stage at once, so the core and control resets are asserted on the first clk_core edge even if no
 leg ran. ``clk_rst_n`` must stay low for those 12 cycles of clk_red after both clocks run.
 
-When the three resets are released together, clk_core restarts and the core and the self-test controller
-leave their resets at the second clk_core edge. clk_ctl starts only after the divider's clear delay, so its first
-edge comes at about the eighth clk_core edge, and the control reset is taken at that edge and the next. Where no
-leg ran while ``clk_rst_n`` was low, each reset synchronizer's second stage keeps its power-up value until the
-first edge of its clock after the release, because the reset input clears only the first stage. Until then
-the control flops keep their power-up values, and at the first clk_ctl edge they may take values from other
-unreset control flops. This has four effects:
+When the three resets are released together, clk_core restarts and the core and the self-test controller leave
+their resets at the second clk_core edge. clk_ctl starts only after the divider's clear delay, so its first edge
+comes at about the eighth clk_core edge, and the control reset is taken at that edge and the next. At power-up
+clk_ctl_out can toggle irregularly before that, in whole clk_core periods, while the control reset is still
+asserted. Where no leg ran while ``clk_rst_n`` was low, each reset synchronizer's second stage keeps its power-up
+value until the first edge of its clock after the release, because the reset input clears only the first stage.
+Until then the control flops keep their power-up values, and at the first clk_ctl edge they may take values from
+other unreset control flops. This has four effects:
 
 * The self-test controller takes a request from the control domain's request flop. Releases 2.2 and 2.3 can
   take its power-up value, or a value that it takes at the first clk_ctl edge, as a request, which is then
@@ -715,7 +717,10 @@ Idle and clock gating
 The block is idle when every queue is empty, the packer holds no codeword, the capacity unit has no request, walk
 or position update in progress, the BCH and LDPC encoders, the output FIFO and the parity register are empty,
 ``cw_valid`` and ``ncp_valid`` are 0, no NCP record is held, the control port has no range access pending and the
-control reset is not asserted. The flag ``idle`` is registered in clk_core.
+control reset is not asserted. The flag ``idle`` is registered in clk_core. It rises on the clk_core edge after
+the one that takes the last word of the last codeword, because the position update of a codeword ends before
+its last word leaves. A STATUS read whose address handshake comes at or after the edge that takes that word
+therefore reads STATUS.idle as 1.
 
 .. list-table::
    :header-rows: 1

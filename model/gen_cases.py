@@ -69,6 +69,9 @@ Cases:
                   taken, the last record kept) and one written right after it; in test mode a start cut by a
                   control reset, which is taken; a start written right after a core reset and right after a clock
                   reset
+  bounds          range reads while codewords of symbols of 64 ranges are committed, so that some wait for a
+                  walk; STATUS read back to back while single codewords leave; CREDIT read back to back while
+                  cw_credit is held high
 
 How the cases use the commands:
   - Expected results do not depend on timing. Queues are loaded with CONTROL.enable = 0 wherever the commit rule
@@ -106,6 +109,12 @@ How the cases use the commands:
     the edge at which the counters load after the run.
   - A setting 14 turns the next read, of MBIST_FAIL in a run, into back-to-back reads across the record, which
     may find it without its shared bit in one read at most.
+  - A setting 15 holds cw_credit of one channel high for a number of cycles, and the model counts every one of
+    them at once. The reads of that channel's CREDIT that follow carry no mask, because the testbench checks
+    each against the pulses that the edge it samples has counted.
+  - A setting 16 makes the next 0x05 read STATUS back to back while it waits, from arg32 cycles on, and the
+    testbench checks STATUS.idle against the last word. The bounds case moves the start and the frame's first beat
+    from round to round, so that the reads meet the last word at every phase.
   - A 0x0E with arg8[1] = 1 also reads REVISION in test mode and compares it with data64[63:32]. With arg8[2] = 1
     its MBIST_CONTROL.start write is cut by a control reset, which test_mode must let through as a request.
   - A 0x0E with arg8 = 1 also writes MBIST_CONTROL.start in test mode, offers no beat and reads MBIST_FAIL and
@@ -171,6 +180,8 @@ SET_RELEASE = 11
 SET_MEMORY_FAULT = 12
 SET_RUN_PULSE = 13
 SET_RECORD_POLL = 14
+SET_CREDIT_STRETCH = 15
+SET_IDLE_POLL = 16
 CREDIT_RETURN_OFF = 0xFFFFFF
 
 # arg8 of an AXI command: SLVERR expected, and taken by the reset before it (setting 11)
@@ -2046,6 +2057,45 @@ def case_test_mode():
     return case
 
 
+# 62 loaded ranges between two empty ones fill all 16 words of a profile's table, so every walk reads them all
+BOUNDS_SYMBOL = [(32, 0)] + [(90, 10)] * 62 + [(32, 0)]
+BOUNDS_CHANNELS = (0, 2, 3)
+BOUNDS_RANGE_READS = 300
+BOUNDS_IDLE_ROUNDS = 12
+BOUNDS_STRETCH = 40
+
+
+def case_bounds():
+    case = Case("bounds")
+    for c in BOUNDS_CHANNELS:
+        case.program(c, 0, BOUNDS_SYMBOL)
+        case.credit_return(c, 32)
+    case.enable()
+
+    # one full codeword a channel, committed one after another while range reads keep the port busy
+    for c in BOUNDS_CHANNELS:
+        case.frame(c, 0, case.payload(FULL_BYTES))
+    for n in range(BOUNDS_RANGE_READS):
+        case.read(range_address(BOUNDS_CHANNELS[n % 3], 0, n % 64))
+    case.settle()
+
+    for n in range(BOUNDS_IDLE_ROUNDS):
+        if n % 2:
+            case.wait(1)
+        case.frame(BOUNDS_CHANNELS[n % 3], 0, case.payload(FULL_BYTES))
+        case.setting(SET_IDLE_POLL, 2 * (n // 2))
+        case.settle()
+
+    # channel 1 has no traffic, so its counter moves with the held credit input alone
+    case.setting(SET_CREDIT_STRETCH, (1 << 24) | BOUNDS_STRETCH)
+    for _ in range(BOUNDS_STRETCH):
+        case.model.credit_pulse(1 << 1)
+    for _ in range(8):
+        case.read(credit(1), 0)
+    case.read(credit(1))
+    return case
+
+
 CASES = [
     case_workload,
     case_shortening,
@@ -2069,6 +2119,7 @@ CASES = [
     case_mbist_shared_resets,
     case_revision,
     case_mbist_start,
+    case_bounds,
 ]
 
 
