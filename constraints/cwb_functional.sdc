@@ -40,26 +40,26 @@ proc port_budget {clock period share inputs outputs} {
 }
 
 # the resets also clear the handshake outputs without a clock, and that path gets half a core
-# period beyond the output budget
-proc reset_to_outputs {inputs period share outputs} {
-  set_max_delay -ignore_clock_latency [expr {($share + 0.5) * $period}] -from $inputs -to $outputs
+# period beyond the output budget of its port
+proc reset_to_outputs {inputs period share core_period outputs} {
+  set_max_delay -ignore_clock_latency [expr {$share * $period + 0.5 * $core_period}] -from $inputs -to $outputs
 }
 
 # ingress
 port_budget clk_core $core_period 0.45 [get_ports -filter "direction == input" in_*] [get_ports -filter "direction == output" in_*]
-reset_to_outputs $async_inputs $core_period 0.45 [get_ports in_ready]
+reset_to_outputs $async_inputs $core_period 0.45 $core_period [get_ports in_ready]
 
 # egress
 port_budget clk_core $core_period 0.50 [get_ports -filter "direction == input" cw_*] [get_ports -filter "direction == output" cw_*]
-reset_to_outputs $async_inputs $core_period 0.50 [get_ports cw_valid]
+reset_to_outputs $async_inputs $core_period 0.50 $core_period [get_ports cw_valid]
 
 # ncp records
 port_budget clk_core $core_period 0.40 [get_ports -filter "direction == input" ncp_*] [get_ports -filter "direction == output" ncp_*]
-reset_to_outputs $async_inputs $core_period 0.40 [get_ports ncp_valid]
+reset_to_outputs $async_inputs $core_period 0.40 $core_period [get_ports ncp_valid]
 
 # scan ports, held by scan_en in this mode
 port_budget clk_core $core_period 0.55 [get_ports -filter "direction == input" scan_*] [get_ports -filter "direction == output" scan_*]
 
 # control port
 port_budget clk_ctl $ctl_period 0.55 [get_ports -filter "direction == input" s_axi_*] [get_ports -filter "direction == output" s_axi_*]
-reset_to_outputs $async_inputs $ctl_period 0.55 [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid}]
+reset_to_outputs $async_inputs $ctl_period 0.55 $core_period [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid}]

@@ -905,9 +905,29 @@ The views have the following limits.
   and ``cwb_capture.sdc``.
 - The decaps have no Liberty view in the kit, so the models and the SPEF carry no decap capacitance on the
   supply. The specification gives the estimate (35.1 pF at TT).
-- The bounds on the paths from the reset inputs to the handshake outputs (``in_ready``, ``cw_valid``,
-  ``ncp_valid`` and the AXI ready and valid outputs) are constraints of the block and are not in the models.
-  The chip's constraints must bound those paths.
+- The bounds on the paths from the reset inputs to the handshake outputs are constraints of the block and are
+  not in the models, so the chip's constraints must bound those paths. Each is the port's output budget plus
+  half a clk_core period, measured from the reset input without clock latency:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 40 20 20
+
+     * - outputs
+       - full mode
+       - reduced mode
+     * - ``in_ready``
+       - 927.7 ps
+       - 1,546.2 ps
+     * - ``cw_valid``
+       - 976.6 ps
+       - 1,627.6 ps
+     * - ``ncp_valid``
+       - 878.9 ps
+       - 1,464.8 ps
+     * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready``, ``s_axi_rvalid``
+       - 1,562.5 ps
+       - 2,604.2 ps
 - ``clk_ctl_out`` has no latency arc in the models.
 - The control port's arcs are related to every rising edge of the PLL clock, while the control logic runs on
   every second one, so the control port's setup is pessimistic at the top.
