@@ -34,6 +34,7 @@
     "rtl/cwb_packer_gearbox.sv",
     "rtl/cwb_qm_ingress.sv",
     "rtl/cwb_qm_reader.sv",
+  "rtl/cwb_qm_walker.sv",
     "rtl/cwb_queue_manager.sv",
     "rtl/cwb_register_file.sv",
     "rtl/cwb_round_robin.sv",
@@ -99,7 +100,7 @@
     "seconds": 40,
     "plusargs": [
       "+case=workload +figures",
-      "+case=shortening,bounds",
+      "+case=shortening,bounds,short_frames",
       "+case=long_frames,mbist_interlocks",
       "+case=open_frame,mbist_bits",
       "+case=ncp_pointers,mbist_faults",

@@ -15,6 +15,14 @@ RANGES = 64
 QUEUES = CHANNELS * PROFILES
 CELL_BYTES = 64
 
+# feed limit: a codeword starts with every word that ends within START_BYTES bytes and START_WORDS more in hand,
+# and after them a cell must carry SHORT_BYTES bytes or more unless a cell of LEAD_BYTES or more comes just
+# before it
+START_BYTES = 16
+START_WORDS = 4
+SHORT_BYTES = 14
+LEAD_BYTES = 40
+
 FULL_BYTES = 1779
 FULL_BITS = 16200
 BCH_BITS = 168
@@ -33,8 +41,8 @@ MBIST_CONTROL = 0x0060
 MBIST_STATUS = 0x0064
 MBIST_FAIL = 0x0068
 REVISION = 0x006C
-# metal revision of the block, which 2.2 and 2.3 read as 0 from an unmapped word
-METAL_REVISION = 1
+# revision of the block: 1 on 2.4, and 0 on 2.2 and 2.3, which read an unmapped word
+BLOCK_REVISION = 2
 
 
 # GF(2^14) and the BCH generator
@@ -467,6 +475,41 @@ class Queue:
                 break
         return indices
 
+    def feed_bytes(self, take):
+        """Bytes of the next take that the queue reader can feed to the encoder without a gap (specification,
+        Feed limit). The words that end within the first START_BYTES bytes and the START_WORDS words after them
+        are in hand when the codeword starts. After them the walk ends after a short cell, or before a cell that
+        the ingress is still filling, unless a cell of LEAD_BYTES or more comes just before it."""
+        walked = 0
+        late_words = 0
+        after_lead = False
+        head = self.head
+        for frame in self.frames:
+            length = len(frame.data)
+            for first in range(head - head % CELL_BYTES, length, CELL_BYTES):
+                position = max(head - first, 0)
+                size = min(CELL_BYTES, length - first)
+                end = min(size, position + take - walked)
+                cell = end - position
+                in_hand = late_words < START_WORDS
+                filling = not frame.complete and size < CELL_BYTES
+                if not in_hand and filling and not after_lead:
+                    return walked
+
+                # where each of the cell's words ends in the codeword
+                words = (end - 1) // 8 - position // 8 + 1
+                ends = [walked + 8 * j - position % 8 for j in range(1, words)] + [walked + cell]
+                late_words = min(START_WORDS, late_words + sum(end_ > START_BYTES for end_ in ends))
+
+                walked += cell
+                if walked == take:
+                    return take
+                if not in_hand and cell < SHORT_BYTES and not after_lead:
+                    return walked
+                after_lead = cell >= LEAD_BYTES
+            head = 0
+        raise ValueError(f"queue holds fewer than {take} bytes")
+
     def take(self, count):
         out = bytearray()
         while len(out) < count:
@@ -622,7 +665,7 @@ class CwbModel:
         if address == MBIST_FAIL:
             return self.mbist_fail
         if address == REVISION:
-            return METAL_REVISION
+            return BLOCK_REVISION
         return 0
 
     @staticmethod
@@ -793,6 +836,12 @@ class CwbModel:
         queue = self.queues[channel * PROFILES + profile]
         decision = self.plan(channel, profile, queue.total_bytes(), queue.complete_bytes())
         taken = FULL_BYTES if decision.cbytes is None else decision.cbytes
+
+        # a run of short cells would leave gaps in the codeword, so it is cut before the first late cell
+        fed = queue.feed_bytes(taken)
+        if fed < taken:
+            decision = self.plan(channel, profile, fed, fed)
+            taken = fed
         decision.pointer_valid, decision.pointer = queue.pointer(taken)
         # a word that two codewords share is read for each of them
         for word in queue.words(taken):
@@ -1092,14 +1141,14 @@ def check_mbist_shared():
 
 def check_revision():
     model = CwbModel()
-    assert METAL_REVISION == 1 and model.read(REVISION) == 1, "REVISION after power-up"
+    assert BLOCK_REVISION == 2 and model.read(REVISION) == 2, "REVISION after power-up"
     assert model.read(MBIST_FAIL) == 0 and model.read(REVISION + 4) == 0, "neighbours of REVISION"
-    assert all(model.read(REVISION | offset) == 1 for offset in range(4)), "address bits [1:0] of REVISION"
+    assert all(model.read(REVISION | offset) == 2 for offset in range(4)), "address bits [1:0] of REVISION"
 
     # writes are ignored, whole or by byte, and leave the neighbours alone
     for data, strobe in ((0xFFFFFFFF, 0xF), (0x0000000E, 0x1), (0, 0xF), (0xFFFFFFF0, 0xE)):
         model.write(REVISION, data, strobe)
-        assert model.read(REVISION) == 1, f"REVISION after a write of {data:08x} with strobe {strobe:x}"
+        assert model.read(REVISION) == 2, f"REVISION after a write of {data:08x} with strobe {strobe:x}"
     model.write(REVISION + 4, 0xFFFFFFFF)
     assert model.read(REVISION + 4) == 0 and model.read(MBIST_FAIL) == 0
 
@@ -1108,12 +1157,12 @@ def check_revision():
         model.clock_select = select
         for kind in (1, 2, 3):
             model.reset(kind)
-            assert model.read(REVISION) == 1, f"REVISION after reset {kind} in mode {select}"
+            assert model.read(REVISION) == 2, f"REVISION after reset {kind} in mode {select}"
     model.clock_select = 0
     model.memory_fault(2, MemoryFault(FAULT_STUCK, 1, bit=0, value=1))
-    assert model.mbist_request() and model.read(REVISION) == 1
+    assert model.mbist_request() and model.read(REVISION) == 2
     model.mbist_finish()
-    assert model.read(MBIST_FAIL) == mbist_fail_word((2, 1, 0, 1, SOLID, 0)) and model.read(REVISION) == 1
+    assert model.read(MBIST_FAIL) == mbist_fail_word((2, 1, 0, 1, SOLID, 0)) and model.read(REVISION) == 2
     assert model.read(REVISION + 4) == 0
 
 
@@ -1130,11 +1179,82 @@ def check_words():
     assert queue.words(7 + 100 + 9) == [1, 2] + list(range(13)) + [0, 1]
 
 
+def check_feed():
+    def queue_of(sizes, open_last=False):
+        queue = Queue()
+        for size in sizes:
+            frame = Frame()
+            frame.data = bytearray(size)
+            frame.complete = True
+            queue.frames.append(frame)
+        queue.frames[-1].complete = not open_last
+        return queue
+
+    def feeds(queue):
+        counts = []
+        while queue.total_bytes():
+            take = FULL_BYTES if queue.total_bytes() >= FULL_BYTES else queue.complete_bytes()
+            counts.append(queue.feed_bytes(take))
+            queue.take(counts[-1])
+        return counts
+
+    # runs of short frames, cut after the first short cell past the cells in hand
+    assert feeds(queue_of([1] * 40)) == [21, 19]
+    for size, fed in ((5, 40), (8, 56), (9, 36), (12, 48), (13, 52)):
+        assert queue_of([size] * 40).feed_bytes(40 * size) == fed, f"frames of {size} bytes"
+
+    # frames of 14 bytes or more are never cut, even where their last cell is short, since a cell of 40
+    # bytes or more comes before it
+    for size in (14, 16, 17, 40, 64, 65, 77, 100, 1500):
+        count = -(-2 * FULL_BYTES // size)
+        assert queue_of([size] * count).feed_bytes(FULL_BYTES) == FULL_BYTES, f"frames of {size} bytes"
+    assert feeds(queue_of([65] * 60)) == [FULL_BYTES, FULL_BYTES, 342]
+    assert feeds(queue_of([4000])) == [FULL_BYTES, FULL_BYTES, 442]
+
+    # a long frame leads one short frame, and the rest go 21 at a time
+    assert queue_of([1500] + [1] * 300).feed_bytes(FULL_BYTES) == 1501
+    assert feeds(queue_of([1500] + [1] * 200)) == [1501] + [21] * 9 + [10]
+
+    # the head 3 bytes into a 5-byte frame after a full codeword
+    assert feeds(queue_of([1776] + [5] * 60)) == [FULL_BYTES, 37] + [40] * 6 + [20]
+
+    # a frame still arriving, behind a short cell and behind a cell of 40 bytes or more
+    assert queue_of([60] * 29 + [50], open_last=True).feed_bytes(FULL_BYTES) == FULL_BYTES
+    assert queue_of([20] * 87 + [50], open_last=True).feed_bytes(FULL_BYTES) == 1740
+
+    # the cut codewords through the model, on a symbol that holds a full codeword
+    model = CwbModel()
+    model.write(RANGE_BASE, range_entry(3000, 12, last=True))
+    model.auto_credit[0] = True
+
+    def send(sizes):
+        for size in sizes:
+            frame = bytes((size + i) % 256 for i in range(size))
+            for i in range(0, size, 8):
+                chunk = frame[i:i + 8]
+                model.beat(0, 0, i == 0, i + 8 >= size, len(chunk), chunk + bytes(8 - len(chunk)))
+
+    send([1500] + [1] * 200)
+    model.write(0x0008, 1)
+    made = model.drain()
+    assert [d.cbytes for d in made] == [1501] + [21] * 9 + [10]
+    assert made[0].kind == "padded" and made[0].dbytes == FULL_BYTES
+    assert all(d.kind != "full" and d.pointer_valid and d.pointer == 0 for d in made)
+
+    model.write(0x0008, 0)
+    send([1776] + [5] * 60)
+    model.write(0x0008, 1)
+    made = model.drain()
+    assert [d.cbytes for d in made] == [None, 37] + [40] * 6 + [20]
+    assert [(d.pointer_valid, d.pointer) for d in made[:3]] == [(True, 0), (True, 2), (True, 0)]
+
+
 def self_test(corrupt_bit=None):
     errors = []
     check_bch_generator()
     check_packer()
     check_words()
+    check_feed()
     check_mbist()
     check_mbist_shared()
     check_revision()

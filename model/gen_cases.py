@@ -11,6 +11,10 @@ Cases:
   shortening      frames-only codewords padded and shortened, symbols above and below a codeword, zero-bit ranges,
                   then such codewords from each of the 32 queues alone and all together, symbols of 18 and 64
                   ranges, and one-byte codewords whose records wait for a stalled NCP port
+  short_frames    codewords ended at the feed limit: 40 one-byte frames on a symbol of 400 bits,
+                  in full mode, in reduced mode and with cw_ready stalls; 190 five-byte frames with CELL_LIMIT
+                  raised; a 1,500-byte frame followed by one-byte frames; frames of 8, 9, 12, 14 and 16 bytes; and
+                  single-beat frames on another channel while the cut codewords stream
   long_frames     a 17,000-byte frame (longer than the buffer, CELL_LIMIT raised) and a 4,000-byte frame
   open_frame      open frames with no end for a while (one shorter and one longer than a codeword), then their ends,
                   and a frame that goes on while the queue reader is in its open cell
@@ -873,6 +877,103 @@ def case_shortening():
     missing = {"padded", "shortened", "shortened-unpadded", "below-overhead"} - kinds
     if missing:
         raise ValueError(f"shortening case misses {sorted(missing)}")
+    return case
+
+
+# one range of 100 subcarriers at 4 bits, which ends the symbol
+SHORT_FRAME_SYMBOL = [(100, 4)]
+SHORT_FRAME_SIZES = (8, 9, 12, 14, 16)
+
+
+def case_short_frames():
+    case = Case("short_frames")
+    model = case.model
+    case.program(3, 1, SHORT_FRAME_SYMBOL)
+    case.program(2, 4, [(40, 0), (2000, 10), (40, 0)])
+    for p in range(len(SHORT_FRAME_SIZES)):
+        case.program(1, p, SHORT_FRAME_SYMBOL)
+    case.program(0, 2, ROUND_SYMBOL)
+    for c in range(CHANNELS):
+        case.credit_return(c, 32)
+
+    def one_byte_frames():
+        case.write(MAX_FRAME_CELLS, 1)
+        case.frames(3, 1, [1] * 40)
+        case.enable()
+        case.settle()
+        case.enable(False)
+        case.read(codewords(3))
+        case.read(position(3), 0x1FFF)
+        fed = [d.cbytes for d in model.decisions[-2:]]
+        if fed != [21, 19]:
+            raise ValueError(f"short_frames: 40 one-byte frames go as {fed}")
+
+    # the reported input: CREDIT_INIT at reset and both ready inputs high
+    one_byte_frames()
+
+    # five-byte frames up to a raised cell limit
+    case.write(cell_limit(3), 190)
+    case.frames(3, 1, [5] * 190)
+    case.enable()
+    case.settle()
+    case.enable(False)
+    case.read(codewords(3))
+    if [d.cbytes for d in model.decisions[-24:]] != [40] * 23 + [30]:
+        raise ValueError("short_frames: five-byte frames are not cut to 40 bytes")
+    case.write(cell_limit(3), 56)
+
+    # A 1,500-byte frame and one-byte frames, a padded codeword on the large symbol. The lead that the long
+    # frame's cells build carries one of them.
+    case.write(MAX_FRAME_CELLS, 32)
+    case.write(cell_limit(2), 200)
+    long_first = len(model.decisions)
+    case.frames(2, 4, [1500] + [1] * 176)
+    case.enable()
+    case.settle()
+    case.enable(False)
+    case.write(cell_limit(2), 56)
+    case.read(codewords(2))
+    case.read(position(2), 0x1FFF)
+    if (model.decisions[long_first].cbytes, model.decisions[long_first].dbytes) != (1501, FULL_BYTES):
+        raise ValueError("short_frames: the long frame's codeword is not cut after one one-byte frame")
+
+    # one queue for each frame size, served in round-robin order
+    for p, size in enumerate(SHORT_FRAME_SIZES):
+        case.frames(1, p, [size] * 10)
+    case.enable()
+    case.settle()
+    case.enable(False)
+    case.read(codewords(1))
+    case.read(position(1), 0x1FFF)
+    first = {}
+    for decision in model.decisions:
+        if decision.channel == 1:
+            first.setdefault(decision.profile, decision.cbytes)
+    if [first[p] for p in range(len(SHORT_FRAME_SIZES))] != [56, 36, 48, 140, 160]:
+        raise ValueError(f"short_frames: the first codewords of the five sizes take {first}")
+
+    # Single-beat frames on channel 0 while channel 3 streams cut codewords. Each frame has gone before the
+    # next arrives, because the wait is longer than a few codewords of the other channel.
+    case.write(MAX_FRAME_CELLS, 1)
+    case.write(cell_limit(3), 150)
+    case.frames(3, 1, [1] * 120 + [3] * 30)
+    case.enable()
+    for size in range(1, 9):
+        case.frame(0, 2, case.payload(size))
+        case.wait(1500)
+    case.settle()
+    case.enable(False)
+    case.write(cell_limit(3), 56)
+    case.read(codewords(0))
+    case.read(codewords(3))
+
+    # the reported input in reduced mode, then in full mode with cw_ready stalls
+    case.switch(1, offer=False)
+    one_byte_frames()
+    case.switch(0, offer=False)
+    case.setting(SET_CW_STALL, 50)
+    one_byte_frames()
+    case.setting(SET_CW_STALL, 0)
     return case
 
 
@@ -2099,6 +2200,7 @@ def case_bounds():
 CASES = [
     case_workload,
     case_shortening,
+    case_short_frames,
     case_long_frames,
     case_open_frame,
     case_ncp_pointers,

@@ -74,9 +74,7 @@ module cwb #(
   logic core_rst_n_sync;
   logic core_port_rst_n;
   logic ctl_rst_n_sync;
-`ifndef CWB_BASE_2_3
   logic clock_reset;
-`endif
   logic ctl_port_rst_n;
   logic switching;
   logic clock_select;
@@ -112,11 +110,16 @@ module cwb #(
   logic        rd_cmd_ready;
   logic [4:0]  rd_cmd_queue;
   logic [10:0] rd_cmd_bytes;
+  logic        walk_start;
+  logic [10:0] walk_bytes;
+  logic        walk_done;
+  logic [10:0] walk_left;
   logic        rd_valid;
   logic        rd_ready;
   logic [63:0] rd_data;
   logic [3:0]  rd_nbytes;
   logic        rd_end;
+  logic        rd_settled;
   logic        qm_empty;
 
   // capacity requests
@@ -204,9 +207,7 @@ module cwb #(
   logic [3:0]        mbist_record_macro;
   logic [2:0]        mbist_record_element;
   logic              mbist_record_background;
-`ifndef CWB_BASE_2_2
   logic              mbist_record_shared;
-`endif
 
   cwb_clock_reset u_clk (
     .clk_full        (clk_full),
@@ -242,10 +243,8 @@ module cwb #(
     .clock_select    (clock_select),
     .core_in_reset   (core_in_reset),
     .mbist_rst_n     (mbist_rst_n)
-`ifndef CWB_BASE_2_3
     ,
     .clock_reset     (clock_reset)
-`endif
   );
 
   cwb_idle_monitor u_idle (
@@ -310,9 +309,7 @@ module cwb #(
     .mbist_record_macro     (mbist_record_macro),
     .mbist_record_element   (mbist_record_element),
     .mbist_record_background (mbist_record_background),
-`ifndef CWB_BASE_2_2
     .mbist_record_shared    (mbist_record_shared),
-`endif
     .rng_req_toggle         (rng_req_toggle),
     .rng_req_write          (rng_req_write),
     .rng_req_addr           (rng_req_addr),
@@ -355,11 +352,16 @@ module cwb #(
     .rd_cmd_ready    (rd_cmd_ready),
     .rd_cmd_queue    (rd_cmd_queue),
     .rd_cmd_bytes    (rd_cmd_bytes),
+    .walk_start      (walk_start),
+    .walk_bytes      (walk_bytes),
+    .walk_done       (walk_done),
+    .walk_left       (walk_left),
     .rd_valid        (rd_valid),
     .rd_ready        (rd_ready),
     .rd_data         (rd_data),
     .rd_nbytes       (rd_nbytes),
     .rd_end          (rd_end),
+    .rd_settled      (rd_settled),
     .qm_empty        (qm_empty),
     .mbist_select    (mbist_select),
     .mbist_ce        (mbist_port_ce),
@@ -412,9 +414,7 @@ module cwb #(
     .clk               (gclk_free),
     .rst_n             (mbist_rst_n),
     .test_mode         (test_mode),
-`ifndef CWB_BASE_2_3
     .ctl_rst_n         (ctl_rst_n_sync),
-`endif
     .start             (mbist_start),
     .switch_ready      (switch_ready),
     .ctl_enable        (ctl_enable),
@@ -445,10 +445,8 @@ module cwb #(
     .record_macro      (mbist_record_macro),
     .record_element    (mbist_record_element),
     .record_background (mbist_record_background)
-`ifndef CWB_BASE_2_2
     ,
     .record_shared     (mbist_record_shared)
-`endif
   );
 
   cwb_packer u_pk (
@@ -456,10 +454,8 @@ module cwb #(
     .clk_free           (gclk_free),
     .rst_n              (core_rst_n_sync),
     .ctl_rst_n          (ctl_rst_n_sync),
-`ifndef CWB_BASE_2_3
     .clock_reset        (clock_reset),
     .test_mode          (test_mode),
-`endif
     .enable             (ctl_enable),
     .credit_init        (ctl_credit_init),
     .credit_load_toggle (ctl_credit_load_toggle),
@@ -478,11 +474,16 @@ module cwb #(
     .rd_cmd_ready       (rd_cmd_ready),
     .rd_cmd_queue       (rd_cmd_queue),
     .rd_cmd_bytes       (rd_cmd_bytes),
+    .walk_start         (walk_start),
+    .walk_bytes         (walk_bytes),
+    .walk_done          (walk_done),
+    .walk_left          (walk_left),
     .rd_valid           (rd_valid),
     .rd_ready           (rd_ready),
     .rd_data            (rd_data),
     .rd_nbytes          (rd_nbytes),
     .rd_end             (rd_end),
+    .rd_settled         (rd_settled),
     .cap_req_valid      (cap_req_valid),
     .cap_req_ready      (cap_req_ready),
     .cap_req_channel    (cap_req_channel),

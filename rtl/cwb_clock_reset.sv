@@ -32,10 +32,8 @@ module cwb_clock_reset (
   output logic clock_select,
   output logic core_in_reset,
   output logic mbist_rst_n
-`ifndef CWB_BASE_2_3
   ,
   output logic clock_reset
-`endif
 );
 
   logic red_enable;
@@ -72,9 +70,7 @@ module cwb_clock_reset (
     .port_rst_n ()
   );
 
-`ifndef CWB_BASE_2_3
   assign clock_reset = ~halt_n;
-`endif
 
   cwb_clock_divider u_divider (
     .clk_core  (clk_core),

@@ -48,9 +48,7 @@ module cwb_control (
   input  logic [3:0]       mbist_record_macro,
   input  logic [2:0]       mbist_record_element,
   input  logic             mbist_record_background,
-`ifndef CWB_BASE_2_2
   input  logic             mbist_record_shared,
-`endif
 
   output logic             rng_req_toggle,
   output logic             rng_req_write,
@@ -143,9 +141,7 @@ module cwb_control (
     .mbist_record_macro     (mbist_record_macro),
     .mbist_record_element   (mbist_record_element),
     .mbist_record_background (mbist_record_background),
-`ifndef CWB_BASE_2_2
     .mbist_record_shared     (mbist_record_shared),
-`endif
     .rng_req_toggle         (rng_req_toggle),
     .rng_req_write          (rng_req_write),
     .rng_req_addr           (rng_req_addr),

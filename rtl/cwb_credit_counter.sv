@@ -2,10 +2,8 @@ module cwb_credit_counter (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             ctl_rst_n,
-`ifndef CWB_BASE_2_3
   input  logic             clock_reset,
   input  logic             test_mode,
-`endif
 
   input  logic [3:0][7:0]  credit_init,
   input  logic [3:0]       load_toggle,
@@ -46,21 +44,10 @@ module cwb_credit_counter (
   assign ctl_active = ctl_rst_n && ctl_rst_late_n;
 
   // CREDIT_INIT can still be unknown when the core reset ends, so the reset load waits for the
-  // control domain to leave its reset
-`ifdef CWB_BASE_2_3
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      load_pending <= 1'b1;
-    end else if (ctl_rst_n) begin
-      load_pending <= 1'b0;
-    end
-  end
-`else
-  // Release 2.4, built from spare cells on the 2.3 layout. At power-up the control synchronizer's output
-  // keeps its power-up value until the first clk_ctl edge, which comes some eight edges after the core
-  // leaves a clock reset, so a 1 there let the load take unreset CREDIT_INIT values. After a clock reset
-  // the load therefore also waits until the control reset has been seen asserted (ctl_wait, a spare flop
-  // without reset or scan, which test_mode keeps out of the load).
+  // control domain to leave its reset. At power-up the control synchronizer's output keeps its power-up
+  // value until the first clk_ctl edge, some eight edges after the core leaves a clock reset, so after a
+  // clock reset the load also waits until the control reset has been seen asserted. ctl_wait has no
+  // reset, and test_mode keeps it out of the load.
   logic ctl_wait;
 
   always_ff @(posedge clk) begin
@@ -74,7 +61,6 @@ module cwb_credit_counter (
       load_pending <= 1'b0;
     end
   end
-`endif
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

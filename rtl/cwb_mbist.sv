@@ -2,9 +2,7 @@ module cwb_mbist (
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 test_mode,
-`ifndef CWB_BASE_2_3
   input  logic                 ctl_rst_n,
-`endif
 
   input  logic                 start,
   input  logic                 switch_ready,
@@ -40,10 +38,8 @@ module cwb_mbist (
   output logic [3:0]           record_macro,
   output logic [2:0]           record_element,
   output logic                 record_background
-`ifndef CWB_BASE_2_2
   ,
   output logic                 record_shared
-`endif
 );
 
   localparam int MACROS = 11;
@@ -104,17 +100,11 @@ module cwb_mbist (
   // request
   // The start pulse lasts one clk_ctl cycle, two clk_core edges, and this flop takes only its first
   // edge. It sees every edge and has no reset, so a pulse that a reset overlaps is not taken afterwards.
-`ifdef CWB_BASE_2_3
-  always_ff @(posedge clk) begin
-    request <= start && !request;
-  end
-`else
-  // Release 2.4, built from spare cells on the 2.3 layout. With the three resets released together, this
-  // controller leaves its reset at the second clk_core edge, while start keeps its power-up value until
-  // the first clk_ctl edge and takes a value from unreset control flops at that edge. A start is
-  // therefore taken only where it rose from 0 at the edge before, with the control reset synchronizer
-  // released, so that neither power-up value becomes a request. start_delayed is a spare flop without
-  // reset or scan, and test_mode keeps its unknown value out of capture.
+  // With the three resets released together, this controller leaves its reset at the second clk_core
+  // edge, while start keeps its power-up value until the first clk_ctl edge and takes a value from
+  // unreset control flops at that edge. A start is therefore taken only where it rose from 0 at the edge
+  // before, with the control reset synchronizer released, so that neither power-up value becomes a
+  // request. start_delayed has no reset, and test_mode keeps its unknown value out of capture.
   logic start_delayed;
   logic start_allowed;
 
@@ -127,7 +117,6 @@ module cwb_mbist (
   always_ff @(posedge clk) begin
     request <= start && !request && start_allowed;
   end
-`endif
 
   assign busy = pending || run;
   assign take = request && !busy;
@@ -456,11 +445,7 @@ module cwb_mbist (
     end
   end
 
-`ifndef CWB_BASE_2_2
-  // shared bit of the record, release 2.3
-  // Built in metal and vias from spare cells on the base layers of release 2.2 (the define CWB_BASE_2_2
-  // leaves it out and gives the 2.2 logic). Both registers are spare flops, plain flops without reset or
-  // scan, on the flag clock gate that has room for them.
+  // shared bit of the record
   // In the cycle after the first failing read, bank_fail and link_range_fail hold exactly the fails of
   // that read, since every read before it passed and the flags were cleared at the request or reset.
   // The bit field may belong to another macro when two or more data banks failed on it, or when range
@@ -486,6 +471,5 @@ module cwb_mbist (
   // while record_valid and record_valid_late are 1 and test_mode is 0: after any reset or request it
   // reads 0 until the edge that loads shared_hold.
   assign record_shared = shared_hold && record_valid_late && record_valid && !test_mode;
-`endif
 
 endmodule

@@ -3,10 +3,8 @@ module cwb_packer (
   input  logic             clk_free,
   input  logic             rst_n,
   input  logic             ctl_rst_n,
-`ifndef CWB_BASE_2_3
   input  logic             clock_reset,
   input  logic             test_mode,
-`endif
 
   input  logic             enable,
   input  logic [3:0][7:0]  credit_init,
@@ -28,11 +26,16 @@ module cwb_packer (
   input  logic             rd_cmd_ready,
   output logic [4:0]       rd_cmd_queue,
   output logic [10:0]      rd_cmd_bytes,
+  output logic             walk_start,
+  output logic [10:0]      walk_bytes,
+  input  logic             walk_done,
+  input  logic [10:0]      walk_left,
   input  logic             rd_valid,
   output logic             rd_ready,
   input  logic [63:0]      rd_data,
   input  logic [3:0]       rd_nbytes,
   input  logic             rd_end,
+  input  logic             rd_settled,
 
   output logic             cap_req_valid,
   input  logic             cap_req_ready,
@@ -61,7 +64,7 @@ module cwb_packer (
   output logic             busy
 );
 
-  typedef enum logic [2:0] {SCAN, PROFILE, LOOKUP, EVAL, REQUEST, ANSWER, SETTLE} state_t;
+  typedef enum logic [2:0] {SCAN, PROFILE, LOOKUP, EVAL, MEASURE, REQUEST, ANSWER, SETTLE} state_t;
 
   localparam logic [14:0] FULL_BYTES = 15'd1779;
 
@@ -80,6 +83,7 @@ module cwb_packer (
   logic [7:0]  profile_eligible;
   logic        full;
   logic [10:0] take;
+  logic [10:0] fed;
   logic        pointer_valid;
   logic [10:0] pointer;
   logic        room;
@@ -98,10 +102,8 @@ module cwb_packer (
     .clk           (clk_free),
     .rst_n         (rst_n),
     .ctl_rst_n     (ctl_rst_n),
-`ifndef CWB_BASE_2_3
     .clock_reset   (clock_reset),
     .test_mode     (test_mode),
-`endif
     .credit_init   (credit_init),
     .load_toggle   (credit_load_toggle),
     .commit_toggle (commit_toggle),
@@ -140,6 +142,8 @@ module cwb_packer (
   assign cap_req_profile = profile;
   assign cap_req_full = full;
   assign cap_req_cbytes = take;
+  assign walk_bytes = take;
+  assign fed = take - walk_left;
 
   // decision, made while the previous codeword streams
   always_ff @(posedge clk) begin
@@ -152,7 +156,9 @@ module cwb_packer (
       rd_cmd_valid <= 1'b0;
       ncp_rec_valid <= 1'b0;
       settle <= 2'd0;
+      walk_start <= 1'b0;
     end else begin
+      walk_start <= 1'b0;
       if (rd_cmd_valid && rd_cmd_ready) begin
         rd_cmd_valid <= 1'b0;
       end
@@ -177,9 +183,22 @@ module cwb_packer (
         EVAL: begin
           full <= st_bytes >= FULL_BYTES;
           take <= st_bytes >= FULL_BYTES ? FULL_BYTES[10:0] : st_cbytes[10:0];
-          pointer_valid <= st_head_sof || (st_head_known && st_head_rem < (st_bytes >= FULL_BYTES ? FULL_BYTES : st_cbytes));
           pointer <= st_head_sof ? 11'd0 : st_head_rem[10:0];
-          state <= (st_bytes >= FULL_BYTES || st_cbytes != 15'd0) ? REQUEST : SCAN;
+          // the walk reads the head of the queue through the reader's command, which is idle here
+          rd_cmd_queue <= {channel, profile};
+          walk_start <= st_bytes >= FULL_BYTES || st_cbytes != 15'd0;
+          state <= (st_bytes >= FULL_BYTES || st_cbytes != 15'd0) ? MEASURE : SCAN;
+        end
+        MEASURE: begin
+          // the codeword ends before the first cell that the reader could deliver late
+          if (walk_done) begin
+            take <= fed;
+            if (walk_left != 11'd0) begin
+              full <= 1'b0;
+            end
+            pointer_valid <= st_head_sof || (st_head_known && st_head_rem < {4'd0, fed});
+            state <= REQUEST;
+          end
         end
         REQUEST: begin
           if (!enable || !credit_ok[channel]) begin
@@ -190,7 +209,6 @@ module cwb_packer (
             last_channel <= channel;
             last_profile[channel] <= profile;
             rd_cmd_valid <= 1'b1;
-            rd_cmd_queue <= {channel, profile};
             rd_cmd_bytes <= take;
             state <= ANSWER;
           end
@@ -253,6 +271,7 @@ module cwb_packer (
     .rd_data        (rd_data),
     .rd_nbytes      (rd_nbytes),
     .rd_end         (rd_end),
+    .rd_settled     (rd_settled),
     .bch_in_valid   (bch_in_valid),
     .bch_in_ready   (bch_in_ready),
     .bch_in_data    (bch_in_data),

@@ -13,6 +13,7 @@ module cwb_packer_gearbox (
   input  logic [63:0] rd_data,
   input  logic [3:0]  rd_nbytes,
   input  logic        rd_end,
+  input  logic        rd_settled,
 
   output logic        bch_in_valid,
   input  logic        bch_in_ready,
@@ -25,8 +26,8 @@ module cwb_packer_gearbox (
   output logic        busy
 );
 
-  // a codeword starts with at least this many bytes buffered, so the queue keeps ahead of the encoder
-  localparam logic [4:0] START_BYTES = 5'd9;
+  // A codeword starts with all of its data in, or with the buffer full and every word that the reader can
+  // fetch for now in its queue, which the walk before its commit counts on.
 
   logic [15:0][7:0] buffer;
   logic [15:0][7:0] buffer_next;
@@ -51,9 +52,10 @@ module cwb_packer_gearbox (
   assign fire = active && out_free && have;
   assign step = !fire ? 2'd0 : (out_left == 11'd1 ? 2'd1 : 2'd2);
   assign base = count > {3'd0, step} ? count - {3'd0, step} : 5'd0;
-  assign rd_ready = desc_valid && !data_done && base <= 5'd8;
+  assign rd_ready = desc_valid && !data_done && {1'b0, base} + {2'b00, rd_nbytes} <= 6'd16;
   assign accept = rd_valid && rd_ready;
-  assign start = !active && desc_valid && desc_startable && (data_done || count >= START_BYTES);
+  assign start = !active && desc_valid && desc_startable
+                 && (data_done || (rd_valid && rd_settled && {1'b0, count} + {2'b00, rd_nbytes} > 6'd16));
 
   // byte 0 is the next one out; bytes past the count stay zero, which is the padding
   assign shifted = buffer << {step, 3'd0};
@@ -113,6 +115,13 @@ module cwb_packer_gearbox (
       bch_in_last <= out_left <= 11'd2;
       bch_in_odd <= out_left == 11'd1;
       bch_in_channel <= desc_channel;
+    end
+  end
+
+  // the walk before each commit keeps the queue ahead of the encoder for the whole codeword
+  always_ff @(posedge clk) begin
+    if (rst_n && active && out_free) begin
+      assert (have) else $error("packer stall inside a codeword");
     end
   end
 

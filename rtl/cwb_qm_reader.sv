@@ -51,6 +51,7 @@ module cwb_qm_reader (
   output logic [63:0]      rd_data,
   output logic [3:0]       rd_nbytes,
   output logic             rd_end,
+  output logic             rd_settled,
 
   output logic             busy
 );
@@ -314,6 +315,9 @@ module cwb_qm_reader (
       fifo_end[fifo_write] <= data_end;
     end
   end
+
+  // every word that the reader can fetch for now is in its queue
+  assign rd_settled = outstanding == fifo_count && (fifo_count == 3'(DEPTH) || state == IDLE || state == FINISH);
 
   assign busy = state != IDLE || outstanding != 3'd0;
 

@@ -33,11 +33,16 @@ module cwb_queue_manager (
   output logic            rd_cmd_ready,
   input  logic [4:0]      rd_cmd_queue,
   input  logic [10:0]     rd_cmd_bytes,
+  input  logic            walk_start,
+  input  logic [10:0]     walk_bytes,
+  output logic            walk_done,
+  output logic [10:0]     walk_left,
   output logic            rd_valid,
   input  logic            rd_ready,
   output logic [63:0]     rd_data,
   output logic [3:0]      rd_nbytes,
   output logic            rd_end,
+  output logic            rd_settled,
 
   output logic            qm_empty,
 
@@ -119,6 +124,9 @@ module cwb_queue_manager (
   logic        free_read_request;
   logic [7:0]  free_read_addr;
   logic        free_read_grant;
+  logic        walk_link_request;
+  logic [7:0]  walk_link_addr;
+  logic        walk_link_grant;
   logic        link_ce;
   logic        link_we;
   logic [7:0]  link_addr;
@@ -224,7 +232,26 @@ module cwb_queue_manager (
     .rd_data           (rd_data),
     .rd_nbytes         (rd_nbytes),
     .rd_end            (rd_end),
+    .rd_settled        (rd_settled),
     .busy              (reader_busy)
+  );
+
+  // the walk starts from the head of the queue that the packer has put on rd_cmd_queue
+  cwb_qm_walker u_walker (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .start             (walk_start),
+    .start_bytes       (walk_bytes),
+    .head_cell         (head_cell[rd_cmd_queue]),
+    .head_pos          (head_pos[rd_cmd_queue]),
+    .done              (walk_done),
+    .left              (walk_left),
+    .link_read_request (walk_link_request),
+    .link_read_addr    (walk_link_addr),
+    .link_read_grant   (walk_link_grant),
+    .link_rdata        (link_rdata),
+    .open_cell         (open_cell),
+    .open_cell_valid   (open_cell_valid)
   );
 
   cwb_free_list u_free_list (
@@ -347,10 +374,12 @@ module cwb_queue_manager (
     .rdata     (bank_rdata[7])
   );
 
-  // link RAM: the self-test, then ingress writes, then the reader, then the free list
+  // link RAM: the self-test, then ingress writes, then the reader, then the free list, then the walk
   assign reader_link_grant = reader_link_request && !ingress_link_write;
   assign free_write_grant = free_write_request && !ingress_link_write && !reader_link_request;
   assign free_read_grant = free_read_request && !ingress_link_write && !reader_link_request && !free_write_request;
+  assign walk_link_grant = walk_link_request && !ingress_link_write && !reader_link_request && !free_write_request
+                           && !free_read_request;
 
   always_comb begin
     link_ce = 1'b1;
@@ -372,6 +401,8 @@ module cwb_queue_manager (
       link_wdata = {24'd0, free_write_next};
     end else if (free_read_request) begin
       link_addr = free_read_addr;
+    end else if (walk_link_request) begin
+      link_addr = walk_link_addr;
     end else begin
       link_ce = 1'b0;
     end

@@ -38,9 +38,7 @@ module cwb_register_file (
   input  logic [3:0]       mbist_record_macro,
   input  logic [2:0]       mbist_record_element,
   input  logic             mbist_record_background,
-`ifndef CWB_BASE_2_2
   input  logic             mbist_record_shared,
-`endif
 
   output logic             rng_req_toggle,
   output logic             rng_req_write,
@@ -54,8 +52,7 @@ module cwb_register_file (
 );
 
   localparam logic [31:0] ID_VALUE = 32'h43574231;
-  // A later metal revision changes it by moving the tie inputs of its spare gates.
-  localparam logic [3:0] METAL_REVISION = 4'd1;
+  localparam logic [3:0] REVISION = 4'd2;
 
   logic        range_access;
   logic        register_space;
@@ -130,15 +127,10 @@ module cwb_register_file (
         if (mbist_record_valid) begin
           register_value = {1'b1, 6'd0, mbist_record_background, 1'b0, mbist_record_element, mbist_record_macro,
                             1'b0, mbist_record_bit, mbist_record_address};
-`ifndef CWB_BASE_2_2
           register_value[25] = mbist_record_shared;
-`endif
         end
       end
-`ifndef CWB_BASE_2_3
-      // release 2.4, from spare cells: reads 0 on earlier releases, where the address is unmapped
-      5'd27: register_value = {28'd0, METAL_REVISION};
-`endif
+      5'd27: register_value = {28'd0, REVISION};
       default: register_value = '0;
     endcase
     if (!register_space) begin
