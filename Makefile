@@ -98,7 +98,7 @@ ci-layout: place flow-check early-check equiv
 ci: model-check function mode-switch reset-x ci-layout
 
 # the own checks of the routed block
-own-checks: layout-figures clock-report clock-path scan-capture layer-diff mutants-review
+own-checks: layout-figures clock-report clock-path scan-capture mutants-review
 
 # The whole sign-off, with SIGNOFF_FLAGS=--release for the release bars, then the own checks of the
 # routed block. Every check runs before the verdict. The placed netlist and the SDF files are built first,
@@ -106,16 +106,16 @@ own-checks: layout-figures clock-report clock-path scan-capture layer-diff mutan
 # RTL, which sign-off takes as files.synth.
 SIGNOFF_FLAGS ?=
 
-signoff: final views $(BUILD)/repair.v $(BUILD)/synth_fix/cwb.v $(BUILD)/sdf/cwb_SS.sdf $(BUILD)/sdf/cwb_FF.sdf
+signoff: final views $(BUILD)/repair.v $(BUILD)/synth/cwb.v $(BUILD)/sdf/cwb_SS.sdf $(BUILD)/sdf/cwb_FF.sdf
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks mode-switch mode-switch-netlist mbist-netlist reset-x powerup-netlist powerup-order \
 	  powerup-x || status=1; \
 	exit $$status
 
-# mutants of the self-test controller and the top alone, where release 2.3 changed the RTL, then of the
-# register file and the top alone, where release 2.4 added REVISION. The second draw takes seed 9, because
-# the default seed and seeds 1 to 8 draw no mutant of REVISION's own decode or value.
+# Review draws of the mutant check over parts of the RTL: the self-test controller and the top, the register
+# file and the top, and the queue reader, the walk, the packer and the gearbox. The second draw takes seed 9,
+# because the default seed and seeds 1 to 8 draw no mutant of REVISION's own decode or value.
 REVIEW_CONTROL_SEED ?= 9
 
 .PHONY: mutants-review
@@ -125,4 +125,6 @@ mutants-review:
 	  -j $(JOBS) || status=1; \
 	$(SIGNOFF) run tests/mutants/review_control.toml --only lock,design,bench,mutants \
 	  --out build/signoff/mutants_review_control -j $(JOBS) --seed $(REVIEW_CONTROL_SEED) || status=1; \
+	$(SIGNOFF) run tests/mutants/review_packer.toml --only lock,design,bench,mutants \
+	  --out build/signoff/mutants_review_packer -j $(JOBS) || status=1; \
 	exit $$status

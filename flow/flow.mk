@@ -22,31 +22,11 @@ endef
 FORCE:
 
 # synthesis
-# The layout's base layers are those of release 2.2: its stages start from the RTL with CWB_BASE_2_2 and
-# CWB_BASE_2_3 defined, which leave out the logic that the metal-only fixes of 2.3 and 2.4 add, and give
-# 2.2's routed database. The fixes are then built from spare cells on that database, one after the other
-# (metal_fix_2_3 and metal_fix below), and the whole RTL is synthesized apart (synth_fix) for the proofs.
-BASE_DEFINES := CWB_BASE_2_2 CWB_BASE_2_3
-FIX_2_3_DEFINES := CWB_BASE_2_3
-
 $(eval $(call content,synth,design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk))
 $(BUILD)/synth/cwb.v: $(STAMPS)/synth.md5
 	mkdir -p $(BUILD)/synth
 	python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > $(BUILD)/synth/files.txt
-	$(call SYNTH_RUN,$(BUILD)/synth,$(BUILD)/synth/files.txt,constraints/cwb_full.sdc,,$(BASE_DEFINES))
-
-# the rtl of release 2.3, for the proof of the 2.3 fixed netlist
-$(eval $(call content,synth_fix_2_3,design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk))
-$(BUILD)/synth_fix_2_3/cwb.v: $(STAMPS)/synth_fix_2_3.md5
-	mkdir -p $(BUILD)/synth_fix_2_3
-	python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > $(BUILD)/synth_fix_2_3/files.txt
-	$(call SYNTH_RUN,$(BUILD)/synth_fix_2_3,$(BUILD)/synth_fix_2_3/files.txt,constraints/cwb_full.sdc,,$(FIX_2_3_DEFINES))
-
-$(eval $(call content,synth_fix,design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk))
-$(BUILD)/synth_fix/cwb.v: $(STAMPS)/synth_fix.md5
-	mkdir -p $(BUILD)/synth_fix
-	python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > $(BUILD)/synth_fix/files.txt
-	$(call SYNTH_RUN,$(BUILD)/synth_fix,$(BUILD)/synth_fix/files.txt,constraints/cwb_full.sdc)
+	$(call SYNTH_RUN,$(BUILD)/synth,$(BUILD)/synth/files.txt,constraints/cwb_full.sdc)
 
 # the same rtl with one circulant a cycle, for its cell count alone
 $(eval $(call content,synth_circ1,design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl))
@@ -134,51 +114,14 @@ $(BUILD)/eco.odb: $(STAMPS)/eco.md5
 eco-report: $(foreach stage,route eco_1 eco,$(ECO_SCENES:%=$(BUILD)/eco/$(stage)_%.txt))
 	head -q -n 1 $^
 
-# the routed database of release 2.2, with its fill: the base layers
+# the routed database with its fill
 $(eval $(call content,final,$(BUILD)/eco.odb flow/final.tcl $(FLOW_COMMON)))
-$(BUILD)/base/final/cwb.def: $(STAMPS)/final.md5
-	FINAL_DIR=$(BUILD)/base $(call PNR_RUN,flow/final.tcl,$(BUILD)/final.log)
-
-$(BUILD)/base/final.odb: $(BUILD)/base/final/cwb.def
-
-# metal-only fix of release 2.3: spare cells connected by the table, the changed nets routed again
-$(eval $(call content,metal_fix_2_3,$(BUILD)/base/final/cwb.def flow/metal_fix.tcl flow/metal_fix_2_3.csv $(FLOW_COMMON)))
-$(BUILD)/fix_2_3/final/cwb.def: $(STAMPS)/metal_fix_2_3.md5 $(BUILD)/base/final.odb
-	FIX_FROM=$(BUILD)/base/final.odb FIX_TABLE=flow/metal_fix_2_3.csv FIX_DIR=$(BUILD)/fix_2_3 \
-	  $(call PNR_RUN,flow/metal_fix.tcl,$(BUILD)/metal_fix_2_3.log) || { tail -5 $(BUILD)/metal_fix_2_3.log; exit 1; }
-	grep "^metal_fix: .*nets routed again" $(BUILD)/metal_fix_2_3.log
-
-$(BUILD)/fix_2_3/final.odb: $(BUILD)/fix_2_3/final/cwb.def
-
-# metal-only fix of release 2.4 on the 2.3 database, routed on M2 to M4 so that only the masks of M2 to
-# M4 and V1 to V3 change
-FIX_2_4_LAYERS := M2-M4
-$(eval $(call content,metal_fix,$(BUILD)/fix_2_3/final/cwb.def flow/metal_fix.tcl flow/metal_fix_2_4.csv $(FLOW_COMMON)))
-$(BUILD)/final/cwb.def: $(STAMPS)/metal_fix.md5 $(BUILD)/fix_2_3/final.odb
-	FIX_FROM=$(BUILD)/fix_2_3/final.odb FIX_TABLE=flow/metal_fix_2_4.csv FIX_DIR=$(BUILD) FIX_LAYERS=$(FIX_2_4_LAYERS) \
-	  $(call PNR_RUN,flow/metal_fix.tcl,$(BUILD)/metal_fix.log) || { tail -5 $(BUILD)/metal_fix.log; exit 1; }
-	grep "^metal_fix: .*nets routed again" $(BUILD)/metal_fix.log
-
-# The tables are generated from the spare map and the DEF that each fix starts from, and committed, so
-# that a change of the picking rule shows as a diff of a table. A fix takes no spare of an earlier one.
-.PHONY: spare-pick spare-pick-2-3
-spare-pick: $(BUILD)/fix_2_3/final/cwb.def
-	python3 scripts/spare_pick.py 2.4 views/cwb_spare_map.csv $< flow/metal_fix_2_4.csv flow/metal_fix_2_3.csv
-
-spare-pick-2-3: $(BUILD)/base/final/cwb.def
-	python3 scripts/spare_pick.py 2.3 views/cwb_spare_map.csv $< flow/metal_fix_2_3.csv
+$(BUILD)/final/cwb.def: $(STAMPS)/final.md5
+	$(call PNR_RUN,flow/final.tcl,$(BUILD)/final.log)
 
 $(eval $(call content,final_gds,$(BUILD)/final/cwb.def flow/merge_gds.py))
 $(BUILD)/final/cwb.gds: $(STAMPS)/final_gds.md5
 	klayout -zz -r flow/merge_gds.py -rd def_file=$(BUILD)/final/cwb.def -rd gds_file=$@ > $(BUILD)/gds.log 2>&1
-
-$(eval $(call content,fix_2_3_gds,$(BUILD)/fix_2_3/final/cwb.def flow/merge_gds.py))
-$(BUILD)/fix_2_3/final/cwb.gds: $(STAMPS)/fix_2_3_gds.md5
-	klayout -zz -r flow/merge_gds.py -rd def_file=$(BUILD)/fix_2_3/final/cwb.def -rd gds_file=$@ > $(BUILD)/fix_2_3_gds.log 2>&1
-
-$(eval $(call content,base_gds,$(BUILD)/base/final/cwb.def flow/merge_gds.py))
-$(BUILD)/base/final/cwb.gds: $(STAMPS)/base_gds.md5
-	klayout -zz -r flow/merge_gds.py -rd def_file=$(BUILD)/base/final/cwb.def -rd gds_file=$@ > $(BUILD)/base_gds.log 2>&1
 
 # Parasitics of a routed checkpoint, extracted by OpenROAD as sign-off extracts them, because the router's
 # own extraction reads about 14% more wire capacitance and moves hold by over a picosecond.
@@ -189,36 +132,19 @@ $(BUILD)/%.spef: $(BUILD)/%.def flow/extract.tcl flow/settings.tcl
 $(BUILD)/%.def $(BUILD)/%.v: $(BUILD)/%.odb flow/write_def.tcl
 	FLOW_STAGE=$* $(call PNR_RUN,flow/write_def.tcl,$(BUILD)/$*_def.log)
 
-# the synthesized and the placed netlist against the rtl of the base layers, and the synthesis of the
-# whole rtl against it
-equiv: $(BUILD)/synth/cwb.v $(BUILD)/repair.v $(BUILD)/synth_fix/cwb.v
-	$(call EQUIV_RUN,$(BUILD)/synth/cwb.v,$(BUILD)/synth/stages,$(BUILD)/equiv_synth,,$(BASE_DEFINES))
-	$(call EQUIV_RUN,$(BUILD)/repair.v,$(BUILD)/synth/stages,$(BUILD)/equiv_repair,scan,$(BASE_DEFINES))
-	$(call EQUIV_RUN,$(BUILD)/synth_fix/cwb.v,$(BUILD)/synth_fix/stages,$(BUILD)/equiv_synth_fix)
+# the synthesized and the placed netlist against the rtl
+equiv: $(BUILD)/synth/cwb.v $(BUILD)/repair.v
+	$(call EQUIV_RUN,$(BUILD)/synth/cwb.v,$(BUILD)/synth/stages,$(BUILD)/equiv_synth)
+	$(call EQUIV_RUN,$(BUILD)/repair.v,$(BUILD)/synth/stages,$(BUILD)/equiv_repair,scan)
 
-# The routed base against the rtl of the base layers, and the routed blocks after the metal-only fixes
-# against their rtl. The proof pairs the spare flops that a fix uses with the registers of the rtl by the
-# fix's connection table, so each netlist takes the tables of the fixes that it holds.
-equiv-base: $(BUILD)/base/final/cwb.def $(BUILD)/synth/cwb.v
-	$(call EQUIV_RUN,$(BUILD)/base/final/cwb.v,$(BUILD)/synth/stages,$(BUILD)/equiv_base_final,scan,$(BASE_DEFINES))
-
-equiv-fix-2-3: $(BUILD)/fix_2_3/final/cwb.def $(BUILD)/synth_fix_2_3/cwb.v
-	$(call EQUIV_RUN,$(BUILD)/fix_2_3/final/cwb.v,$(BUILD)/synth_fix_2_3/stages,$(BUILD)/equiv_fix_2_3,scan,$(FIX_2_3_DEFINES),flow/metal_fix_2_3.csv)
-
-equiv-fix: $(BUILD)/final/cwb.def $(BUILD)/synth_fix/cwb.v
-	$(call EQUIV_RUN,$(BUILD)/final/cwb.v,$(BUILD)/synth_fix/stages,$(BUILD)/equiv_fix,scan,,flow/metal_fix_2_3.csv flow/metal_fix_2_4.csv)
-
-.PHONY: synth synth-fix synth-circ1 floorplan place cts route final base flow-check early equiv equiv-base equiv-fix \
-  equiv-fix-2-3 eco-report
+.PHONY: synth synth-circ1 floorplan place cts route final flow-check early equiv eco-report
 synth: $(BUILD)/synth/cwb.v
-synth-fix: $(BUILD)/synth_fix/cwb.v
 synth-circ1: $(BUILD)/synth_circ1/cwb.v
 floorplan: $(BUILD)/grid.odb
 place: $(BUILD)/repair.odb $(BUILD)/repair.def
 cts: $(BUILD)/cts.odb $(BUILD)/cts.def
 route: $(BUILD)/route.odb $(BUILD)/route.def
-base: $(BUILD)/base/final/cwb.def $(BUILD)/base/final/cwb.gds eco-report
-final: base $(BUILD)/final/cwb.def $(BUILD)/final/cwb.gds
+final: $(BUILD)/final/cwb.def $(BUILD)/final/cwb.gds eco-report
 
 # the placed design against the floorplan and scan plan
 flow-check: $(BUILD)/repair.odb
@@ -309,11 +235,3 @@ views-commit: views
 	cp $(VIEW_BUILD)/views/cwb.lef $(VIEW_BUILD)/views/*.lib $(VIEW_BUILD)/views/*.sdc $(VIEW_BUILD)/views/cwb_pin_order.csv \
 	  $(VIEW_BUILD)/views/cwb_spare_map.csv views/
 	ls -l views
-
-# setup and hold into the registers that the metal-only fix feeds, in every mode and corner
-.PHONY: fix-paths
-fix-paths: $(BUILD)/final.odb $(BUILD)/final/cwb.spef flow/fix_paths.tcl flow/metal_fix_2_4.csv
-	status=0; for scene in $(ECO_SCENES); do \
-	  REPORT_SCENE=$$scene FIX_TABLE=flow/metal_fix_2_4.csv $(call PNR_RUN,flow/fix_paths.tcl,$(BUILD)/fix_paths_$$scene.log) || status=1; \
-	  grep "^fix_paths:" $(BUILD)/fix_paths_$$scene.log || { echo "fix_paths: $$scene printed no result"; status=1; }; \
-	done; exit $$status

@@ -3,18 +3,9 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/cwb/synth_fix/cwb.v"
+synth = "build/cwb/synth/cwb.v"
 def = "build/cwb/final/cwb.def"
 gds = "build/cwb/final/cwb.gds"
-
-# Release 2.4 is a metal-only fix on the routed database of release 2.3, whose base layers are 2.2's, held
-# to M2 to M4 and V1 to V3. M1 is not listed, because each new connection to a cell pin is a VIA12, which
-# the check counts on M1 although its M1 shape lies inside the pin: the M1 mask is compared in the GDS by
-# make layer-diff.
-[frozen]
-start = "build/cwb/fix_2_3/final/cwb.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 
 [[rebuilt]]
 committed = "views/cwb.lef"

@@ -69,7 +69,7 @@ fault-gate-inverted:
 	$(PYTHON) tests/faults/invert_gate.py $(BUILD)/synth/cwb.v s_axi_bvalid $(FAULTS)/gate_inverted/cwb.v
 
 check-gate-inverted:
-	$(call EQUIV_RUN,$(call on_copy,gate_inverted,$(BUILD)/synth)/cwb.v,$(BUILD)/synth/stages,$(FAULTS)/equiv_work,,$(BASE_DEFINES)); \
+	$(call EQUIV_RUN,$(call on_copy,gate_inverted,$(BUILD)/synth)/cwb.v,$(BUILD)/synth/stages,$(FAULTS)/equiv_work); \
 	  status=$$?; rm -rf $(FAULTS)/gate_inverted; exit $$status
 
 # proof of the clock mux with the full leg's gate NAND changed to an AND
@@ -78,7 +78,7 @@ fault-mux-gate:
 	$(PYTHON) tests/faults/invert_gate.py --cell $(BUILD)/synth/cwb.v u_clk.u_mux.u_full_leg.u_gate.u_nand $(FAULTS)/mux_gate/cwb.v
 
 check-mux-gate:
-	$(call EQUIV_RUN,$(call on_copy,mux_gate,$(BUILD)/synth)/cwb.v,$(BUILD)/synth/stages,$(FAULTS)/equiv_work,,$(BASE_DEFINES)); \
+	$(call EQUIV_RUN,$(call on_copy,mux_gate,$(BUILD)/synth)/cwb.v,$(BUILD)/synth/stages,$(FAULTS)/equiv_work); \
 	  status=$$?; rm -rf $(FAULTS)/mux_gate; exit $$status
 
 # lock of the clock legs with the full leg's enable cleared by its own gate latch
@@ -87,7 +87,7 @@ fault-lock-crossed:
 	$(PYTHON) tests/faults/cross_lock.py $(BUILD)/synth/cwb.v $(FAULTS)/lock_crossed/cwb.v
 
 check-lock-crossed:
-	$(call EQUIV_RUN,$(call on_copy,lock_crossed,$(BUILD)/synth)/cwb.v,$(BUILD)/synth/stages,$(FAULTS)/equiv_work,,$(BASE_DEFINES)); \
+	$(call EQUIV_RUN,$(call on_copy,lock_crossed,$(BUILD)/synth)/cwb.v,$(BUILD)/synth/stages,$(FAULTS)/equiv_work); \
 	  status=$$?; rm -rf $(FAULTS)/lock_crossed; exit $$status
 
 # plan check with one spare input moved from its tie cell to scan_en
@@ -108,7 +108,7 @@ fault-spare-wired:
 	$(PYTHON) tests/faults/wire_spare.py $(BUILD)/repair.v s_axi_bvalid spare_05_inv_1 $(FAULTS)/spare_wired/repair.v
 
 check-spare-wired:
-	$(call EQUIV_RUN,$(call on_copy,spare_wired,$(BUILD))/repair.v,$(BUILD)/synth/stages,$(FAULTS)/equiv_work,scan,$(BASE_DEFINES)); \
+	$(call EQUIV_RUN,$(call on_copy,spare_wired,$(BUILD))/repair.v,$(BUILD)/synth/stages,$(FAULTS)/equiv_work,scan); \
 	  status=$$?; rm -rf $(FAULTS)/spare_wired; exit $$status
 
 # scan_en fan-out with the test enable of one register gate tied low
