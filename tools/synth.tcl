@@ -26,7 +26,7 @@ set parameters {}
 foreach parameter $::env(SYNTH_PARAMETERS) {
   lappend parameters -parameter $parameter
 }
-# text macros: CWB_BASE_2_2 gives the logic of release 2.2, the base layers of the metal-only fix
+# text macros
 set defines {}
 if {[info exists ::env(SYNTH_DEFINES)]} {
   foreach define $::env(SYNTH_DEFINES) {
