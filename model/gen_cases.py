@@ -13,8 +13,10 @@ Cases:
                   ranges, and one-byte codewords whose records wait for a stalled NCP port
   short_frames    codewords ended at the feed limit: 40 one-byte frames on a symbol of 400 bits,
                   in full mode, in reduced mode and with cw_ready stalls; 190 five-byte frames with CELL_LIMIT
-                  raised; a 1,500-byte frame followed by one-byte frames; frames of 8, 9, 12, 14 and 16 bytes; and
-                  single-beat frames on another channel while the cut codewords stream
+                  raised; a 1,500-byte frame followed by one-byte frames; frames of 8, 9, 12, 14 and 16 bytes; a walk
+                  that starts inside a cell; frames drawn from sizes at the limits of the walk; one-byte and
+                  64-byte frames four at a time; and single-beat frames on another channel while the cut
+                  codewords stream
   long_frames     a 17,000-byte frame (longer than the buffer, CELL_LIMIT raised) and a 4,000-byte frame
   open_frame      open frames with no end for a while (one shorter and one longer than a codeword), then their ends,
                   and a frame that goes on while the queue reader is in its open cell
@@ -951,6 +953,42 @@ def case_short_frames():
             first.setdefault(decision.profile, decision.cbytes)
     if [first[p] for p in range(len(SHORT_FRAME_SIZES))] != [56, 36, 48, 140, 160]:
         raise ValueError(f"short_frames: the first codewords of the five sizes take {first}")
+
+    # A long frame whose full codeword ends 11 bytes before the end of its last cell, then one-byte frames,
+    # so that the walk starts inside a cell
+    case.write(MAX_FRAME_CELLS, 32)
+    case.write(cell_limit(2), 120)
+    inside_first = len(model.decisions)
+    case.frames(2, 4, [1790] + [1] * 60)
+    case.enable()
+    case.settle()
+    case.enable(False)
+    case.write(cell_limit(2), 56)
+    case.read(codewords(2))
+    if [d.cbytes for d in model.decisions[inside_first:inside_first + 2]] != [None, 21]:
+        raise ValueError("short_frames: the walk from inside a cell does not end after 21 bytes")
+
+    # frames drawn from sizes at the limits of the walk, in one queue
+    mixed_first = len(model.decisions)
+    case.frames(1, 0, [case.random.choice((1, 13, 14, 39, 40, 41, 64, 65, 70)) for _ in range(40)])
+    case.enable()
+    case.settle()
+    case.enable(False)
+    case.read(codewords(1))
+    case.read(position(1), 0x1FFF)
+    if len(model.decisions) - mixed_first < 2:
+        raise ValueError("short_frames: the mixed frames are not cut")
+
+    # Four one-byte frames and four of 64 bytes in turn, so that each cell's link entry differs from the
+    # entry four cells before it, which the cells allocated in a row give the walk if it read a wrong address.
+    turn_first = len(model.decisions)
+    case.frames(1, 1, ([1] * 4 + [64] * 4) * 5)
+    case.enable()
+    case.settle()
+    case.enable(False)
+    case.read(codewords(1))
+    if len(model.decisions) - turn_first < 2:
+        raise ValueError("short_frames: the frames in turn are not cut")
 
     # Single-beat frames on channel 0 while channel 3 streams cut codewords. Each frame has gone before the
     # next arrives, because the wait is longer than a few codewords of the other channel.
