@@ -10,8 +10,8 @@ module mbist_netlist_tb;
   localparam realtime RED_PERIOD = 1627.604;
   // The kit's flops go unknown when clock and data leave X together, as at time zero, so the drawn
   // start state is set once the netlist has settled and the PLL clocks start well after it.
-  localparam realtime START_TIME = 200.0;
-  localparam realtime LATCH_RISE = 300.0;
+  localparam realtime START_TIME = 600.0;
+  localparam realtime LATCH_RISE = 700.0;
   localparam realtime PLL_START = 1200.0;
   localparam int LOCK_CYCLES = 20;
   localparam int RESET_CYCLES = 16;

@@ -13,8 +13,8 @@ module mode_switch_netlist_tb;
   // The flops of the kit go unknown when their clock leaves X while their data is still X, as both do
   // at time zero, so a power-up run sets the drawn state only once the legs' clocks and data have
   // settled, and lets the gate latches rise once they follow it, both well before the first clock edge.
-  localparam realtime START_TIME = 200.0;
-  localparam realtime LATCH_RISE = 300.0;
+  localparam realtime START_TIME = 600.0;
+  localparam realtime LATCH_RISE = 700.0;
   // The PLL clocks stay low for a while after the drawn state is set, as they do until lock, so that the
   // logic has settled from it before the first edge. At SS a path takes up to about 900 ps.
   localparam realtime PLL_START = 1200.0;
