@@ -15,8 +15,9 @@ Cases:
                   in full mode, in reduced mode and with cw_ready stalls; 190 five-byte frames with CELL_LIMIT
                   raised; a 1,500-byte frame followed by one-byte frames; frames of 8, 9, 12, 14 and 16 bytes; a walk
                   that starts inside a cell; frames drawn from sizes at the limits of the walk; one-byte and
-                  64-byte frames four at a time; and single-beat frames on another channel while the cut
-                  codewords stream
+                  64-byte frames four at a time; single-beat frames on another channel while the cut
+                  codewords stream; and back-to-back single-beat frames to three channels held without credit
+                  while one-byte frames stream on the fourth
   long_frames     a 17,000-byte frame (longer than the buffer, CELL_LIMIT raised) and a 4,000-byte frame
   open_frame      open frames with no end for a while (one shorter and one longer than a codeword), then their ends,
                   and a frame that goes on while the queue reader is in its open cell
@@ -1004,6 +1005,25 @@ def case_short_frames():
     case.write(cell_limit(3), 56)
     case.read(codewords(0))
     case.read(codewords(3))
+
+    # Single-beat frames to channels 0 to 2, whose credit is held at 0, arrive back to back while channel 3
+    # streams one-byte frames, so that ingress link writes take the link RAM from the queue reader as often
+    # as the ingress allows. The held frames go out once the credit is given back.
+    for c in range(3):
+        case.set_credit(c, 0)
+    case.write(MAX_FRAME_CELLS, 1)
+    case.frames(3, 1, [1] * 56)
+    case.enable()
+    held = [(1, p, 10) for p in range(len(SHORT_FRAME_SIZES))] + [(2, 4, 20), (0, 2, 20)]
+    for _ in range(10):
+        for c, p, count in held:
+            case.frames(c, p, [case.random.randint(1, 8) for _ in range(count // 10)])
+    for c in range(3):
+        case.set_credit(c, 4)
+    case.settle()
+    case.enable(False)
+    for c in range(CHANNELS):
+        case.read(codewords(c))
 
     # the reported input in reduced mode, then in full mode with cw_ready stalls
     case.switch(1, offer=False)
