@@ -16,8 +16,9 @@ Cases:
                   raised; a 1,500-byte frame followed by one-byte frames; frames of 8, 9, 12, 14 and 16 bytes; a walk
                   that starts inside a cell; frames drawn from sizes at the limits of the walk; one-byte and
                   64-byte frames four at a time; single-beat frames on another channel while the cut
-                  codewords stream; and back-to-back single-beat frames to three channels held without credit
-                  while one-byte frames stream on the fourth
+                  codewords stream; back-to-back single-beat frames to three channels held without credit
+                  while one-byte frames stream on the fourth; and a core reset while a queue's head lies
+                  inside a frame
   long_frames     a 17,000-byte frame (longer than the buffer, CELL_LIMIT raised) and a 4,000-byte frame
   open_frame      open frames with no end for a while (one shorter and one longer than a codeword), then their ends,
                   and a frame that goes on while the queue reader is in its open cell
@@ -1024,6 +1025,20 @@ def case_short_frames():
     case.enable(False)
     for c in range(CHANNELS):
         case.read(codewords(c))
+
+    # A full codeword of a long frame leaves its queue's head inside the frame, with one credit so that the
+    # rest waits. A core reset must clear that head, so the frame sent after it has its pointer at 0.
+    case.set_credit(2, 1)
+    case.write(MAX_FRAME_CELLS, 32)
+    case.frames(2, 4, [1800])
+    case.enable()
+    case.wait(3000)
+    case.reset(RESET_CORE, 24)
+    case.frame(2, 4, case.payload(100))
+    case.settle()
+    case.enable(False)
+    case.set_credit(2, 4)
+    case.read(codewords(2))
 
     # the reported input in reduced mode, then in full mode with cw_ready stalls
     case.switch(1, offer=False)
