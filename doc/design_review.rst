@@ -648,7 +648,7 @@ them a logic fault of the fix.
      - low
      - Not changed, since no limit asks for fewer masks. The run record says that holding the changed nets to
        lower layers was not tried.
-     - ``make layer-diff`` (run ``metal_1``)
+     - ``make layer-diff`` (at commit ``8fde7cf``; run ``metal_1``)
 
 Review of release 2.4
 ---------------------
@@ -691,7 +691,7 @@ seventh.
        ``access_rdata`` holds, so bit 0 could hold 1 through a control reset after a REVISION read.
      - medium
      - The select takes the existing read load enable (``_035041_``) through an inverter and a NOR2.
-     - ``make equiv-fix`` and sign-off ``equiv`` and ``rtl`` (run ``metal_2``)
+     - ``make equiv-fix`` (at commit ``8fde7cf``) and sign-off ``equiv`` and ``rtl`` (run ``metal_2``)
    * - R-3
      - The request's spare flop sits on a clock leaf that drives only clock gates, and its D is one buffer from
        ``mbist_start``, where the existing path into ``request`` needed a hold buffer.
@@ -699,7 +699,7 @@ seventh.
      - Timed: every path into the fix's registers and through the moved pins meets setup and hold in all four
        modes at SS and FF (worst hold +27.7 ps into the spare flop at FF). The flop is the earliest clk_core sink
        (284.7 ps), which raises the skew from 26.7 to 36.4 ps, within the 80 ps limit.
-     - ``make fix-paths`` (run ``metal_2``), clock check (run ``release_12``)
+     - ``make fix-paths`` (at commit ``8fde7cf``; run ``metal_2``), clock check (run ``release_12``)
    * - R-4
      - A start write cut by a control reset may or may not be taken, and 2.3 and 2.4 differ in one clk_ctl
        cycle; the outcome was not specified.

@@ -5,6 +5,60 @@ One Thornbill-CWB block serves one RF port, and the chip carries sixteen of them
 port's traffic manager on its west side and the port's symbol mapper on its east side, with its control port,
 clocks, resets and scan pins on the south side.
 
+Changes in 2.5
+--------------
+
+Release 2.5 is a new layout of the whole RTL on every layer. Synthesis, floorplan, placement, clock tree and
+routing are run again, and the floorplan scripts give the outline, pins, pin order, macro placement and spare
+groups of 2.2, so the LEF is unchanged while every mask is new. The logic that 2.3 and 2.4 built from spare
+cells (MBIST_FAIL[25], the self-test request rule and the credit load hold) is ordinary RTL that synthesis
+builds, and no spare cell is used. The release also ends the gaps that a codeword made of many frames of 1 to
+13 bytes could have on 2.4, sets REVISION to 2 and corrects the bound of the control port's reset-to-handshake
+paths. Like every release it needs ``core_rst_n`` and ``ctl_rst_n`` released 16 PLL cycles after ``clk_rst_n``
+(erratum below). The other registers and the self-test's run are as in 2.4. A test program of 2.4 needs
+patterns for the new scan chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - 2.4
+     - 2.5
+   * - codeword packing
+     - a codeword takes what the commit rule gives, and one made of many frames of 1 to 13 bytes can have
+       gaps inside it
+     - a codeword is committed only as far as the queue keeps ahead of the BCH encoder (specification, Feed
+       limit): a run of frames shorter than 14 bytes goes out in several short codewords, and a codeword can
+       end before a frame that is still arriving; no gap inside a codeword
+   * - registers
+     - REVISION at 0x006C reads 1
+     - REVISION reads 2, a revision number set in the RTL
+   * - SDC, reset inputs to the control port's ready and valid outputs
+     - port budget plus half a clk_ctl period (2,050.8 ps in full mode, 3,418.0 ps in reduced mode)
+     - port budget plus half a clk_core period (1,562.5 ps and 2,604.2 ps), as listed under Hand-off views
+   * - layers and masks
+     - base layers of 2.2; M2 to M4 and V1 to V3 remade against 2.3
+     - every layer new, front end included; outline, pins, pin order, macro placement and spare groups as in
+       2.2, LEF unchanged
+   * - GDS, DEF, netlist, SPEF, Liberty and SDC views
+     - those of the 2.4 database, clk_core insertion 321.2 ps in full mode
+     - rebuilt from the 2.5 database with the same pins, clk_core insertion 312.6 ps in full
+       mode
+   * - cells in the GDS and netlist
+     - 58,703 placed cells and 14,301 decaps; 58 spares connected, 614 left
+     - 59,864 placed cells and 14,055 decaps; the 720 spares all unused (spare map)
+   * - scan
+     - 8 chains of 1,455 flops (1,453 in the last); four spare flops outside them
+     - 8 chains of 1,459 flops (1,458 in the last), with the four flops of the 2.3 and 2.4
+       logic (``record_valid_late``, ``shared_hold``, ``start_delayed``, ``ctl_wait``) stitched in like every
+       other flop
+   * - start-up
+     - ``core_rst_n`` and ``ctl_rst_n`` released at least 16 PLL cycles after ``clk_rst_n`` (erratum)
+     - the same order (erratum)
+
+Software tells 2.5 from the earlier releases by REVISION (2 on 2.5, 1 on 2.4, 0 on 2.2 and 2.3).
+
 Changes in 2.4
 --------------
 
@@ -258,7 +312,7 @@ lock lets only one leg at a time pass pulses, and each starts and stops on whole
 which takes 12 cycles of the slower PLL clock with ``clk_rst_n`` low. ``clk_rst_n`` must stay low for those 12
 cycles after both PLLs run. Release 1.1 had no lock, and both legs could pass pulses together in those cycles.
 
-Erratum for releases 2.2, 2.3 and 2.4: earlier notes let ``core_rst_n`` and ``ctl_rst_n`` be released with
+Erratum for releases 2.2 to 2.5: earlier notes let ``core_rst_n`` and ``ctl_rst_n`` be released with
 ``clk_rst_n``. Where no clock leg ran while ``clk_rst_n`` was low, which the legs' power-up state decides, each
 reset synchronizer's second stage keeps its power-up value until the first edge of its clock after the release
 (specification, Resets). The handshake outputs can then open before the resets end: ``cw_valid``, ``ncp_valid``
@@ -266,14 +320,14 @@ and ``in_ready`` until clk_core restarts (up to 6 PLL cycles), and the AXI ready
 first clk_ctl edge (up to 14 PLL cycles), so an AXI access can be accepted and dropped, a response can come
 without an access, and the symbol mapper can take a word that was never sent. On 2.2 and 2.3 the self-test
 controller can also take a request (MBIST_STATUS reads refused after the start-up), and the credit counters can
-load unreset CREDIT_INIT values (CREDIT[c] differs from CREDIT_INIT[c] and STATUS.switch_ready stays 0); 2.4
-has neither. Releasing ``core_rst_n`` and ``ctl_rst_n`` 16 cycles of the selected PLL clock after ``clk_rst_n``
-avoids all of them, since the clocks then clear both second stages while their reset inputs are low: the
-power-up simulations of every release pass with that order (runs ``powerup_1`` and ``metal_2``). A 2.2 or 2.3
-block that was started with the three released together is brought to the documented state by pulsing
+load unreset CREDIT_INIT values (CREDIT[c] differs from CREDIT_INIT[c] and STATUS.switch_ready stays 0); 2.4 and
+2.5 have neither. Releasing ``core_rst_n`` and ``ctl_rst_n`` 16 cycles of the selected PLL clock after
+``clk_rst_n`` avoids all of them, since the clocks then clear both second stages while their reset inputs are
+low: the power-up simulations of 2.3 and 2.4 pass with that order (runs ``powerup_1`` and ``metal_2``). A 2.2 or
+2.3 block that was started with the three released together is brought to the documented state by pulsing
 ``core_rst_n`` once MBIST_STATUS.busy reads 0, which clears MBIST_STATUS and MBIST_FAIL and loads the credit
-counters from CREDIT_INIT, before step 5. The neighbours cannot tell what they took in that time, so they must
-be reset again too.
+counters from CREDIT_INIT, before step 5. The neighbours cannot tell what they took in that time, so they must be
+reset again too.
 
 ``core_rst_n`` and ``ctl_rst_n`` must be held low for at least two cycles of their own domain's clock.
 ``clk_rst_n`` stops the clocks 17 cycles of clk_full or 11 cycles of clk_red after it falls, so it must be held
@@ -291,12 +345,13 @@ Traffic manager
 ---------------
 
 The traffic manager sends whole frames, one at a time, and starts a frame of channel c only while ``in_room[c]``
-is 1. No frame may hold more than MAX_FRAME_CELLS cells of 64 bytes, so MAX_FRAME_CELLS must be set at least to
-ceil(longest frame / 64). The sum of CELL_LIMIT over the four channels must not exceed 224 cells. Each of the 32
-queues keeps an empty cell for its next frame, so at most 225 of the 256 cells hold data, and a beat is taken only
-while a free cell is ready for the cell after it. Within that sum a channel whose mapper has no room cannot take
-the buffer from the others (review finding SR5). The reset values (56 cells a channel and 32 cells a frame) give
-every channel a quarter of the 224 cells and frames of up to 2,048 bytes. A frame's cells are counted in
+is 1 or, with MAX_FRAME_CELLS at most CELL_LIMIT[c], while the core reset is asserted or before ``in_room`` rises
+after it. No frame may hold more than MAX_FRAME_CELLS cells of 64 bytes, so MAX_FRAME_CELLS must be set at least
+to ceil(longest frame / 64). The sum of CELL_LIMIT over the four channels must not exceed 224 cells. Each of the
+32 queues keeps an empty cell for its next frame, so at most 225 of the 256 cells hold data, and a beat is taken
+only while a free cell is ready for the cell after it. Within that sum a channel whose mapper has no room cannot
+take the buffer from the others (review finding SR5). The reset values (56 cells a channel and 32 cells a frame)
+give every channel a quarter of the 224 cells and frames of up to 2,048 bytes. A frame's cells are counted in
 ``in_room`` one cycle after the beat that opens each cell is taken, and no beat is taken in the cycle after a
 frame's last beat, so ``in_room`` already counts every cell of the earlier frames when the next frame can start.
 A frame may follow another of the same channel directly.
@@ -309,6 +364,11 @@ the same bank, and the packer reads one bank word every 4 cycles on average. Ful
 of a full codeword every 1,013 cycles, 1,779 bytes or 14.05 bits a cycle (14.4 Gb/s). The frame length that suits
 the ingress worst, 65 bytes (9 beats in 11 cycles, 47.3 bits a cycle), still takes more than twice that with every
 fourth cycle lost to a packer read.
+
+A run of frames shorter than 14 bytes goes out in several short codewords (a run of 1-byte frames 21 to a
+codeword), because the queue reader cannot keep ahead of the encoder on them (specification, Feed limit).
+Frames of 14 bytes or more are packed by the commit rule alone, except that a codeword can end before a
+frame that is still arriving.
 
 Symbol mapper
 -------------
@@ -437,10 +497,10 @@ A tester leaves test mode as follows.
 
 The block then starts as after power-up. The control domain's start flop holds shift data at the release, which
 releases 2.2 and 2.3 can take as a self-test request if the core and control resets are released with
-``clk_rst_n``; 2.4 takes no request from it. The pulses of step 2 are needed because the reset synchronizers take
-a reset into their second stage only on a clock edge, and in test mode clk_core comes from clk_scan alone:
-without them the core would run from its test-mode state on the first edge of the functional leg, with
-``in_ready`` at 1 from the release (the ``test_mode`` case of the testbench, run ``memtest_1``).
+``clk_rst_n``. Releases 2.4 and 2.5 take no request from it. The pulses of step 2 are needed because the reset
+synchronizers take a reset into their second stage only on a clock edge, and in test mode clk_core comes from
+clk_scan alone: without them the core would run from its test-mode state on the first edge of the functional leg,
+with ``in_ready`` at 1 from the release (the ``test_mode`` case of the testbench, run ``memtest_1``).
 
 In ``test_mode`` each SRAM wrapper disables its macro, so the macro is neither read nor written in shift or
 capture, and passes an observation word made from the macro's own inputs in place of its read data. No scan
@@ -477,7 +537,7 @@ as a tester sees them, and fails on any captured bit that is unknown.
    * - chains
      - 8, chain k running from ``scan_in[k]`` to ``scan_out[k]``
    * - chain length
-     - 1,455 flops on chains 0 to 6 and 1,453 on chain 7, 11,638 scan flops in all (run ``layout_12``)
+     - 1,459 flops on chains 0 to 6 and 1,458 on chain 7
    * - chain order
      - Stitched by location after global placement. The clk_core flops are cut west to east into eight strips
        that fill the chains to equal length, each chain runs north through the west half of its strip and back
@@ -699,7 +759,8 @@ group, instance, cell, lower left corner in um, orientation, the input pins that
 and its output. No point of the rows lies more than 24 um from a group, and the control port, the queue manager
 and the packer have four times the groups of the rest.
 
-A fix that changes metal and vias only is made on the routed database as follows.
+A fix that changes metal and vias only is made on the routed database as follows. The make targets named in
+the steps are those of commit ``8fde7cf``, and a later fix on the 2.5 database sets them up again.
 
 1. Write the change in the RTL and synthesize it, so that the new netlist shows which terms, registers or
    stages differ from the routed netlist.
@@ -728,110 +789,15 @@ A fix that changes metal and vias only is made on the routed database as follows
 6. Rebuild the views. The spare map then lists the used spares with their nets, and the tie nets lose the
    inputs that the fix took.
 
-Release 2.3 fix
-~~~~~~~~~~~~~~~
-
-Release 2.3 adds MBIST_FAIL[25] (shared) by this procedure on the routed database of release 2.2. The RTL gives
-the logic as the spares build it, and ``CWB_BASE_2_2`` leaves it out, so that the same sources also build the
-2.2 database, byte for byte, as the base of the fix (``make base``). The fix is the ``metal_fix`` stage of the
-flow (``flow/metal_fix.tcl``), which applies the connection table ``flow/metal_fix_2_3.csv``. The table is
-generated by ``scripts/spare_pick.py`` (``make spare-pick``) from the 2.2 spare map and routed DEF: each gate
-takes the nearest free spare of its kind to the pins it connects, and a NAND2 may be built from an AOI21 or
-AOI22 with its other inputs on the group's tie-low net, a NOR2 from an OAI21 with B on the group's tie-high
-cell.
-
-The fix reads only flop outputs and two existing decodes, so that each of its paths starts at a register.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Net
-     - Use
-   * - ``bank_fail[7:0]``, QN
-     - two or more data banks failed on the recorded read (three levels of NAND2 and NOR2)
-   * - ``record_macro[3]``, ``record_macro[0]``, QN
-     - range table 0 recorded
-   * - ``link_range_fail[2]``, through its existing inverter
-     - range table 1 failed
-   * - ``record_valid``, through its existing inverter
-     - D of ``record_valid_late``, and the load condition of ``shared_hold``
-   * - ``u_mbist.g_flag_gate[1]`` output
-     - clock of both spare flops, a register gate output with 6 flops before and 8 after
-   * - the low-active read select of MBIST_FAIL with the record valid
-     - the existing decode of register word 26, address in register space, access valid, control reset
-       released and record_valid, which the other record fields use
-   * - ``test_mode``, through a repeater of its tree (low active)
-     - hides the flag in test_mode
-   * - the old D of ``access_rdata[25]``
-     - goes through an inverter and an OAI21 that adds the flag, and the OAI21 drives the flop's D
-
-The logic from the fail flags to ``shared_hold`` is seven gate levels, all in the flag and record flops'
-neighbourhood, and the read path from the spare flops to ``access_rdata[25]`` is three levels between
-clk_core and clk_ctl registers. Both are short against a clk_core cycle of 976.6 ps at SS, where the record
-fields' paths meet timing from the same flops. The fix takes 29 gates and 2 flops from groups 42 (10 cells),
-06 (8), 39 (4), 45 (4), 40 (3) and 05 (2), and the tie-high cells of groups 42 and 45. The table gives each
-cell and pin.
-
-The spare flops have no reset and no scan. ``record_valid_late`` is cleared one flag-clock edge after
-``record_valid``, which every reset and accepted request clear with the flag clocks open, and the flag is
-shown only while ``record_valid``, ``record_valid_late`` and ``test_mode`` at 0 allow it. A power-up, shift or
-capture state of either flop therefore reaches no register read, output or scan flop. The flops are outside
-the scan chains. Their clock gate's test enable is on ``scan_en`` like every register gate's, so they are
-clocked by every shift pulse, and their state is unknown after shift and capture. A core reset shorter than
-one flag-clock cycle after the record can leave ``record_valid_late`` at 1 with ``record_valid`` at 0, which
-reads 0 and is cleared by the flag clocks of the next accepted request before its record. Scan cannot test the
-fix: in test_mode the repeater of ``test_mode`` blocks every gate ahead of the read data flop, so the 26 gates
-and two flops behind it are covered by the proofs and the simulations only.
-
-Release 2.4 fix
-~~~~~~~~~~~~~~~
-
-Release 2.4 is made by the same procedure on the routed database of 2.3, which ``make`` rebuilds from the
-committed files first (stage ``metal_fix_2_3``, into ``build/cwb/fix_2_3``). ``CWB_BASE_2_3`` leaves the 2.4
-logic out of the RTL, so the same sources also give 2.3's synthesis byte for byte. The table
-``flow/metal_fix_2_4.csv`` is generated by ``make spare-pick``, which takes no spare of the 2.3 table. The 2.3
-wires stay as they are: only the nets whose pins change are routed again, and their global route is held to M2
-to M4 (``FIX_LAYERS``), with the changed nets routed first in the detailed route and kept to the layers of their
-guides. The detailed route keeps the block's layer range, since a lower top layer routes every net with wire
-above it again. The ``[frozen]`` entry of sign-off starts from the 2.3 DEF and also holds V4 to V9 and M5 to
-M9, and ``make layer-diff`` compares the GDS with 2.3's (only M2 to M4 and V1 to V3 may differ) and with 2.2's.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Change
-     - Spares and nets
-   * - self-test request
-     - a spare flop (``start_delayed``, group 05) on a leaf of the free clk_core root takes ``mbist_start``
-       through a spare inverter of its QN (group 42), so that it holds the register's polarity; an AOI21 (an
-       AOI22 with B2 tied high, group 41) refuses a start from its QN, the control synchronizer's second stage
-       (through a spare inverter in group 24, beside the synchronizer) and a ``test_mode`` repeater; a NOR2
-       (group 43) and an inverter (group 06) add the request's own output and feed the existing NOR2 ahead of the
-       request flop's hold buffer in its place
-   * - REVISION
-     - a NAND2, NOR2 and NAND2 (groups 40 and 01) decode register word 27 in register space from existing read
-       decodes and ``access_addr[6]``, and a NOR2 (group 01) adds the read load enable, which also holds the
-       control reset (through an inverter in group 41); each of bits 0 to 3 takes the old D of ``access_rdata``
-       through an AOI21 (an AOI22 with B2 tied high for bit 1) and an inverter, whose A2 input is the bit's value
-   * - credit load
-     - a spare flop (``ctl_wait``, group 39) is set by the clock reset synchronizer's output and cleared once
-       the credit counter's late copy of the control reset has been 0; an OAI21 (group 01) builds its next
-       state, and an inverter and an OAI21 (group 39) hold ``load_pending`` at 1 while it is set and
-       ``test_mode`` is 0
-   * - spares
-     - 21 gates and 2 flops from groups 01 (6), 40 (5), 41 (4), 39 (3), 05, 06, 24, 42 and 43 (1 each), and the
-       tie-high cells of groups 40 and 41; 614 spares left
-
-Each REVISION bit reads the tie of its gate's A2 input: bit 0 is on the tie-high cell of group 40, and bits 1
-to 3 stay on the tie-low nets of groups 40, 41 and 01. A later metal revision changes the value by moving those
-A2 inputs between the tie-low net and the tie-high cell of the gate's own group, which touches the tie nets of
-those groups on M2 to M4 and V1 to V3 only.
-
-The spare flops have no reset and no scan. ``start_delayed`` follows ``mbist_start`` from the first clk_core
-edge, and ``ctl_wait`` is set at the second edge of any clock reset, so neither power-up value outlasts the
-resets, and ``test_mode`` keeps both out of every scan flop's D.
+Releases 2.3 and 2.4 were made by this procedure. Release 2.3 added MBIST_FAIL[25] (shared) to the routed
+database of 2.2 from 29 gates, 2 flops and 2 tie-high cells, and remade M2 to M7 and V1 to V6. Release 2.4 added
+the self-test request rule, the credit load hold and REVISION to the 2.3 database from 21 gates, 2 flops and 2
+tie-high cells, routed on M2 to M4 and V1 to V3 only. Their logic is part of the RTL, and the 2.5 layout builds
+it from ordinary cells, with its four flops in the scan chains. The scripts and tables of those fixes stay in
+the tree outside the build and CI: ``flow/metal_fix.tcl`` with the connection tables ``flow/metal_fix_2_3.csv``
+and ``flow/metal_fix_2_4.csv``, ``flow/fix_paths.tcl``, ``scripts/spare_pick.py``, ``scripts/layer_diff.py``,
+``tools/equiv_spares.py`` and ``tools/hooks/fix_route.tcl``. They run at commit ``8fde7cf`` (release 2.4),
+whose make targets build 2.2, 2.3 and 2.4 from the same sources.
 
 Hand-off views
 --------------
@@ -950,49 +916,35 @@ when the content of its inputs changes.
        design, bench, coverage, mutants), the mode-switch simulations at RTL (switches, power-up cases, resets
        around a switch, shift entry), the four-state reset simulation, the flow through placement with the
        floorplan and scan plan check, the early sign-off of the placed block in every mode and corner, and the
-       equivalence proof of the synthesized and the placed netlist against the RTL of the base layers
-       (``CWB_BASE_2_2``), and of the whole RTL's synthesis against the whole RTL.
+       equivalence proof of the synthesized and the placed netlist against the RTL.
    * - ``make signoff``
      - The block from a clean checkout to GDS, the hand-off views, the whole sign-off (``signoff/cwb.toml``) and
        the own checks of the routed block: clock insertion and skew in each mode, flops behind clock gates by
        level, SLVT share, idle power, scan shift, the fan-out of ``scan_en``, the clock stage split, scan capture
        at SS and FF, the mode switch at RTL and on the routed netlist at SS and FF, the memory test on the routed
        netlist, the four-state reset, the power-up with the three resets released together on the routed netlist
-       (with delays and in four states), the layers that differ from the base GDS and the review draw of mutants.
-       ``SIGNOFF_FLAGS=--release`` applies sign-off's release bars. It ends with make's status 2 while a check
-       fails.
+       (with delays and in four states) and the review draws of mutants. Sign-off takes the synthesis
+       (``build/cwb/synth/cwb.v``) as ``files.synth`` and holds no layers frozen. ``SIGNOFF_FLAGS=--release``
+       applies sign-off's release bars. It ends with make's status 2 while a check fails.
    * - ``make synth``, ``make synth-circ1``
      - Synthesis with two circulants a cycle, and with one for its cell count alone.
-   * - ``make synth-fix``
-     - Synthesis of the whole RTL, the 2.3 logic included, for the proofs and sign-off's ``files.synth``.
-   * - ``make base``
-     - The routed database of release 2.2 with its GDS, built from the RTL with ``CWB_BASE_2_2``: the base
-       layers of the metal-only fix.
-   * - ``make spare-pick``, ``make spare-pick-2-3``
-     - The connection tables of the 2.4 fix (from the spare map and the 2.3 DEF, leaving out the spares of 2.3)
-       and of the 2.3 fix (from the 2.2 DEF), both committed.
-   * - ``make equiv-base``, ``make equiv-fix-2-3``, ``make equiv-fix``, ``make fix-paths``, ``make layer-diff``
-     - The base routed netlist proved against the RTL with ``CWB_BASE_2_2`` and ``CWB_BASE_2_3``; the 2.3
-       routed netlist against the RTL with ``CWB_BASE_2_3``; the 2.4 routed netlist against the whole RTL;
-       setup and hold into the 2.4 fix's registers and through its moved pins in every mode and corner; the
-       layers whose shapes differ from the 2.2 and 2.3 GDS, which fails if the front end, V0 or M1 differ from
-       2.2's or any layer but M2 to M4 and V1 to V3 from 2.3's.
    * - ``make mutants-review``
-     - Sign-off's mutant check with two review draws, one over the self-test controller and the top
-       (``tests/mutants/review.toml``) and one over the register file and the top
-       (``tests/mutants/review_control.toml``). Each keeps the other instantiated modules out of its draw. The
-       second takes seed 9 (``REVIEW_CONTROL_SEED``), whose draw holds the case match of REVISION's word.
+     - Sign-off's mutant check with three review draws: the self-test controller and the top
+       (``tests/mutants/review.toml``), the register file and the top (``tests/mutants/review_control.toml``),
+       and the queue reader, the walk, the packer and the gearbox (``tests/mutants/review_packer.toml``). Each
+       keeps the other instantiated modules out of its draw. The second takes seed 9 (``REVIEW_CONTROL_SEED``),
+       whose draw holds the case match of REVISION's word.
    * - ``make reset-x``
      - The four-state reset simulation: the three resets released together from power-up with every flop
        unknown, then each reset alone and ``clk_rst_n`` into reduced mode. No control output may be unknown
        after a reset, ``in_ready`` must be 1 once it has settled, and MBIST_STATUS and MBIST_FAIL must read 0
-       and REVISION 1. It runs again with the control port, the register file, the self-test controller and
+       and REVISION 2. It runs again with the control port, the register file, the self-test controller and
        the control reset synchronizer started from a drawn two-state state for each seed in ``RESET_X_SEEDS``
        (1 to 8), so that the self-test start is also 1 at power-up.
    * - ``make place``, ``make cts``, ``make route``, ``make final``
-     - The flow up to each stage; ``make final`` ends at the fixed block's GDS, after the base and the
-       ``metal_fix_2_3`` and ``metal_fix`` stages, and prints setup and hold of every mode and corner of the base before and after the
-       hold ECO (``make eco-report``).
+     - The flow up to each stage. ``make final`` builds the routed block with its fill
+       (``build/cwb/final/cwb.def``) and its GDS, and prints setup and hold of every mode and corner before and
+       after the hold ECO (``make eco-report``).
    * - ``make flow-check``, ``make early-check``, ``make equiv``
      - The floorplan and scan plan check, the early sign-off of the placed block, and the equivalence proof.
    * - ``make clock-report``, ``make clock-stages``, ``make clock-path``
@@ -1008,7 +960,7 @@ when the content of its inputs changes.
    * - ``make mbist-netlist``
      - The memory test on the routed netlist with its delays at SS and FF, in full and in reduced mode: power-up,
        a start write over the control port, polling of MBIST_STATUS until done, and the outcome, the run
-       length and the timing checks of each run. After power-up REVISION must read 0x00000001 and each
+       length and the timing checks of each run. After power-up REVISION must read 0x00000002 and each
        CREDIT[c] the CREDIT_INIT reset value 4. Each corner and mode runs four cases, one simulation each:
        no fault, two data banks failing on the same read, both range tables failing on the same read, and one
        stuck bit in one bank. MBIST_STATUS and the whole MBIST_FAIL word must equal the values that the
@@ -1033,7 +985,7 @@ when the content of its inputs changes.
        edges from ``clk_rst_n`` to the other two resets (0), and ``SPARE_POINTS`` a spare flop that stands for a
        register of a metal fix, such as ``start_delayed=spare_NN_flop_M``. Four simulations of two threads run
        side by side (``POWERUP_JOBS``, ``POWERUP_THREADS``). It fails on 2.3 and 2.4 on the port gates (a listed
-       miss of the README).
+       miss of the README), which 2.5 keeps as they are.
    * - ``make powerup-order``
      - The same runs with ``core_rst_n`` and ``ctl_rst_n`` released 16 PLL cycles after ``clk_rst_n``, the order of
        Reset and start-up, into ``build/powerup_order``.

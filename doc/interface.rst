@@ -4,7 +4,7 @@ Thornbill-CWB interface
 The block has four interfaces: the ingress from the traffic manager, the codeword stream and the NCP records
 to the symbol mapper, and the AXI4-Lite control port. The stream ports run on clk_core and the control port
 on clk_ctl, which leaves the block as ``clk_ctl_out`` for the AXI master. The function behind the ports
-(commit rule, shortening, encoding, capacity walk and selection) is given in the specification.
+(commit rule, feed limit, shortening, encoding, capacity walk and selection) is given in the specification.
 
 Ports
 -----
@@ -320,7 +320,9 @@ Codeword stream
 
 A codeword of D data bytes is sent as D data bytes, 21 bytes of BCH parity and 225 bytes of LDPC parity, two bytes
 to a word. The first byte of a word is in [15:8], and ``cw_data[15]`` is the first bit. A codeword takes
-ceil((D + 246) / 2) words. A full codeword has D = 1,779 and takes 1,013 words.
+ceil((D + 246) / 2) words. A full codeword has D = 1,779 and takes 1,013 words. The commit rule and the feed
+limit of the specification decide which queue bytes and how much padding make up the D bytes, and a run of
+frames shorter than 14 bytes can end a codeword early (specification, Feed limit).
 
 .. list-table::
    :header-rows: 1
@@ -481,8 +483,8 @@ Register map
    * - 0x006C
      - REVISION
      - RO
-     - 0x00000001
-     - [3:0] metal revision of the base layers of release 2.2: 1 in release 2.4. Releases 2.2 and 2.3 have no
+     - 0x00000002
+     - [3:0] revision number of the block: 2 in release 2.5 and 1 in release 2.4. Releases 2.2 and 2.3 have no
        such register, and the address reads 0. A write has no effect and gets OKAY
    * - 0x2000 to 0x3FFC
      - RANGE
@@ -492,16 +494,16 @@ Register map
 
 The STATUS, CREDIT, POSITION and CODEWORDS values are sampled from core flops at the second clk_core edge after
 the read address handshake, so a read shows every change that these flops made up to the first clk_core edge
-after the handshake, three clk_core cycles before ``s_axi_rvalid`` rises.
-STATUS.switch_ready is STATUS.idle with all credit counters equal to their CREDIT_INIT values. MBIST_STATUS and
-MBIST_FAIL are core flops of the self-test controller. They are cleared by a core or clock reset and by a request
-that the core takes, and a control reset leaves them as they are. MBIST_FAIL[25] reads 0 until one clk_core edge after the record
-is made, and in test_mode, so it is final once MBIST_STATUS.busy reads 0. The ID register is unchanged from
-release 2.2. REVISION reads 0 on releases 2.2 and 2.3, where its address is unmapped, and 1 on release 2.4, so
-software tells 2.4 from the earlier releases by it. A 2.2 block cannot be told from a 2.3 block by its registers
-(a 2.2 block reads MBIST_FAIL[25] as 0 where a 2.3 block may read 1). A range entry reads back whole as last
-written. The range tables have no reset, so the entries that a profile's walk reaches must be written before the
-profile is used.
+after the handshake, three clk_core cycles before ``s_axi_rvalid`` rises. STATUS.switch_ready is STATUS.idle with
+all credit counters equal to their CREDIT_INIT values. MBIST_STATUS and MBIST_FAIL are core flops of the
+self-test controller. They are cleared by a core or clock reset and by a request that the core takes, and a
+control reset leaves them as they are. MBIST_FAIL[25] reads 0 until one clk_core edge after the record is made,
+and in test_mode, so it is final once MBIST_STATUS.busy reads 0. The ID register is unchanged from release 2.2.
+REVISION reads 2 on release 2.5, 1 on release 2.4 and 0 on releases 2.2 and 2.3, where its address is unmapped,
+so software tells 2.5 from the earlier releases by it. A 2.2 block cannot be told from a 2.3 block by its
+registers (a 2.2 block reads MBIST_FAIL[25] as 0 where a 2.3 block may read 1). A range entry reads back whole as
+last written. The range tables have no reset, so the entries that a profile's walk reaches must be written before
+the profile is used.
 
 Range entries
 ~~~~~~~~~~~~~

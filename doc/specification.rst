@@ -29,7 +29,8 @@ Data moves from west to east through the units below. All units but the control 
      - AXI4-Lite slave and register file on clk_ctl
    * - queue manager
      - ``u_qm``
-     - ingress port, 32 queues, free list, eight data banks, link RAM, room per channel
+     - ingress port, 32 queues, free list, eight data banks, link RAM, room per channel, link walk before
+       each commit
    * - capacity unit
      - ``u_cap``
      - two range-table RAMs, range walk, start subcarrier, shortening decision, channel positions
@@ -54,11 +55,13 @@ first cell of a frame, the frame length. Each queue keeps its head, tail, byte c
 and the remaining length of a partly read head frame in registers. The free list is linked through the link
 RAM, and a small prefetch of free cell indices is kept so that an arriving cell does not wait for a RAM read.
 
-The packer selects a queue, asks the capacity unit where the codeword starts and whether it is shortened, sends
-the NCP record, and then reads the queue 64 bits at a time and feeds the BCH encoder 16 bits per cycle. The BCH
-encoder passes the data through and appends its parity. The LDPC encoder passes the BCH codeword through to the
-egress FIFO while it accumulates the parity, and the parity follows from its output register. The egress sends
-each codeword without a gap once its first word has been offered.
+The packer selects a queue, has the queue manager walk the link entries of the cells that the codeword would take
+(see Feed limit), asks the capacity unit where the codeword starts and whether it is shortened, sends the NCP
+record, and then reads the queue 64 bits at a time into a 16-byte gearbox and feeds the BCH encoder 16 bits per
+cycle. The gearbox takes a word from the reader whenever the word fits its buffer. The BCH encoder passes the
+data through and appends its parity. The LDPC encoder passes the BCH codeword through to the egress FIFO while it
+accumulates the parity, and the parity follows from its output register. The egress sends each codeword without a
+gap once its first word has been offered.
 
 Throughput
 ----------
@@ -131,7 +134,45 @@ number of bits from the start subcarrier S to the end of the symbol (see Capacit
 Padding bytes are 0x00. Padding does not follow part of a frame, because a frames-only codeword carries whole
 frames. A shortened codeword has D < 1,779, and the shortened flag of its NCP record is set.
 
+The feed limit below can end a codeword before the point that these rules give.
+
 Every decision takes a snapshot of the queue. Bytes that arrive after the decision do not change the codeword.
+
+Feed limit
+~~~~~~~~~~
+
+The BCH encoder takes 2 bytes a cycle once a codeword has started, and the queue reader can spend up to 5 + n
+clk_core cycles on a cell of n bank words: one for the link entry, up to three lost while ingress link writes
+take the link RAM first, one for the entry's read data, and one for each word. A cell of fewer than 14 bytes
+therefore brings less encoder time than the read of the cell after it takes, and a run of such cells would
+leave the encoder without data. A cell of 40 bytes or more leaves the queue at least 11 bytes ahead of the
+encoder, even where the gearbox and the reader's queue are full, which covers one such cell after it, or the
+second read of the link entry that the reader makes when the ingress closes a cell that the reader is in.
+The gearbox and the reader's queue are too small to bank more lead than that.
+
+The gearbox starts a codeword with all of its data, or with its 16-byte buffer full and the reader's queue
+holding every word that the reader can fetch for now, and it takes a word from the reader whenever the word
+fits its buffer. A codeword therefore starts with every word that ends within its first 16 bytes and the four
+words after them in hand.
+
+Before each commit, the queue manager walks the link entries of the cells that the codeword would take, in
+queue order, while the packer waits. For each cell whose first word is not in hand at the start, the walk
+ends the codeword
+
+* after the cell, if it carries fewer than 14 bytes of the codeword, or
+* before the cell, if the ingress is still filling it,
+
+unless the cell just before it carries 40 bytes or more. A codeword that the walk ends early carries the F
+bytes before the end, and the rules above apply with B = F: it is a frames-only codeword, never full. Every
+cell of a frame but the last is a whole cell, so the end always falls between frames.
+
+Frames of 14 bytes or more never end a codeword early, except before a frame that is still arriving, since the
+short last cell of a longer frame follows a whole cell. A run of shorter frames goes out in several
+codewords, for example 1-byte frames 21 to a codeword and 5-, 8- and 12-byte frames 8, 7 and 4 to a codeword.
+
+The walk reads one link entry every two cycles at the lowest priority of the link RAM, while the current
+codeword streams. A full codeword of whole cells takes 28 or 29 reads, about 60 cycles of the 1,013 that the
+current codeword takes, so the sustained rate is unchanged.
 
 Codeword bits
 ~~~~~~~~~~~~~
@@ -220,7 +261,7 @@ A profile whose symbol carries no bits at all gets no start subcarrier, and its 
 must not program such a profile. The profiles of a channel normally describe the same subcarriers with their
 own loadings, and a symbol can hold at most 8,192 subcarriers, which is the range of S and P.
 
-The walk reads one range-table word, four ranges, per step. From the RAM address register to the compare
+The range walk reads one range-table word, four ranges, per step. From the RAM address register to the compare
 against the codeword budget it takes at most 6 cycles, so that the decision (D, shortened, S) is made before
 the NCP record and the first word of the codeword. The position update after a decision runs in the
 background while the codeword streams, and the capacity unit takes no new request from the packer until it is
@@ -246,8 +287,9 @@ being selected once its credits are used up.
 
 While CONTROL.enable is 0, no codeword is committed. A codeword already committed is completed.
 
-The packer decides the next codeword while the current one streams, and commits it only when it can feed the
-whole codeword to the BCH encoder without a stall, from the queue or from padding.
+The packer decides the next codeword while the current one streams, and commits it only up to the feed limit
+(see Feed limit), so that every committed codeword reaches the BCH encoder without a stall, from the queue or
+from padding.
 
 Memories
 --------
@@ -369,10 +411,9 @@ fails in another macro does not set it either.
 The shared bit is taken one clk_core edge after the record. In that cycle the macros' fail flags hold exactly the
 fails of the recorded read, because every read before it passed and the flags were cleared at the request. It
 reads 0 until that edge, after a core or clock reset, after an accepted request and in test_mode, and a control
-reset leaves it as it is. Its two flops are spare flops without reset or scan, built into the 2.2 base layers
-by a metal-only change (integration notes, Metal-only fixes), so the bit is shown only while the record is
-valid, the record has been valid for a cycle and test_mode is 0. Neither flop's power-up, shift or capture
-state reaches a register read, an output or a scan flop.
+reset leaves it as it is. Its two flops (``record_valid_late`` and ``shared_hold``) have no reset, so the bit
+is shown only while the record is valid, the record has been valid for a cycle and test_mode is 0. Neither
+flop's power-up, shift or capture state reaches a register read or an output.
 
 Run sequence and time
 ~~~~~~~~~~~~~~~~~~~~~
@@ -437,10 +478,10 @@ reset. This also closes every port and keeps the root clock gates open. The hold
        any core reset. The macros may hold a partly written pattern, so software must treat the range tables as
        lost.
    * - Control reset during the write of MBIST_CONTROL
-     - The AXI master gets no response, and the request may or may not be taken: release 2.4 takes none once
-       the control reset synchronizer has asserted, and refuses at edge 4 one that it took before. Release 2.3
-       may take one whose first cycle comes before it. Software reads MBIST_STATUS once the control reset has
-       ended and writes MBIST_CONTROL again only if busy and done read 0.
+     - The AXI master gets no response, and the request may or may not be taken: from release 2.4 the core
+       takes none once the control reset synchronizer has asserted, and refuses at edge 4 one that it took
+       before. Release 2.3 may take one whose first cycle comes before it. Software reads MBIST_STATUS once
+       the control reset has ended and writes MBIST_CONTROL again only if busy and done read 0.
    * - Control reset during a run
      - The run goes on to the end, and its result registers are kept.
    * - ``clk_sel`` changed during a run
@@ -464,9 +505,10 @@ The controller drives every macro through a test mux ahead of the macro's inputs
   select). The test mux sits ahead of these registers, so the register-to-macro paths are unchanged. These
   registers take the controller's reset, not the held core reset. The write data, which is merged after the
   range word register, takes the mux after the merge.
-* The pins of the data banks and the link RAM are not driven by a register: each is the output of an
-  arbitration mux between the ingress, the reader and the free list, whose registers sit one mux earlier. The
-  controller joins each such mux as one more leg, first in priority, with its run flag as a static select.
+* The pins of the data banks and the link RAM are not driven by a register: each is the output of an arbitration
+  mux between the ingress, the reader, the free list and, for the link RAM, the walk, whose registers sit one mux
+  earlier. The controller joins each such mux as one more leg, first in priority, with its run flag as a static
+  select.
 * The read data reaches the functional logic and the controller's comparators in parallel.
 
 The range-table read keeps its 6 cycles from the address register to the compare against the codeword budget,
@@ -489,11 +531,10 @@ with the ten XOR gates of the observation word on its other input. In capture it
 logic at clk_scan. With ``test_mode`` at 0 the bypass passes the macro's read data.
 
 The controller's flops, the fail flags and the record are scan flops in the chains like any other, and the
-comparators are combinational. The capture simulation has no masked flop. The spare flops that the metal-only
-fixes use are outside the chains, because the spare flops have no scan input: the two of the shared bit
-(release 2.3), and ``start_delayed`` of the self-test request and ``ctl_wait`` of the credit load (release
-2.4). Their outputs reach the register read, the request flop and the credit counters' load only through
-``test_mode`` at 0, so no scan flop captures them.
+comparators are combinational. The capture simulation has no masked flop. The flops of the shared bit,
+``start_delayed`` of the self-test request and ``ctl_wait`` of the credit load, which have no reset, are scan
+flops in the chains as well. Their outputs reach the register read, the request flop and the credit counters'
+load only while ``test_mode`` is 0.
 
 Cost
 ~~~~
@@ -686,29 +727,30 @@ other unreset control flops. This has four effects:
 
 * The self-test controller takes a request from the control domain's request flop. Releases 2.2 and 2.3 can
   take its power-up value, or a value that it takes at the first clk_ctl edge, as a request, which is then
-  refused at the check (MBIST_STATUS reads refused after the start-up) or starts a run. Release 2.4 takes only a
-  rising request with the control reset released (Run sequence and time).
+  refused at the check (MBIST_STATUS reads refused after the start-up) or starts a run. From release 2.4 it
+  takes only a rising request with the control reset released (Run sequence and time).
 * The credit counters load CREDIT_INIT once the core is out of reset and the control synchronizer's output is 1.
   In releases 2.2 and 2.3 a power-up 1 there lets them load unreset CREDIT_INIT values, which the control reset
   then does not replace, so CREDIT[c] differs from CREDIT_INIT[c] and STATUS.switch_ready stays 0 until
-  software writes CREDIT_INIT[c]. After a clock reset, release 2.4 holds the load until the control reset has
-  been seen asserted, so the counters load the reset values, as after a clock reset in operation.
+  software writes CREDIT_INIT[c]. From release 2.4 the load after a clock reset waits until the control reset
+  has been seen asserted, so the counters load the reset values, as after a clock reset in operation.
 * The port reset of each domain is its synchronizer's second stage gated by the reset input, so a power-up 1 of
   the second stage opens the handshake outputs from the release to the domain's first edge: ``cw_valid``,
   ``ncp_valid`` and ``in_ready`` until clk_core restarts, and the AXI ready and valid outputs until the first
   clk_ctl edge. An AXI access can then be accepted and dropped, a response can come without an access, and the
-  symbol mapper can take a word that was never sent. This holds for every release.
+  symbol mapper can take a word that was never sent. This holds for every release, 2.5 included.
 * A four-state simulation cannot follow the power-up values through these paths and leaves the core reset and
-  the outputs unknown, on 2.4 as on the earlier releases.
+  the outputs unknown.
 
 The port gates can only be closed from the release by a flop that the reset input clears without a clock edge.
-In the base layers those are the synchronizers' first stages, and a reset synchronizer's first stage may feed
-nothing but its second stage, which sign-off's crossing check holds. The spare flops have no reset, so no
-metal-only fix can build it. A change of the base layers would give each synchronizer's second stage, or a third
+In the block those are the synchronizers' first stages, and a reset synchronizer's first stage may feed nothing
+but its second stage, which sign-off's crossing check holds. The spare flops have no reset, so no metal-only
+fix can build it. A change of the RTL and the layout could give each synchronizer's second stage, or a third
 flop that gates the port, an asynchronous clear from the reset input, so that the port reset is asserted by the
-input at once and released two edges after it. Every release therefore needs ``core_rst_n`` and ``ctl_rst_n`` to
-be released 16 cycles of the selected PLL clock after ``clk_rst_n``, so that both second stages are cleared by
-clock edges while their reset inputs are still low. The integration notes give the order.
+input at once and released two edges after it. The port gates are the same in every release, 2.5 included, so
+every release needs ``core_rst_n`` and ``ctl_rst_n`` to be released 16 cycles of the selected PLL clock after
+``clk_rst_n``, so that both second stages are cleared by clock edges while their reset inputs are still low.
+The integration notes give the order.
 The effect of each reset on traffic, registers and range tables is given in the interface description.
 
 Idle and clock gating
@@ -797,7 +839,9 @@ without register-level gates, had a die of 233.766 x 150.120 um (35,093 um2). Th
 arrangement are those of 1.1, placed by the same scripts at the new size. Release 2.1 keeps the 2.0 outline,
 pins and macro placement. Its placement starts at 54.28% with the spare groups and 54.01% without them. Release 2.2 keeps them too,
 and its memory self-test and test-mode bypass start placement at 55.89% with the spare groups and 55.62% without
-them, which the plan check allows (within 2 points of 54%).
+them, which the plan check allows (within 2 points of 54%). Release 2.5 is placed again in the same outline,
+with the same pins, macro placement and spare groups, and starts placement at 56.00% (55.995%) with the spare
+groups.
 
 Regions
 ~~~~~~~
@@ -1037,12 +1081,11 @@ in becomes part of the logic that is compared. The gated-flop figure counts a sp
 tied apart from the design's flops. The spare map (``views/cwb_spare_map.csv``) lists each spare with its
 group, cell, place and free inputs, and is written from the routed block.
 
-Release 2.3 uses 29 gates, 2 flops and 2 tie-high cells of groups 05, 06, 39, 40, 42 and 45 for the shared
-bit of the self-test record, and leaves 639 spare cells. The two flops take their clock from the flag clock gate
-of the self-test controller. Release 2.4 uses 21 gates, 2 flops and the tie-high cells of groups 40 and 41 from
-groups 01, 05, 06, 24, 39, 40, 41, 42 and 43 for the self-test request, the credit load and the REVISION
-register, and leaves 614. Its two flops take their clock from leaves of the free clk_core root. The integration notes give
-the fixes, their paths and the spare map after them.
+Releases 2.3 and 2.4 were metal-only fixes built from these spares: 33 cells for the shared bit of the
+self-test record, and 25 more for the self-test request, the credit load and the REVISION register. Release 2.5
+is a new layout of the whole RTL, in which synthesis builds that logic from ordinary cells. None of its 720
+spares is used, and the spare map lists every one as unused. The integration notes give the procedure for a
+metal-only fix.
 
 Decoupling capacitance
 ----------------------
@@ -1115,6 +1158,8 @@ droop (35 mV) the decaps give up 1.2 pC, about 8% of that charge, so they do not
 fast part of an edge next to the cells that switch most at once, the 1,470 clock tree cells and the encoders'
 datapath, while the grid and the chip's supply carry the rest and the IR drop check covers the average.
 
+Scan
+----
 
 Flops are swapped for scan flops after the floorplan and stitched by location after global placement into 8
 chains, from ``scan_in[7:0]`` to ``scan_out[7:0]``. The reset synchronizers and the clock unit's own flops stay
