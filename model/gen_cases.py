@@ -19,7 +19,7 @@ Cases:
                   codewords stream; back-to-back single-beat frames to three channels held without credit
                   while one-byte frames stream on the fourth; and a core reset while a queue's head lies
                   inside a frame
-  long_frames     a 17,000-byte frame (longer than the buffer, CELL_LIMIT raised) and a 4,000-byte frame
+  long_frames     a 17,000-byte frame (CELL_LIMIT raised, read while it arrives) and a 4,000-byte frame
   open_frame      open frames with no end for a while (one shorter and one longer than a codeword), then their ends,
                   and a frame that goes on while the queue reader is in its open cell
   ncp_pointers    first-frame pointers of codewords that start inside frames, in full and frames-only codewords
