@@ -29,7 +29,7 @@ reset inputs to the control port's outputs, keep +280 ps after placement; ``in_r
 =============================  ===============  ===============
 figure                         2.4 (metal_2)    2.5 (layout_13)
 =============================  ===============  ===============
-synthesized cells              53,500           53,798
+synthesized cells              53,500           53,787
 synthesized area, macros in    n/a              16,823.8 um2
 start utilization              55.89% (2.2)     55.995%
 scan flops in the chains       11,638           11,671

@@ -81,4 +81,9 @@ metal_2     metal-only fix, 2.4    +57.6  0      +12.0  n/r       0      9,489  
 bist_3      netlist checks, 2.4    n/a    n/a    n/a    n/a       n/a    n/a         bist_3.rst
 ci_29       make ci, clean clone   n/a    n/a    n/a    n/a       n/a    n/a         release_12.rst
 release_12  clean clone, release   +57.6  0      +12.0  n/r       0      9,489       release_12.rst
+feed_1      bench, feed limit      n/a    n/a    n/a    n/a       n/a    n/a         feed_1.rst
+layout_13   GDS, 2.5               +35.7  0      +12.0  n/r       0      9,596       layout_13.rst
+sign_11     sign-off, FAIL         +35.9  0      +12.0  n/r       0      9,596       layout_13.rst
+ci_30       make ci, clean clone   n/a    n/a    n/a    n/a       n/a    n/a         release_13.rst
+release_13  clean clone, release   +35.9  0      +12.0  n/r       0      9,596       release_13.rst
 ==========  =====================  =====  =====  =====  ========  =====  ==========  ================
