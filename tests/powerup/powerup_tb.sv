@@ -50,7 +50,7 @@ module powerup_tb;
   // is written once the netlist has settled, and the PLL clocks start well after it.
   localparam realtime START_TIME = 600.0;
   localparam realtime LATCH_RISE = 700.0;
-  localparam realtime RESET_FALL = 500.0;
+  localparam realtime RESET_FALL = 800.0;
   localparam realtime PLL_START = 1200.0;
   localparam int LOCK_CYCLES = 20;
 
@@ -526,7 +526,13 @@ module powerup_tb;
 `endif
 
     // The resets fall only once the start state is set, because a flop whose clear is already held keeps
-    // a deposited one, which the clear of silicon would not let it hold.
+    // a deposited one, which the clear of silicon would not let it hold. A negative delay would wait for
+    // ever instead, so the order is checked.
+    if (RESET_FALL <= $realtime) begin
+      check(1'b0, $sformatf("resets fall at %0.1f ps, not after the start state at %0.1f ps", RESET_FALL,
+                            $realtime));
+      finish_run();
+    end
     #(RESET_FALL - $realtime);
     clk_rst_n = 1'b0;
     core_rst_n = 1'b0;
