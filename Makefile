@@ -12,7 +12,7 @@ CONFIG := signoff/cwb.toml
 JOBS ?= 8
 
 .PHONY: cases model-check bench function ci ci-layout early-check signoff own-checks mode-switch mode-switch-netlist reset-x \
-  bench-x views mbist-netlist powerup-netlist powerup-order powerup-x
+  bench-x views mbist-netlist powerup-netlist powerup-order powerup-x feed-rate
 
 # reference model and cases
 cases:
@@ -87,6 +87,13 @@ BENCH_CASE ?= reset_core
 
 bench-x:
 	bash tests/bench_x/run.sh $(BENCH_CASE)
+
+# The interval between the starts of consecutive full codewords at the egress, at most 1,013 clk_core cycles
+# (FEED_RATE_BOUND), on two cases written from the model into the build folder: one queue of 18-byte frames
+# loaded while disabled, and long frames whose walk meets single-beat frames to channels without credit.
+# RTL_DIR names the rtl folder of another checkout, and FEED_RATE_CASES a subset of backlog and starve.
+feed-rate:
+	bash tests/feed_rate/run.sh
 
 # constraints and taps of the placed block in every mode and corner
 early-check: $(BUILD)/repair.def
