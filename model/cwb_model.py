@@ -1222,6 +1222,13 @@ def check_feed():
     assert queue_of([60] * 29 + [50], open_last=True).feed_bytes(FULL_BYTES) == FULL_BYTES
     assert queue_of([20] * 87 + [50], open_last=True).feed_bytes(FULL_BYTES) == 1740
 
+    # a long frame ending 22 and 42 bytes into its last cell, then four beats of a frame still arriving
+    assert queue_of([1750, 32], open_last=True).feed_bytes(FULL_BYTES) == 1750
+    assert queue_of([1770, 32], open_last=True).feed_bytes(FULL_BYTES) == FULL_BYTES
+
+    # five-byte frames ahead of a long frame, cut after eight frames while the queue holds a full codeword
+    assert feeds(queue_of([5] * 40 + [1750])) == [40] * 5 + [1750]
+
     # the cut codewords through the model, on a symbol that holds a full codeword
     model = CwbModel()
     model.write(RANGE_BASE, range_entry(3000, 12, last=True))

@@ -17,8 +17,10 @@ Cases:
                   that starts inside a cell; frames drawn from sizes at the limits of the walk; one-byte and
                   64-byte frames four at a time; single-beat frames on another channel while the cut
                   codewords stream; back-to-back single-beat frames to three channels held without credit
-                  while one-byte frames stream on the fourth; and a core reset while a queue's head lies
-                  inside a frame
+                  while one-byte frames stream on the fourth; a core reset while a queue's head lies
+                  inside a frame; full codewords that reach the first cell of a frame still arriving, behind
+                  last cells of 22 and 42 bytes, with the rest of that frame held past the walk; and five-byte
+                  frames ahead of a long frame, cut after eight frames while the queue holds a full codeword
   long_frames     a 17,000-byte frame (CELL_LIMIT raised, read while it arrives) and a 4,000-byte frame
   open_frame      open frames with no end for a while (one shorter and one longer than a codeword), then their ends,
                   and a frame that goes on while the queue reader is in its open cell
@@ -1039,6 +1041,42 @@ def case_short_frames():
     case.enable(False)
     case.set_credit(2, 4)
     case.read(codewords(2))
+
+    # Full codewords whose range reaches the first cell of a frame still arriving. The frame's first four
+    # beats come before the decision and the rest well after the walk, so the walk always finds that cell
+    # open. A last cell of 22 bytes before it ends the codeword there, one of 42 bytes does not. The last
+    # round holds the rest past the end of the full codeword, whose last bytes then come from the open cell.
+    case.write(cell_limit(3), 110)
+    for size, hold, expected in ((1750, 400, [1750, 500]), (1770, 400, [None, 491]), (1770, 1600, [None, 491])):
+        later = case.payload(500)
+        open_first = len(model.decisions)
+        case.frames(3, 1, [size])
+        case.frame(3, 1, later[:32], end=False)
+        if model.queues[3 * PROFILES + 1].total_bytes() < FULL_BYTES:
+            raise ValueError("short_frames: the queue holds less than a full codeword before the open cell")
+        case.enable()
+        case.wait(hold)
+        case.frame(3, 1, later[32:], begin=False)
+        case.settle()
+        case.enable(False)
+        case.read(codewords(3))
+        fed = [d.cbytes for d in model.decisions[open_first:]]
+        if fed != expected:
+            raise ValueError(f"short_frames: a {size}-byte frame before an open cell goes as {fed}")
+
+    # Five-byte frames ahead of a long frame, so that the queue holds a full codeword at each of the first
+    # five decisions and every one of them is cut after eight frames
+    full_first = len(model.decisions)
+    case.frames(3, 1, [5] * 40 + [1750])
+    case.enable()
+    case.settle()
+    case.enable(False)
+    case.write(cell_limit(3), 56)
+    case.read(codewords(3))
+    case.read(position(3), 0x1FFF)
+    made = model.decisions[full_first:]
+    if [d.cbytes for d in made] != [40] * 5 + [1750] or any(d.kind == "full" for d in made):
+        raise ValueError("short_frames: the five-byte frames ahead of a long frame are not cut to 40 bytes")
 
     # the reported input in reduced mode, then in full mode with cw_ready stalls
     case.switch(1, offer=False)
