@@ -734,3 +734,87 @@ seventh.
        the base layers is described in the specification.
      - ``make powerup-netlist`` and ``make powerup-x`` (listed misses), ``make powerup-order`` (runs
        ``powerup_1``, ``metal_2``)
+
+Review of the feed limit
+------------------------
+
+The feed limit of release 2.5 (the link walk of the queue manager, the packer's MEASURE state, and the
+gearbox's start and take rules) was reviewed after the release had been landed, against the requirements, the
+specification's Commit rule and Feed limit, the interface document and the integration notes. The review
+recomputed the budgets of the Feed limit section from the RTL and worked cases through the RTL and the reference
+model by simulation: the plan's worst case of three lost cycles on every link entry, runs of cells at each
+threshold of the rule, codewords that start inside a frame, random traffic with every byte checked, bursts of
+single-beat frames to channels without credit, core, clock and control resets, enable and credit writes and
+self-test requests landing in walks, reduced mode and ``cw_ready`` stalls (run ``feed_2``). The stall budget
+held in every case, the RTL and the model cut every codeword at the same byte, the wait in MEASURE is bounded,
+and no reset or request left the walk or the packer in a wrong state. The worst setup paths of the layout run from
+the packer's queue select into the walk's counts, and that select is written in EVAL, three edges before the
+walk first uses it, so they have two cycles to spare. Six findings were made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - W-1
+     - A queue is not decided while the reader reads it, so the walk of the next codeword of the same queue
+       starts only when the reader has fetched the current codeword's last word, and about 110 cycles then hold a
+       walk of about 55 reads. Full codewords of 18-byte frames from one queue come 1,105 cycles apart, and a
+       burst of single-beat frames to channels without credit, whose link writes and the free list's refill
+       reads take every cycle of the link RAM, stretched one interval to 1,170 cycles (1,176 at another start). The requirements give one full
+       codeword per 1,013 cycles, and the plan said that the rate was unchanged. The needed rates still hold
+       (14.1 Gb/s at 1,176 cycles).
+     - high
+     - Not fixed in 2.5. The fix is a change of the RTL and a new layout: the walk of the next codeword of the
+       same queue continues from the end of the current walk while the codeword streams, with the bytes
+       committed but not yet read counted in the queue's snapshot, or the walk gets a link RAM cycle that the
+       refill reads cannot take. Area must be found for it first (W-6). The specification (Throughput, Feed
+       limit) and the integration notes give the intervals, and the README lists the miss.
+     - ``make feed-rate`` (own check, listed miss; run ``feed_2``)
+   * - W-2
+     - The walk sees whether a cell is still being filled when it reads the cell's link entry, up to about 60
+       cycles after the decision. A 1,750-byte frame and four beats of the next frame gave the same snapshot in
+       every run, yet a full codeword when the next four beats came 50 cycles after the credit and a shortened
+       1,750-byte codeword when they came 60 cycles after it. The Commit rule and the interface said that bytes
+       arriving after the decision do not change the codeword.
+     - medium
+     - The Commit rule and the interface's table of concurrent requests state that such a codeword ends before
+       the frame or stays full, depending on whether its first cell is closed when the walk reads it.
+     - case ``short_frames`` (the cell held open past the walk, behind last cells of 22 and 42 bytes); the
+       timing-dependent outcome only in run ``feed_2``
+   * - W-3
+     - No case of the testbench cut a full codeword or cut before a cell still being filled: all 70 cuts of the
+       bench were of frames-only codewords in ``short_frames``. A packer mutant that leaves ``full`` set after a
+       cut passed every run of the bench.
+     - medium
+     - Three rounds in ``short_frames``: a full codeword that reaches a cell held open, behind a last cell of 22
+       bytes (cut) and of 42 bytes (not cut, and read on into the open cell), and five-byte frames ahead of a
+       long frame with a full codeword queued.
+     - case ``short_frames``; the packer mutant and a walker mutant that never sees an open cell fail it (run
+       ``feed_2``)
+   * - W-4
+     - The integration notes said that a run of frames shorter than 14 bytes goes out in short codewords. A cut
+       codeword is frames-only, so where the symbol has room for a full codeword it is padded to full length, and
+       a run of 1-byte frames carries 21 bytes in 1,013 cycles (about 0.17 Gb/s).
+     - low
+     - The integration notes (Traffic manager and Changes in 2.5) say so.
+     - reference model (run ``feed_2``)
+   * - W-5
+     - The 14-byte threshold is exact. A 14-byte cell feeds the encoder for the 7 cycles that the read of the
+       next 2-word cell can take, so one more cycle lost on every link entry lets a run of 14- or 17-byte cells
+       stall the encoder. A later change that adds a link RAM requester above the reader would break the rule.
+     - low
+     - The Feed limit section states that the rule has no margin.
+     - run ``feed_2`` (3 lost cycles on every entry pass, 4 stall); the gearbox's assertion in every run of the
+       testbench
+   * - W-6
+     - Placement starts at 55.995% against the plan check's 56%, which leaves 1.6 um2, about four scan flops. A
+       change of the RTL with five flops or more misses the plan check on a new layout, and the make targets of
+       a spare-cell fix are not set up on the 2.5 database.
+     - low
+     - None in 2.5. The README lists the area among the open items.
+     - run ``layout_13``

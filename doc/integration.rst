@@ -29,8 +29,8 @@ patterns for the new scan chains.
      - a codeword takes what the commit rule gives, and one made of many frames of 1 to 13 bytes can have
        gaps inside it
      - a codeword is committed only as far as the queue keeps ahead of the BCH encoder (specification, Feed
-       limit): a run of frames shorter than 14 bytes goes out in several short codewords, and a codeword can
-       end before a frame that is still arriving; no gap inside a codeword
+       limit): a run of frames shorter than 14 bytes goes out in several frames-only codewords, and a codeword
+       can end before a frame that is still arriving; no gap inside a codeword
    * - registers
      - REVISION at 0x006C reads 1
      - REVISION reads 2, a revision number set in the RTL
@@ -365,10 +365,17 @@ of a full codeword every 1,013 cycles, 1,779 bytes or 14.05 bits a cycle (14.4 G
 the ingress worst, 65 bytes (9 beats in 11 cycles, 47.3 bits a cycle), still takes more than twice that with every
 fourth cycle lost to a packer read.
 
-A run of frames shorter than 14 bytes goes out in several short codewords (a run of 1-byte frames 21 to a
-codeword), because the queue reader cannot keep ahead of the encoder on them (specification, Feed limit).
-Frames of 14 bytes or more are packed by the commit rule alone, except that a codeword can end before a
-frame that is still arriving.
+A run of frames shorter than 14 bytes goes out in several codewords (a run of 1-byte frames 21 to a
+codeword), because the queue reader cannot keep ahead of the encoder on them (specification, Feed limit). Each
+of these codewords is frames-only, so where the symbol has room for a full codeword it is padded to full length.
+A run of 1-byte frames then carries 21 bytes of frame data in 1,013 cycles, about 0.17 Gb/s, and the channel
+sees it as ``in_room`` falling. Frames of 14 bytes or more are packed by the commit rule alone, except that a
+codeword can end before a frame that is still arriving.
+
+One queue that sends full codewords back to back needs more than 1,013 cycles for each when its frames are
+shorter than about 65 bytes (1,105 cycles for 18-byte frames), and a burst of single-beat frames to channels
+without credit can stretch one interval to about 1,176 cycles (specification, Feed limit). The rates that four
+192 MHz channels need are met in both cases.
 
 Symbol mapper
 -------------
@@ -996,6 +1003,13 @@ when the content of its inputs changes.
        read is unknown or wrong after the bounds above, and traces an unknown ``in_ready`` back through the
        netlist to the flops that hold it. ``NETLIST`` names another netlist, and ``LEVEL=rtl`` runs the RTL
        instead, without the trace.
+   * - ``make feed-rate``
+     - The interval between the starts of consecutive full codewords at the egress, which must be at most 1,013
+       clk_core cycles (``FEED_RATE_BOUND``), on the RTL in the four-state simulator. Two cases are written from
+       the reference model into ``build/feed_rate``: one queue of 18-byte frames loaded while disabled
+       (``backlog``), and a queue of 1,500-byte frames whose walk meets a burst of single-beat frames to two
+       channels without credit (``starve``). ``FEED_RATE_CASES`` takes a subset, and ``RTL_DIR`` names the
+       ``rtl`` folder of another checkout. It fails on 2.5 (a listed miss of the README).
    * - ``make scan-enable``
      - The fan-out of ``scan_en``, which must reach the SE pin of every scan flop and register gate without
        inversion, with the clock unit's root gates on ``test_mode``.

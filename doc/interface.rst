@@ -641,7 +641,10 @@ Concurrent requests
    * - Credit pulse during a core reset
      - Lost, the counter holds CREDIT_INIT when the reset ends.
    * - Frame arriving while the packer decides a codeword of its queue
-     - The decision uses the queue as it was when it was made, and the frame waits for a later codeword.
+     - The decision uses the queue as it was when it was made, and the frame waits for a later codeword. A full
+       codeword that reaches into the frame's first cell ends before the frame or stays full, depending on
+       whether that cell is closed when the feed limit's walk reads its link entry (specification, Commit
+       rule).
    * - CONTROL.enable written to 0 while a codeword is being committed
      - Whether that commit still happens is free. No codeword is committed after the clk_core edge two cycles
        before the write's ``s_axi_bvalid`` rises, and a committed codeword is always sent whole.

@@ -68,7 +68,9 @@ Throughput
 
 A full codeword is 16,200 bits. At 16 bits per cycle that is 1,012 words and one last word of 8 bits, so a full
 codeword takes 1,013 cycles. Codewords follow each other without a gap, so the sustained rate is one full
-codeword per 1,013 cycles of clk_core.
+codeword per 1,013 cycles of clk_core. The walk of the feed limit lengthens that interval where one queue sends
+full codewords of small frames back to back, or where a burst of single-beat frames holds the walk back (see
+Feed limit).
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +138,12 @@ frames. A shortened codeword has D < 1,779, and the shortened flag of its NCP re
 
 The feed limit below can end a codeword before the point that these rules give.
 
-Every decision takes a snapshot of the queue. Bytes that arrive after the decision do not change the codeword.
+Every decision takes a snapshot of the queue. Bytes that arrive after the decision do not change the codeword,
+with one exception. The walk of the feed limit sees whether a cell is still being filled when it reads the
+cell's link entry, up to about 60 cycles after the decision and longer while the walk waits. A full codeword
+whose bytes reach into the first cell of a frame still arriving therefore ends before that frame when the
+ingress has not closed the cell by then, and stays full when it has. Both codewords are correct, and the NCP
+record tells them apart.
 
 Feed limit
 ~~~~~~~~~~
@@ -170,9 +177,54 @@ Frames of 14 bytes or more never end a codeword early, except before a frame tha
 short last cell of a longer frame follows a whole cell. A run of shorter frames goes out in several
 codewords, for example 1-byte frames 21 to a codeword and 5-, 8- and 12-byte frames 8, 7 and 4 to a codeword.
 
-The walk reads one link entry every two cycles at the lowest priority of the link RAM, while the current
-codeword streams. A full codeword of whole cells takes 28 or 29 reads, about 60 cycles of the 1,013 that the
-current codeword takes, so the sustained rate is unchanged.
+A cell of 14 bytes feeds the encoder for exactly the 7 cycles that the read of a following 2-word cell can
+take, so the rule has no margin. One more cycle lost on every link entry would let a run of 14-byte cells stall
+the encoder.
+
+The walk reads one link entry every two cycles at the lowest priority of the link RAM. A full codeword of whole
+cells takes 28 or 29 reads, about 60 cycles. The walk of another queue's codeword runs while the current
+codeword streams. A queue is not decided while the reader reads it, so the walk of the next codeword of the
+same queue starts only after the reader has fetched the last word of the current one. It then falls in the
+cycles that the encoders spend on the parity, about 110, which hold a walk of about 55 reads, and each read
+beyond them adds 2 cycles to the interval between codewords. For a backlog of full codewords in one queue of
+equal frames (run ``feed_2``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Frame bytes
+     - Reads a codeword
+     - Cycles between codewords
+   * - 18
+     - 100
+     - 1,105
+   * - 20
+     - 90
+     - 1,083
+   * - 24
+     - 75
+     - 1,051
+   * - 30
+     - 60
+     - 1,023
+   * - 65
+     - 55
+     - 1,014
+   * - 70
+     - 51
+     - 1,013
+   * - 1,500
+     - 29 or 30
+     - 1,013
+
+Ingress link writes and the free list's refill reads both take the link RAM before the walk. A burst of
+single-beat frames to channels without credit writes a link entry every other cycle, and the refill reads take
+the cycles between, so the walk waits until the burst ends. The wait is bounded, since every such cycle takes a
+free cell and the ingress stops when ``in_room`` or the free cells run out. A burst of 110 such frames during the
+walk of a queue of 1,500-byte frames gave 1,170 to 1,176 cycles between its codewords (run ``feed_2``). The
+needed rates of the Throughput table hold in these cases (14.1 Gb/s at 1,176 cycles in full mode), but the
+target of one full codeword per 1,013 cycles does not.
 
 Codeword bits
 ~~~~~~~~~~~~~

@@ -87,4 +87,5 @@ sign_11     sign-off, FAIL         +35.9  0      +12.0  n/r       0      9,596  
 ci_30       make ci, clean clone   n/a    n/a    n/a    n/a       n/a    n/a         release_13.rst
 release_13  clean clone, release   +35.9  0      +12.0  n/r       0      9,596       release_13.rst
 powerup_2   power-up, 2.5, FAIL    n/a    n/a    n/a    n/a       n/a    n/a         release_13.rst
+feed_2      review, feed limit     n/a    n/a    n/a    n/a       n/a    n/a         feed_2.rst
 ==========  =====================  =====  =====  =====  ========  =====  ==========  ================
