@@ -117,7 +117,7 @@ signoff: final views $(BUILD)/repair.v $(BUILD)/synth/cwb.v $(BUILD)/sdf/cwb_SS.
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks mode-switch mode-switch-netlist mbist-netlist reset-x powerup-netlist powerup-order \
-	  powerup-x || status=1; \
+	  powerup-x feed-rate || status=1; \
 	exit $$status
 
 # Review draws of the mutant check over parts of the RTL: the self-test controller and the top, the register

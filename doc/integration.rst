@@ -929,8 +929,9 @@ when the content of its inputs changes.
        the own checks of the routed block: clock insertion and skew in each mode, flops behind clock gates by
        level, SLVT share, idle power, scan shift, the fan-out of ``scan_en``, the clock stage split, scan capture
        at SS and FF, the mode switch at RTL and on the routed netlist at SS and FF, the memory test on the routed
-       netlist, the four-state reset, the power-up with the three resets released together on the routed netlist
-       (with delays and in four states) and the review draws of mutants. Sign-off takes the synthesis
+       netlist, the four-state reset, the power-up with the three resets released together and in the required
+       order on the routed netlist (with delays and in four states), the review draws of mutants and the
+       interval between full codewords of one queue. Sign-off takes the synthesis
        (``build/cwb/synth/cwb.v``) as ``files.synth`` and holds no layers frozen. ``SIGNOFF_FLAGS=--release``
        applies sign-off's release bars. It ends with make's status 2 while a check fails.
    * - ``make synth``, ``make synth-circ1``
