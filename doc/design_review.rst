@@ -765,9 +765,9 @@ walk first uses it, so they have two cycles to spare. Six findings were made.
        starts only when the reader has fetched the current codeword's last word, and about 110 cycles then hold a
        walk of about 55 reads. Full codewords of 18-byte frames from one queue come 1,105 cycles apart, and a
        burst of single-beat frames to channels without credit, whose link writes and the free list's refill
-       reads take every cycle of the link RAM, stretched one interval to 1,170 cycles (1,176 at another start). The requirements give one full
-       codeword per 1,013 cycles, and the plan said that the rate was unchanged. The needed rates still hold
-       (14.1 Gb/s at 1,176 cycles).
+       reads take every cycle of the link RAM, stretched one interval to 1,170 cycles (1,176 at another
+       start). The requirements give one full codeword per 1,013 cycles, and the plan said that the rate was
+       unchanged. The needed rates still hold (14.1 Gb/s at 1,176 cycles).
      - high
      - Not fixed in 2.5. The fix is a change of the RTL and a new layout: the walk of the next codeword of the
        same queue continues from the end of the current walk while the codeword streams, with the bytes
