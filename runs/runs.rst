@@ -88,4 +88,6 @@ ci_30       make ci, clean clone   n/a    n/a    n/a    n/a       n/a    n/a    
 release_13  clean clone, release   +35.9  0      +12.0  n/r       0      9,596       release_13.rst
 powerup_2   power-up, 2.5, FAIL    n/a    n/a    n/a    n/a       n/a    n/a         release_13.rst
 feed_2      review, feed limit     n/a    n/a    n/a    n/a       n/a    n/a         feed_2.rst
+ci_31       make ci, clean clone   n/a    n/a    n/a    n/a       n/a    n/a         release_14.rst
+release_14  clean clone, release   +35.9  0      +12.0  n/r       0      9,596       release_14.rst
 ==========  =====================  =====  =====  =====  ========  =====  ==========  ================
