@@ -42,7 +42,7 @@ MBIST_STATUS = 0x0064
 MBIST_FAIL = 0x0068
 REVISION = 0x006C
 # revision of the block: 1 on 2.4, and 0 on 2.2 and 2.3, which read an unmapped word
-BLOCK_REVISION = 2
+BLOCK_REVISION = 3
 
 
 # GF(2^14) and the BCH generator
@@ -1141,14 +1141,14 @@ def check_mbist_shared():
 
 def check_revision():
     model = CwbModel()
-    assert BLOCK_REVISION == 2 and model.read(REVISION) == 2, "REVISION after power-up"
+    assert BLOCK_REVISION == 3 and model.read(REVISION) == 3, "REVISION after power-up"
     assert model.read(MBIST_FAIL) == 0 and model.read(REVISION + 4) == 0, "neighbours of REVISION"
-    assert all(model.read(REVISION | offset) == 2 for offset in range(4)), "address bits [1:0] of REVISION"
+    assert all(model.read(REVISION | offset) == 3 for offset in range(4)), "address bits [1:0] of REVISION"
 
     # writes are ignored, whole or by byte, and leave the neighbours alone
     for data, strobe in ((0xFFFFFFFF, 0xF), (0x0000000E, 0x1), (0, 0xF), (0xFFFFFFF0, 0xE)):
         model.write(REVISION, data, strobe)
-        assert model.read(REVISION) == 2, f"REVISION after a write of {data:08x} with strobe {strobe:x}"
+        assert model.read(REVISION) == 3, f"REVISION after a write of {data:08x} with strobe {strobe:x}"
     model.write(REVISION + 4, 0xFFFFFFFF)
     assert model.read(REVISION + 4) == 0 and model.read(MBIST_FAIL) == 0
 
@@ -1157,12 +1157,12 @@ def check_revision():
         model.clock_select = select
         for kind in (1, 2, 3):
             model.reset(kind)
-            assert model.read(REVISION) == 2, f"REVISION after reset {kind} in mode {select}"
+            assert model.read(REVISION) == 3, f"REVISION after reset {kind} in mode {select}"
     model.clock_select = 0
     model.memory_fault(2, MemoryFault(FAULT_STUCK, 1, bit=0, value=1))
-    assert model.mbist_request() and model.read(REVISION) == 2
+    assert model.mbist_request() and model.read(REVISION) == 3
     model.mbist_finish()
-    assert model.read(MBIST_FAIL) == mbist_fail_word((2, 1, 0, 1, SOLID, 0)) and model.read(REVISION) == 2
+    assert model.read(MBIST_FAIL) == mbist_fail_word((2, 1, 0, 1, SOLID, 0)) and model.read(REVISION) == 3
     assert model.read(REVISION + 4) == 0
 
 

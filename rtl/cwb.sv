@@ -103,9 +103,8 @@ module cwb #(
   logic [4:0]  st_queue;
   logic [14:0] st_bytes;
   logic [14:0] st_cbytes;
-  logic        st_head_sof;
-  logic        st_head_known;
-  logic [14:0] st_head_rem;
+  logic        walk_pointer_valid;
+  logic [10:0] walk_pointer;
   logic        rd_cmd_valid;
   logic        rd_cmd_ready;
   logic [4:0]  rd_cmd_queue;
@@ -345,9 +344,6 @@ module cwb #(
     .st_queue        (st_queue),
     .st_bytes        (st_bytes),
     .st_cbytes       (st_cbytes),
-    .st_head_sof     (st_head_sof),
-    .st_head_known   (st_head_known),
-    .st_head_rem     (st_head_rem),
     .rd_cmd_valid    (rd_cmd_valid),
     .rd_cmd_ready    (rd_cmd_ready),
     .rd_cmd_queue    (rd_cmd_queue),
@@ -356,6 +352,8 @@ module cwb #(
     .walk_bytes      (walk_bytes),
     .walk_done       (walk_done),
     .walk_left       (walk_left),
+    .walk_pointer_valid (walk_pointer_valid),
+    .walk_pointer    (walk_pointer),
     .rd_valid        (rd_valid),
     .rd_ready        (rd_ready),
     .rd_data         (rd_data),
@@ -467,9 +465,6 @@ module cwb #(
     .st_queue           (st_queue),
     .st_bytes           (st_bytes),
     .st_cbytes          (st_cbytes),
-    .st_head_sof        (st_head_sof),
-    .st_head_known      (st_head_known),
-    .st_head_rem        (st_head_rem),
     .rd_cmd_valid       (rd_cmd_valid),
     .rd_cmd_ready       (rd_cmd_ready),
     .rd_cmd_queue       (rd_cmd_queue),
@@ -478,6 +473,8 @@ module cwb #(
     .walk_bytes         (walk_bytes),
     .walk_done          (walk_done),
     .walk_left          (walk_left),
+    .walk_pointer_valid (walk_pointer_valid),
+    .walk_pointer       (walk_pointer),
     .rd_valid           (rd_valid),
     .rd_ready           (rd_ready),
     .rd_data            (rd_data),

@@ -18,9 +18,6 @@ module cwb_packer (
   output logic [4:0]       st_queue,
   input  logic [14:0]      st_bytes,
   input  logic [14:0]      st_cbytes,
-  input  logic             st_head_sof,
-  input  logic             st_head_known,
-  input  logic [14:0]      st_head_rem,
 
   output logic             rd_cmd_valid,
   input  logic             rd_cmd_ready,
@@ -30,6 +27,8 @@ module cwb_packer (
   output logic [10:0]      walk_bytes,
   input  logic             walk_done,
   input  logic [10:0]      walk_left,
+  input  logic             walk_pointer_valid,
+  input  logic [10:0]      walk_pointer,
   input  logic             rd_valid,
   output logic             rd_ready,
   input  logic [63:0]      rd_data,
@@ -84,8 +83,6 @@ module cwb_packer (
   logic        full;
   logic [10:0] take;
   logic [10:0] fed;
-  logic        pointer_valid;
-  logic [10:0] pointer;
   logic        room;
   logic        commit;
   logic [1:0]  settle;
@@ -183,20 +180,19 @@ module cwb_packer (
         EVAL: begin
           full <= st_bytes >= FULL_BYTES;
           take <= st_bytes >= FULL_BYTES ? FULL_BYTES[10:0] : st_cbytes[10:0];
-          pointer <= st_head_sof ? 11'd0 : st_head_rem[10:0];
           // the walk reads the head of the queue through the reader's command, which is idle here
           rd_cmd_queue <= {channel, profile};
           walk_start <= st_bytes >= FULL_BYTES || st_cbytes != 15'd0;
           state <= (st_bytes >= FULL_BYTES || st_cbytes != 15'd0) ? MEASURE : SCAN;
         end
         MEASURE: begin
-          // the codeword ends before the first cell that the reader could deliver late
+          // the codeword ends before the first cell that the reader could deliver late, and the walk gives
+          // the first frame start within it
           if (walk_done) begin
             take <= fed;
             if (walk_left != 11'd0) begin
               full <= 1'b0;
             end
-            pointer_valid <= st_head_sof || (st_head_known && st_head_rem < {4'd0, fed});
             state <= REQUEST;
           end
         end
@@ -217,7 +213,8 @@ module cwb_packer (
           if (cap_ans_valid) begin
             ncp_rec_valid <= 1'b1;
             ncp_rec_channel <= channel;
-            ncp_rec_data <= {profile, cap_ans_start, pointer_valid, pointer_valid ? pointer : 11'd0, cap_ans_short, 3'd0};
+            ncp_rec_data <= {profile, cap_ans_start, walk_pointer_valid, walk_pointer_valid ? walk_pointer : 11'd0,
+                             cap_ans_short, 3'd0};
             state <= SETTLE;
           end
         end

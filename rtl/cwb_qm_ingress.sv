@@ -28,8 +28,6 @@ module cwb_qm_ingress (
   output logic        link_write,
   output logic [7:0]  link_addr,
   output logic [31:0] link_wdata,
-  input  logic        link_read_fire,
-  input  logic [7:0]  link_read_addr,
 
   output logic [7:0]  open_cell,
   output logic        open_cell_valid,
@@ -39,9 +37,6 @@ module cwb_qm_ingress (
   output logic [3:0]  word_bytes,
   output logic        word_eof,
   output logic        word_new_cell,
-
-  output logic        close_valid,
-  output logic [4:0]  close_queue,
 
   output logic        busy
 );
@@ -70,20 +65,6 @@ module cwb_qm_ingress (
   logic        current_first;
   logic [7:0]  write_cell;
   logic        write_first;
-  logic [13:0] frame_length;
-  logic [13:0] frame_length_next;
-  logic [7:0]  first_cell;
-  logic [7:0]  second_cell;
-  logic        frame_open;
-  logic        entered;
-
-  logic        length_valid;
-  logic [4:0]  length_queue;
-  logic        length_multi;
-  logic [7:0]  length_first;
-  logic [7:0]  length_second;
-  logic [13:0] length_value;
-  logic        length_write;
   logic        receiving;
   logic [4:0]  receiving_queue;
 
@@ -96,8 +77,8 @@ module cwb_qm_ingress (
   assign alloc_take = accept && completes;
 
   // in_ready is planned a cycle ahead. It drops when the reader takes the word's bank in the write cycle,
-  // after a word that completes a cell (its link write and the frame's length write come next), and when
-  // no free cell is prefetched.
+  // after a word that completes a cell (its link entry is written next), and when no free cell is
+  // prefetched.
   assign ready_next = !(plan_valid && plan_bank == word_pointer_next)
                       && !alloc_take
                       && alloc_count != 3'd0;
@@ -143,7 +124,6 @@ module cwb_qm_ingress (
   // write stage; the tail is read at the port, which is safe because no word follows a frame end directly
   assign write_cell = write_sof ? write_tail : current_cell;
   assign write_first = write_sof || current_first;
-  assign frame_length_next = (write_sof ? 14'd0 : frame_length) + {10'd0, write_bytes};
 
   assign bank_write = write_valid;
   assign bank_select = write_word;
@@ -164,20 +144,10 @@ module cwb_qm_ingress (
       current_cell <= 8'd0;
       current_fill <= 1'b0;
       current_first <= 1'b0;
-      frame_length <= 14'd0;
-      first_cell <= 8'd0;
-      second_cell <= 8'd0;
     end else if (write_valid) begin
       current_cell <= write_complete ? write_next : write_cell;
       current_fill <= !write_complete;
       current_first <= write_first && !write_complete;
-      frame_length <= frame_length_next;
-      if (write_sof) begin
-        first_cell <= write_cell;
-      end
-      if (write_complete && write_first) begin
-        second_cell <= write_next;
-      end
       if (write_complete && write_eof) begin
         tail[write_queue] <= write_next;
       end
@@ -187,65 +157,11 @@ module cwb_qm_ingress (
   assign open_cell = current_cell;
   assign open_cell_valid = current_fill;
 
-  // the frame's first cell has been looked at by the reader, so its length can no longer go there
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      frame_open <= 1'b0;
-      entered <= 1'b0;
-    end else if (write_valid && write_sof) begin
-      frame_open <= 1'b1;
-      entered <= 1'b0;
-    end else begin
-      if (length_valid) begin
-        frame_open <= 1'b0;
-      end
-      if (frame_open && link_read_fire && link_read_addr == first_cell) begin
-        entered <= 1'b1;
-      end
-    end
-  end
+  // link entry: next, count - 1, sof, eof
+  assign link_write = write_valid && write_complete;
+  assign link_addr = write_cell;
+  assign link_wdata = {16'd0, write_eof, write_first, write_word, write_bytes[2:0] - 3'd1, write_next};
 
-  // frame end, one cycle after the last word
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      length_valid <= 1'b0;
-    end else begin
-      length_valid <= write_valid && write_eof;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (write_valid && write_eof) begin
-      length_queue <= write_queue;
-      length_multi <= !write_first;
-      length_first <= write_sof ? write_cell : first_cell;
-      length_second <= second_cell;
-      length_value <= frame_length_next;
-    end
-  end
-
-  assign length_write = length_valid && length_multi && !entered;
-  assign close_valid = length_valid && entered;
-  assign close_queue = length_queue;
-
-  // link entry: next, count - 1, sof, eof, frame length, length valid
-  always_comb begin
-    link_write = 1'b0;
-    link_addr = write_cell;
-    link_wdata = {1'b0, 1'b0, 14'd0, write_eof, write_first, write_word, write_bytes[2:0] - 3'd1, write_next};
-    if (write_valid && write_complete) begin
-      link_write = 1'b1;
-      if (write_eof && write_first) begin
-        link_wdata[31] = 1'b1;
-        link_wdata[29:16] = frame_length_next;
-      end
-    end else if (length_write) begin
-      link_write = 1'b1;
-      link_addr = length_first;
-      link_wdata = {1'b1, 1'b0, length_value, 1'b0, 1'b1, 6'd63, length_second};
-    end
-  end
-
-  assign busy = write_valid || length_valid;
+  assign busy = write_valid;
 
 endmodule

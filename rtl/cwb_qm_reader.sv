@@ -9,21 +9,8 @@ module cwb_qm_reader (
   input  logic             cmd_block,
   input  logic [7:0]       head_cell,
   input  logic [5:0]       head_pos,
-  input  logic             head_sof,
-  input  logic             head_known,
-  input  logic [13:0]      head_rem,
 
-  output logic             finish_valid,
-  input  logic             finish_block,
   output logic [4:0]       finish_queue,
-  output logic [7:0]       finish_cell,
-  output logic [5:0]       finish_pos,
-  output logic             finish_sof,
-  output logic             finish_known,
-  output logic [13:0]      finish_rem,
-
-  input  logic             late_valid,
-  input  logic [13:0]      late_rem,
 
   output logic             link_read_request,
   output logic [7:0]       link_read_addr,
@@ -65,16 +52,11 @@ module cwb_qm_reader (
   logic [10:0] remaining;
   logic [7:0]  read_cell;
   logic [5:0]  pos;
-  logic        at_sof;
-  logic        frame_known;
-  logic [13:0] frame_left;
-  logic        late_seen;
-  logic [13:0] late_value;
 
+  logic        finish_valid;
   logic        cell_open;
   logic [7:0]  entry_next;
   logic [5:0]  entry_last;
-  logic        entry_eof;
 
   logic [7:0]  chain_first;
   logic [7:0]  chain_last;
@@ -128,17 +110,12 @@ module cwb_qm_reader (
 
   // command and write-back
   assign cmd_ready = state == IDLE && !cmd_block;
-  assign finish_valid = state == FINISH && !finish_block && (chain_count == 9'd0 || release_done);
-  assign release_valid = state == FINISH && !finish_block && chain_count != 9'd0;
+  assign finish_valid = state == FINISH && (chain_count == 9'd0 || release_done);
+  assign release_valid = state == FINISH && chain_count != 9'd0;
   assign release_first = chain_first;
   assign release_last = chain_last;
   assign release_count = chain_count;
   assign finish_queue = queue;
-  assign finish_cell = read_cell;
-  assign finish_pos = pos;
-  assign finish_sof = at_sof;
-  assign finish_known = frame_known || late_seen;
-  assign finish_rem = frame_known ? frame_left : late_value;
 
   assign link_read_request = state == ENTRY;
   assign link_read_addr = read_cell;
@@ -160,12 +137,7 @@ module cwb_qm_reader (
     if (!rst_n) begin
       state <= IDLE;
       chain_count <= 9'd0;
-      late_seen <= 1'b0;
     end else begin
-      if (late_valid) begin
-        late_seen <= 1'b1;
-        late_value <= late_rem;
-      end
       case (state)
         IDLE: begin
           if (cmd_valid && cmd_ready) begin
@@ -173,11 +145,7 @@ module cwb_qm_reader (
             remaining <= cmd_bytes;
             read_cell <= head_cell;
             pos <= head_pos;
-            at_sof <= head_sof;
-            frame_known <= head_known;
-            frame_left <= head_rem;
             chain_count <= 9'd0;
-            late_seen <= 1'b0;
             state <= ENTRY;
           end
         end
@@ -190,11 +158,6 @@ module cwb_qm_reader (
         WAIT: begin
           entry_next <= link_rdata[7:0];
           entry_last <= link_rdata[13:8];
-          entry_eof <= link_rdata[15];
-          if (!cell_open && link_rdata[14] && pos == 6'd0) begin
-            frame_known <= link_rdata[31];
-            frame_left <= link_rdata[29:16];
-          end
           state <= WORDS;
         end
         WORDS: begin
@@ -202,7 +165,6 @@ module cwb_qm_reader (
             state <= ENTRY;
           end else if (issue) begin
             remaining <= remaining_next;
-            frame_left <= frame_left - {10'd0, take};
             if (cell_done) begin
               if (chain_count == 9'd0) begin
                 chain_first <= read_cell;
@@ -211,14 +173,9 @@ module cwb_qm_reader (
               chain_count <= chain_count + 9'd1;
               read_cell <= entry_next;
               pos <= 6'd0;
-              at_sof <= entry_eof;
-              if (entry_eof) begin
-                frame_known <= 1'b0;
-              end
               state <= remaining_next == 11'd0 ? FINISH : ENTRY;
             end else begin
               pos <= pos_next[5:0];
-              at_sof <= 1'b0;
               if (remaining_next == 11'd0) begin
                 state <= FINISH;
               end

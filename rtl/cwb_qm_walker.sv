@@ -6,8 +6,14 @@ module cwb_qm_walker (
   input  logic [10:0] start_bytes,
   input  logic [7:0]  head_cell,
   input  logic [5:0]  head_pos,
+  input  logic        head_sof,
   output logic        done,
   output logic [10:0] left,
+  output logic [7:0]  next_cell,
+  output logic [5:0]  next_pos,
+  output logic        next_sof,
+  output logic        pointer_valid,
+  output logic [10:0] pointer,
 
   output logic        link_read_request,
   output logic [7:0]  link_read_addr,
@@ -18,8 +24,9 @@ module cwb_qm_walker (
   input  logic        open_cell_valid
 );
 
-  // The queue reader spends up to 5 + n cycles on a cell of n words (the link entry, three cycles lost to
-  // ingress link writes, the entry's wait and a cycle a word) while the encoder takes 2 bytes a cycle. A
+  // The queue reader spends up to 3 + n cycles on a cell of n words (the link entry, a cycle lost to an
+  // ingress link write, the entry's wait and a cycle a word) while the encoder takes 2 bytes a cycle. The
+  // limits below allow 5 + n, two cycles more. A
   // codeword starts with the gearbox's 16 bytes and the reader's full queue in hand: every word that ends
   // within the first 16 bytes and the next four. After that, a cell of fewer than 14 bytes leaves the encoder
   // short before the cell after it, unless a cell of 40 bytes or more just before it has built a lead. A cell
@@ -33,7 +40,8 @@ module cwb_qm_walker (
 
   state_t      state;
   logic [7:0]  walk_cell;
-  logic        first;
+  logic [5:0]  pos;
+  logic        cell_sof;
   logic        cell_open;
   logic        after_lead;
   logic [2:0]  late_words;
@@ -45,7 +53,6 @@ module cwb_qm_walker (
   logic [4:0]  fitting;
   logic [3:0]  cell_late;
   logic [2:0]  late_words_next;
-  logic [5:0]  pos;
   logic        range_last;
   logic [6:0]  range_end;
   logic [5:0]  range_end_less;
@@ -55,16 +62,21 @@ module cwb_qm_walker (
   logic [6:0]  cell_bytes;
   logic        short_cell;
   logic        last_cell;
+  logic        whole_cell;
 
   assign link_read_request = state == REQUEST;
   assign link_read_addr = walk_cell;
 
-  // the packer holds start_bytes and the queue's head while it waits
+  // where the walk stopped, which is where the reader will stop, and the first frame start on the way
+  assign next_cell = walk_cell;
+  assign next_pos = pos;
+  assign next_sof = cell_sof;
+
+  // the packer holds start_bytes while it waits
   assign walked = start_bytes - left;
   assign early = walked[10:4] == 7'd0;
 
   // bytes of this cell that the codeword takes
-  assign pos = first ? head_pos : 6'd0;
   assign range_last = left <= 11'd64 && {1'b0, pos} + left[6:0] <= 7'd64;
   assign range_end = range_last ? {1'b0, pos} + left[6:0] : 7'd64;
   assign range_end_less = 6'(range_end - 7'd1);
@@ -73,6 +85,7 @@ module cwb_qm_walker (
   assign end_pos = use_range ? range_end : {1'b0, last} + 7'd1;
   assign cell_bytes = end_pos - {1'b0, pos};
   assign last_cell = use_range && range_last;
+  assign whole_cell = !cell_open && end_pos == {1'b0, last} + 7'd1;
 
   assign short_cell = end_pos < SHORT_BYTES;
 
@@ -97,7 +110,9 @@ module cwb_qm_walker (
         IDLE: begin
           if (start) begin
             walk_cell <= head_cell;
-            first <= 1'b1;
+            pos <= head_pos;
+            cell_sof <= head_sof;
+            pointer_valid <= 1'b0;
             late_words <= 3'd0;
             left <= start_bytes;
             done <= start_bytes == 11'd0;
@@ -111,8 +126,6 @@ module cwb_qm_walker (
           end
         end
         WAIT: begin
-          walk_cell <= link_rdata[7:0];
-          first <= 1'b0;
           after_lead <= cell_bytes >= LEAD_BYTES;
           late_words <= late_words_next;
           // the codeword ends before an open cell that no lead covers, with its last cell, or with a short
@@ -122,6 +135,18 @@ module cwb_qm_walker (
             state <= IDLE;
           end else begin
             left <= left - {4'd0, cell_bytes};
+            if (cell_sof && !pointer_valid) begin
+              pointer_valid <= 1'b1;
+              pointer <= walked;
+            end
+            if (whole_cell) begin
+              walk_cell <= link_rdata[7:0];
+              pos <= 6'd0;
+              cell_sof <= link_rdata[15];
+            end else begin
+              pos <= end_pos[5:0];
+              cell_sof <= 1'b0;
+            end
             if (last_cell || (!in_hand && short_cell && !after_lead)) begin
               done <= 1'b1;
               state <= IDLE;

@@ -25,9 +25,6 @@ module cwb_queue_manager (
   input  logic [4:0]      st_queue,
   output logic [14:0]     st_bytes,
   output logic [14:0]     st_cbytes,
-  output logic            st_head_sof,
-  output logic            st_head_known,
-  output logic [14:0]     st_head_rem,
 
   input  logic            rd_cmd_valid,
   output logic            rd_cmd_ready,
@@ -37,6 +34,8 @@ module cwb_queue_manager (
   input  logic [10:0]     walk_bytes,
   output logic            walk_done,
   output logic [10:0]     walk_left,
+  output logic            walk_pointer_valid,
+  output logic [10:0]     walk_pointer,
   output logic            rd_valid,
   input  logic            rd_ready,
   output logic [63:0]     rd_data,
@@ -64,9 +63,6 @@ module cwb_queue_manager (
   logic [7:0]  head_cell [32];
   logic [5:0]  head_pos [32];
   logic        head_sof [32];
-  logic        head_known [32];
-  logic [13:0] head_rem [32];
-  logic [31:0] reading;
   logic [3:0][8:0] channel_cells;
   logic [3:0][8:0] accepted_cells;
 
@@ -75,20 +71,13 @@ module cwb_queue_manager (
   logic [3:0]  word_bytes;
   logic        word_eof;
   logic        word_new_cell;
-  logic        close_valid;
-  logic [4:0]  close_queue;
-  logic [13:0] close_rem;
-  logic        close_to_reader;
 
   logic        accept;
   logic        cmd_block;
-  logic        finish_valid;
   logic [4:0]  finish_queue;
-  logic [7:0]  finish_cell;
-  logic [5:0]  finish_pos;
-  logic        finish_sof;
-  logic        finish_known;
-  logic [13:0] finish_rem;
+  logic [7:0]  walk_next_cell;
+  logic [5:0]  walk_next_pos;
+  logic        walk_next_sof;
 
   logic [13:0] word_queue_sum;
   logic [13:0] cmd_queue_left;
@@ -173,8 +162,6 @@ module cwb_queue_manager (
     .link_write      (ingress_link_write),
     .link_addr       (ingress_link_addr),
     .link_wdata      (ingress_link_wdata),
-    .link_read_fire  (reader_link_grant),
-    .link_read_addr  (reader_link_addr),
     .open_cell       (open_cell),
     .open_cell_valid (open_cell_valid),
     .word_valid      (word_valid),
@@ -182,8 +169,6 @@ module cwb_queue_manager (
     .word_bytes      (word_bytes),
     .word_eof        (word_eof),
     .word_new_cell   (word_new_cell),
-    .close_valid     (close_valid),
-    .close_queue     (close_queue),
     .busy            (ingress_busy)
   );
 
@@ -197,19 +182,7 @@ module cwb_queue_manager (
     .cmd_block         (cmd_block),
     .head_cell         (head_cell[rd_cmd_queue]),
     .head_pos          (head_pos[rd_cmd_queue]),
-    .head_sof          (head_sof[rd_cmd_queue]),
-    .head_known        (head_known[rd_cmd_queue]),
-    .head_rem          (head_rem[rd_cmd_queue]),
-    .finish_valid      (finish_valid),
-    .finish_block      (close_valid),
     .finish_queue      (finish_queue),
-    .finish_cell       (finish_cell),
-    .finish_pos        (finish_pos),
-    .finish_sof        (finish_sof),
-    .finish_known      (finish_known),
-    .finish_rem        (finish_rem),
-    .late_valid        (close_to_reader),
-    .late_rem          (close_rem),
     .link_read_request (reader_link_request),
     .link_read_addr    (reader_link_addr),
     .link_read_grant   (reader_link_grant),
@@ -236,7 +209,9 @@ module cwb_queue_manager (
     .busy              (reader_busy)
   );
 
-  // the walk starts from the head of the queue that the packer has put on rd_cmd_queue
+  // The walk starts from the head of the queue that the packer has put on rd_cmd_queue. Where it stops
+  // becomes the queue's head when the reader takes the command, so the next walk of a queue need not wait
+  // for the reader.
   cwb_qm_walker u_walker (
     .clk               (clk),
     .rst_n             (rst_n),
@@ -244,8 +219,14 @@ module cwb_queue_manager (
     .start_bytes       (walk_bytes),
     .head_cell         (head_cell[rd_cmd_queue]),
     .head_pos          (head_pos[rd_cmd_queue]),
+    .head_sof          (head_sof[rd_cmd_queue]),
     .done              (walk_done),
     .left              (walk_left),
+    .next_cell         (walk_next_cell),
+    .next_pos          (walk_next_pos),
+    .next_sof          (walk_next_sof),
+    .pointer_valid     (walk_pointer_valid),
+    .pointer           (walk_pointer),
     .link_read_request (walk_link_request),
     .link_read_addr    (walk_link_addr),
     .link_read_grant   (walk_link_grant),
@@ -374,12 +355,14 @@ module cwb_queue_manager (
     .rdata     (bank_rdata[7])
   );
 
-  // link RAM: the self-test, then ingress writes, then the reader, then the free list, then the walk
+  // Link RAM: the self-test, then ingress writes, then the reader, then the free list's joins, then the walk,
+  // then the free list's refill. The walk goes before the refill so that a burst of short frames cannot hold
+  // it back; the ingress then waits for free cells instead.
   assign reader_link_grant = reader_link_request && !ingress_link_write;
   assign free_write_grant = free_write_request && !ingress_link_write && !reader_link_request;
-  assign free_read_grant = free_read_request && !ingress_link_write && !reader_link_request && !free_write_request;
-  assign walk_link_grant = walk_link_request && !ingress_link_write && !reader_link_request && !free_write_request
-                           && !free_read_request;
+  assign walk_link_grant = walk_link_request && !ingress_link_write && !reader_link_request && !free_write_request;
+  assign free_read_grant = free_read_request && !ingress_link_write && !reader_link_request && !free_write_request
+                           && !walk_link_request;
 
   always_comb begin
     link_ce = 1'b1;
@@ -399,10 +382,10 @@ module cwb_queue_manager (
       link_we = 1'b1;
       link_addr = free_write_addr;
       link_wdata = {24'd0, free_write_next};
-    end else if (free_read_request) begin
-      link_addr = free_read_addr;
     end else if (walk_link_request) begin
       link_addr = walk_link_addr;
+    end else if (free_read_request) begin
+      link_addr = free_read_addr;
     end else begin
       link_ce = 1'b0;
     end
@@ -419,13 +402,12 @@ module cwb_queue_manager (
   );
 
   // queue table
-  assign cmd_block = close_valid || (word_valid && word_queue == rd_cmd_queue);
+  assign cmd_block = word_valid && word_queue == rd_cmd_queue;
   assign accept = rd_cmd_valid && rd_cmd_ready;
   assign cmd_bytes_wide = {3'd0, rd_cmd_bytes};
   assign word_queue_sum = queue_bytes[word_queue] + {10'd0, word_bytes};
   assign cmd_queue_left = queue_bytes[rd_cmd_queue] - cmd_bytes_wide;
   assign cmd_complete_left = complete_bytes[rd_cmd_queue] > cmd_bytes_wide ? complete_bytes[rd_cmd_queue] - cmd_bytes_wide : 14'd0;
-  assign close_to_reader = close_valid && reading[close_queue];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -436,7 +418,6 @@ module cwb_queue_manager (
         head_pos[q] <= 6'd0;
         head_sof[q] <= 1'b1;
       end
-      reading <= 32'd0;
     end else begin
       if (word_valid) begin
         queue_bytes[word_queue] <= word_queue_sum;
@@ -444,31 +425,14 @@ module cwb_queue_manager (
           complete_bytes[word_queue] <= word_queue_sum;
         end
       end
+      // the reader takes the old head with the command
       if (accept) begin
         queue_bytes[rd_cmd_queue] <= cmd_queue_left;
         complete_bytes[rd_cmd_queue] <= cmd_complete_left;
-        reading[rd_cmd_queue] <= 1'b1;
+        head_cell[rd_cmd_queue] <= walk_next_cell;
+        head_pos[rd_cmd_queue] <= walk_next_pos;
+        head_sof[rd_cmd_queue] <= walk_next_sof;
       end
-      if (finish_valid) begin
-        head_cell[finish_queue] <= finish_cell;
-        head_pos[finish_queue] <= finish_pos;
-        head_sof[finish_queue] <= finish_sof;
-        head_known[finish_queue] <= finish_known;
-        head_rem[finish_queue] <= finish_rem;
-        reading[finish_queue] <= 1'b0;
-      end
-      // the frame at the head has just ended and every byte left in its queue belongs to it
-      if (close_valid && !reading[close_queue]) begin
-        head_known[close_queue] <= 1'b1;
-        head_rem[close_queue] <= close_rem;
-      end
-    end
-  end
-
-  // the queue's count after a frame's last word, which the frame end one cycle later reads
-  always_ff @(posedge clk) begin
-    if (word_valid && word_eof) begin
-      close_rem <= word_queue_sum;
     end
   end
 
@@ -502,7 +466,7 @@ module cwb_queue_manager (
       qm_empty <= 1'b1;
     end else begin
       for (int q = 0; q < 32; q++) begin
-        q_eligible[q] <= (queue_bytes[q] >= FULL_BYTES || complete_bytes[q] != 14'd0) && !reading[q];
+        q_eligible[q] <= queue_bytes[q] >= FULL_BYTES || complete_bytes[q] != 14'd0;
       end
       qm_empty <= !any_bytes && !ingress_busy && !reader_busy && alloc_count == 3'd4;
     end
@@ -530,9 +494,6 @@ module cwb_queue_manager (
   always_ff @(posedge clk) begin
     st_bytes <= {1'b0, queue_bytes[st_queue]};
     st_cbytes <= {1'b0, complete_bytes[st_queue]};
-    st_head_sof <= head_sof[st_queue];
-    st_head_known <= head_known[st_queue];
-    st_head_rem <= {1'b0, head_rem[st_queue]};
   end
 
 endmodule

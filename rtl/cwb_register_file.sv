@@ -52,7 +52,7 @@ module cwb_register_file (
 );
 
   localparam logic [31:0] ID_VALUE = 32'h43574231;
-  localparam logic [3:0] REVISION = 4'd2;
+  localparam logic [3:0] REVISION = 4'd3;
 
   logic        range_access;
   logic        register_space;

@@ -31,7 +31,7 @@ module mbist_netlist_tb;
   localparam logic [13:0] REVISION = 14'h006C;
   localparam logic [13:0] CREDIT = 14'h0020;
   localparam int CHANNELS = 4;
-  localparam logic [31:0] REVISION_VALUE = 32'h0000_0002;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0003;
   localparam logic [31:0] CREDIT_INIT_RESET = 32'h0000_0004;
 
   logic clk_full = 1'b0;

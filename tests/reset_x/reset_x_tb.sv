@@ -149,7 +149,7 @@ module reset_x_tb;
     end
     expect_register("MBIST_STATUS", MBIST_STATUS, 32'h0);
     expect_register("MBIST_FAIL", MBIST_FAIL, 32'h0);
-    expect_register("REVISION", REVISION, 32'h2);
+    expect_register("REVISION", REVISION, 32'h3);
   endtask
 
   initial begin
