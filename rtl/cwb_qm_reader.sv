@@ -43,9 +43,13 @@ module cwb_qm_reader (
   output logic             busy
 );
 
-  typedef enum logic [2:0] {IDLE, ENTRY, WAIT, WORDS, FINISH} state_t;
+  typedef enum logic [2:0] {IDLE, ENTRY, WAIT, WORDS, RELEASE, FINISH} state_t;
 
   localparam int DEPTH = 4;
+
+  // Cells read are handed back to the free list every 16 cells, so that the ingress can refill the queue while
+  // the rest of the codeword is read and the next decision of the queue sees it.
+  localparam logic [8:0] RELEASE_CELLS = 9'd16;
 
   state_t      state;
   logic [4:0]  queue;
@@ -111,7 +115,7 @@ module cwb_qm_reader (
   // command and write-back
   assign cmd_ready = state == IDLE && !cmd_block;
   assign finish_valid = state == FINISH && (chain_count == 9'd0 || release_done);
-  assign release_valid = state == FINISH && chain_count != 9'd0;
+  assign release_valid = (state == RELEASE || state == FINISH) && chain_count != 9'd0;
   assign release_first = chain_first;
   assign release_last = chain_last;
   assign release_count = chain_count;
@@ -173,13 +177,23 @@ module cwb_qm_reader (
               chain_count <= chain_count + 9'd1;
               read_cell <= entry_next;
               pos <= 6'd0;
-              state <= remaining_next == 11'd0 ? FINISH : ENTRY;
+              if (remaining_next == 11'd0) begin
+                state <= FINISH;
+              end else begin
+                state <= chain_count == RELEASE_CELLS - 9'd1 ? RELEASE : ENTRY;
+              end
             end else begin
               pos <= pos_next[5:0];
               if (remaining_next == 11'd0) begin
                 state <= FINISH;
               end
             end
+          end
+        end
+        RELEASE: begin
+          if (release_done) begin
+            chain_count <= 9'd0;
+            state <= ENTRY;
           end
         end
         FINISH: begin
