@@ -88,10 +88,12 @@ BENCH_CASE ?= reset_core
 bench-x:
 	bash tests/bench_x/run.sh $(BENCH_CASE)
 
-# The interval between the starts of consecutive full codewords at the egress, at most 1,013 clk_core cycles
-# (FEED_RATE_BOUND), on two cases written from the model into the build folder: one queue of 18-byte frames
-# loaded while disabled, and long frames whose walk meets single-beat frames to channels without credit.
-# RTL_DIR names the rtl folder of another checkout, and FEED_RATE_CASES a subset of backlog and starve.
+# The interval between the starts of consecutive codewords of 16,200 bits of one channel at the egress, at most
+# 1,013 clk_core cycles (FEED_RATE_BOUND), on cases written from the model into the build folder: one queue of
+# 18-byte frames loaded while disabled, one queue kept at its cell limit with frames of 14 to 64 bytes, and long
+# frames whose walk meets single-beat frames to channels without credit, timed from the enable and from the
+# first word. RTL_DIR names the rtl folder of another checkout, FEED_RATE_CASES a subset of the cases and
+# FEED_RATE_JOBS the simulations that run side by side (4).
 feed-rate:
 	bash tests/feed_rate/run.sh
 
