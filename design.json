@@ -103,7 +103,7 @@
       "+case=shortening,bounds,short_frames",
       "+case=long_frames,mbist_interlocks",
       "+case=open_frame,mbist_bits",
-      "+case=ncp_pointers,mbist_faults",
+      "+case=ncp_pointers,queue_rate,mbist_faults",
       "+case=credits,test_mode",
       "+case=backpressure,mbist_shared",
       "+case=reset_core",

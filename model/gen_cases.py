@@ -24,7 +24,15 @@ Cases:
   long_frames     a 17,000-byte frame (CELL_LIMIT raised, read while it arrives) and a 4,000-byte frame
   open_frame      open frames with no end for a while (one shorter and one longer than a codeword), then their ends,
                   and a frame that goes on while the queue reader is in its open cell
-  ncp_pointers    first-frame pointers of codewords that start inside frames, in full and frames-only codewords
+  ncp_pointers    first-frame pointers of codewords that start inside frames, in full and frames-only codewords;
+                  a codeword that starts at a cell start inside a frame; one that starts inside a frame and is cut
+                  before a frame whose first cell is still open; and, after seven-byte frames have passed through
+                  every free cell, a full codeword that ends inside an open cell whose stale link entry gives the
+                  same byte count
+  queue_rate      one queue's codewords of 16,200 bits back to back under the testbench's interval bound: a
+                  backlog of 18-byte frames, then the densest walk of the feed limit (20 one-byte cells and
+                  then 14-byte cells behind a 1,779-byte frame) after the free list has started to refill by
+                  link reads
   credits         a fast and a slow credit return on two channels, credits counted while idle, saturation at 255,
                   a channel held at its cell limit while others flow, and a full buffer in which one queue holds
                   only an open frame
@@ -133,6 +141,9 @@ How the cases use the commands:
     scan_en low and leaves test mode with clk_rst_n clocked in by clk_scan pulses. The testbench offers beats
     and control port accesses in every cycle, among them a write of data64[31:0] to the range entry at arg16.
     The model takes it as a clock reset in which nothing reaches the macros.
+  - A setting 20 holds consecutive codewords of 16,200 bits of one channel to a bound on the cycles between
+    their starts. queue_rate keeps the other channels idle while that channel sends, so that no codeword of
+    theirs comes between, and returns every credit 32 cycles after its codeword.
   - A 0x0F compares the reads (data64) and writes (arg32) of macro arg8 since its last 0x0F with the counts of
     its simulation model, or with arg16 = 0 only starts the count again. It follows a 0x05 or a 0x0D, so every
     access of the traffic before it has been made. The model counts data-bank traffic and whole runs only, so
@@ -192,6 +203,7 @@ SET_RUN_PULSE = 13
 SET_RECORD_POLL = 14
 SET_CREDIT_STRETCH = 15
 SET_IDLE_POLL = 16
+SET_INTERVAL_BOUND = 20
 CREDIT_RETURN_OFF = 0xFFFFFF
 
 # arg8 of an AXI command: SLVERR expected, and taken by the reset before it (setting 11)
@@ -422,6 +434,11 @@ class Case:
 
     def credit_return(self, channel, delay):
         self.setting(SET_CREDIT_RETURN, (channel << 24) | delay)
+
+    def interval_bound(self, channel, cycles):
+        """Consecutive codewords of 16,200 bits on the channel must start at most cycles apart, where both ready
+        inputs stay at 1 and the channel holds a credit. 0 ends the check."""
+        self.setting(SET_INTERVAL_BOUND, (channel << 16 | cycles) if cycles else 0)
 
     def mark(self, number):
         self.emit(OP_MARK, arg32=number)
@@ -1176,6 +1193,119 @@ def case_ncp_pointers():
     case.settle()
     case.read(codewords(2))
     case.read(codewords(3))
+    case.enable(False)
+    model = case.model
+    case.write(MAX_FRAME_CELLS, 60)
+
+    # A full codeword of a 51-byte frame and 27 whole cells of the next, so the next codeword starts at a
+    # cell start that is not a frame start and gets no pointer
+    edge_first = len(model.decisions)
+    case.frames(2, 0, [51, 3000])
+    case.enable()
+    case.settle()
+    case.enable(False)
+    made = [(d.cbytes, d.pointer_valid, d.pointer) for d in model.decisions[edge_first:]]
+    if made != [(None, True, 0), (1272, False, 0)]:
+        raise ValueError(f"ncp_pointers: the codeword from a cell start inside a frame goes as {made}")
+
+    # A codeword that starts inside a frame and is cut before the first cell of the next frame, which is still
+    # open at the walk because its last beats come well after it. No lead covers the open cell, since the
+    # frame ends in a cell of 20 bytes, and the frame start past the cut gives no pointer.
+    cut_first = len(model.decisions)
+    later = case.payload(300)
+    case.frames(2, 0, [3540])
+    case.frame(2, 0, later[:32], end=False)
+    case.enable()
+    case.wait(3000)
+    case.frame(2, 0, later[32:], begin=False)
+    case.settle()
+    case.enable(False)
+    made = [(d.cbytes, d.pointer_valid, d.pointer) for d in model.decisions[cut_first:]]
+    if made != [(None, True, 0), (1761, False, 0), (300, True, 0)]:
+        raise ValueError(f"ncp_pointers: the cut before an open frame goes as {made}")
+
+    # Seven-byte frames pass through every cell of the free list first, so a reused cell holds a stale link
+    # entry of 7 bytes. The full codeword then ends 7 bytes into the first cell of a frame still arriving,
+    # which the walk reads on into after the 44-byte last cell of a 1,772-byte frame. The walk must stop
+    # inside that open cell, although the stale entry's byte count matches the stop.
+    case.program(3, 1, SHORT_FRAME_SYMBOL)
+    case.write(MAX_FRAME_CELLS, 1)
+    for _ in range(2):
+        case.frames(3, 1, [7] * 120)
+        case.enable()
+        case.settle()
+        case.enable(False)
+    case.write(MAX_FRAME_CELLS, 32)
+    stale_first = len(model.decisions)
+    later = case.payload(200)
+    case.frames(2, 0, [1772])
+    case.frame(2, 0, later[:16], end=False)
+    case.enable()
+    case.wait(2000)
+    case.frame(2, 0, later[16:], begin=False)
+    case.settle()
+    case.enable(False)
+    made = [d.cbytes for d in model.decisions[stale_first:]]
+    if made != [None, 193]:
+        raise ValueError(f"ncp_pointers: the stop inside an open cell goes as {made}")
+    case.read(codewords(2))
+    case.read(codewords(3))
+    return case
+
+
+# one full codeword per 1,013 clk_core cycles from a single queue, the words of a codeword of 16,200 bits
+FULL_INTERVAL = 1013
+RATE_SYMBOL = [(40, 0), (4000, 12), (40, 0)]
+
+
+def case_queue_rate():
+    case = Case("queue_rate")
+    model = case.model
+    case.program(2, 4, RATE_SYMBOL)
+    case.program(3, 1, SHORT_FRAME_SYMBOL)
+    for c in range(CHANNELS):
+        case.credit_return(c, 32)
+    case.interval_bound(2, FULL_INTERVAL)
+
+    def back_to_back(first):
+        made = [d.kind for d in model.decisions[first:] if d.channel == 2]
+        return sum(a in ("full", "padded") and b in ("full", "padded") for a, b in zip(made, made[1:]))
+
+    # A backlog of 18-byte frames, one cell each, so the walk of every full codeword reads about 100 link
+    # entries while the codeword before it is read
+    backlog_first = len(model.decisions)
+    case.write(MAX_FRAME_CELLS, 1)
+    case.write(cell_limit(2), 215)
+    case.frames(2, 4, [18] * 198)
+    case.enable()
+    case.settle()
+    case.enable(False)
+    if back_to_back(backlog_first) < 1:
+        raise ValueError("queue_rate: the backlog gives no two full codewords in a row")
+
+    # 240 one-byte cells pass through first, so that the free list refills by link reads during the walk
+    case.write(cell_limit(3), 150)
+    for _ in range(2):
+        case.frames(3, 1, [1] * 120)
+        case.enable()
+        case.settle()
+        case.enable(False)
+    case.write(cell_limit(3), 56)
+
+    # The densest walk the feed limit allows behind a long frame: 20 one-byte cells in hand at the start and
+    # then 14-byte cells, 146 link entries in all
+    dense_first = len(model.decisions)
+    case.write(MAX_FRAME_CELLS, 32)
+    case.write(cell_limit(2), 200)
+    case.frames(2, 4, [FULL_BYTES] + [1] * 20 + [14] * 128)
+    case.enable()
+    case.settle()
+    case.enable(False)
+    case.write(cell_limit(2), 56)
+    if back_to_back(dense_first) < 1:
+        raise ValueError("queue_rate: the dense walk gives no two full codewords in a row")
+    case.read(codewords(2))
+    case.read(position(2), 0x1FFF)
     return case
 
 
@@ -2315,6 +2445,7 @@ CASES = [
     case_long_frames,
     case_open_frame,
     case_ncp_pointers,
+    case_queue_rate,
     case_credits,
     case_backpressure,
     case_reset_core,
