@@ -769,12 +769,13 @@ walk first uses it, so they have two cycles to spare. Six findings were made.
        start). The requirements give one full codeword per 1,013 cycles, and the plan said that the rate was
        unchanged. The needed rates still hold (14.1 Gb/s at 1,176 cycles).
      - high
-     - Not fixed in 2.5. The fix is a change of the RTL and a new layout: the walk of the next codeword of the
-       same queue continues from the end of the current walk while the codeword streams, with the bytes
-       committed but not yet read counted in the queue's snapshot, or the walk gets a link RAM cycle that the
-       refill reads cannot take. Area must be found for it first (W-6). The specification (Throughput, Feed
-       limit) and the integration notes give the intervals, and the README lists the miss.
-     - ``make feed-rate`` (own check, listed miss; run ``feed_2``)
+     - Fixed in 2.6 by a change of the RTL and a new layout. The walk's stop becomes the queue's head when the
+       reader takes the command, so a queue is decided while it is read and the walk of its next codeword runs
+       while the current one streams. The walk gives the record's pointer, which retired the queue table's
+       frame-length registers and made the area (W-6). The walk ranks above the free list's refill reads, and
+       the reader hands cells back every 16 cells so that a queue at its CELL_LIMIT is refilled while it is read.
+     - ``make feed-rate``: cases ``backlog``, ``starve``, ``burst`` and ``filled`` at nine frame lengths, every
+       interval 1,013 cycles on 2.6; all but ``filled`` at 50 and 64 bytes fail on 2.5 (run ``feed_3``)
    * - W-2
      - The walk sees whether a cell is still being filled when it reads the cell's link entry, up to about 60
        cycles after the decision. A 1,750-byte frame and four beats of the next frame gave the same snapshot in
@@ -783,7 +784,8 @@ walk first uses it, so they have two cycles to spare. Six findings were made.
        arriving after the decision do not change the codeword.
      - medium
      - The Commit rule and the interface's table of concurrent requests state that such a codeword ends before
-       the frame or stays full, depending on whether its first cell is closed when the walk reads it.
+       the frame or stays full, depending on whether its first cell is closed when the walk reads it. On 2.6 the
+       walk reaches the last cell of the longest walk within about 630 cycles of the decision.
      - case ``short_frames`` (the cell held open past the walk, behind last cells of 22 and 42 bytes); the
        timing-dependent outcome only in run ``feed_2``
    * - W-3
@@ -808,7 +810,9 @@ walk first uses it, so they have two cycles to spare. Six findings were made.
        next 2-word cell can take, so one more cycle lost on every link entry lets a run of 14- or 17-byte cells
        stall the encoder. A later change that adds a link RAM requester above the reader would break the rule.
      - low
-     - The Feed limit section states that the rule has no margin.
+     - The Feed limit section stated that the rule had no margin. On 2.6 the ingress writes no frame length into
+       the link RAM, so the reader loses at most one cycle on a link entry and the rule keeps two cycles of margin
+       on every entry, less the reader's one or two cycles for a join every 16 cells.
      - run ``feed_2`` (3 lost cycles on every entry pass, 4 stall); the gearbox's assertion in every run of the
        testbench
    * - W-6
@@ -816,5 +820,70 @@ walk first uses it, so they have two cycles to spare. Six findings were made.
        change of the RTL with five flops or more misses the plan check on a new layout, and the make targets of
        a spare-cell fix are not set up on the 2.5 database.
      - low
-     - None in 2.5. The README lists the area among the open items.
-     - run ``layout_13``
+     - None in 2.5. On 2.6 placement starts at 54.86% (W-1).
+     - runs ``layout_13`` and ``layout_14``
+
+Review of the 2.6 walk
+----------------------
+
+The change of release 2.6 to the queue manager (the walk's stop as the queue's next head, the pointer from the
+walk, a queue eligible while it is read, the walk ranked above the free list's refill reads) was reviewed on
+commit ``f3c662e``, before the reader handed cells back every 16 cells, against the specification, the interface
+document and the integration notes. The review ran an observer around the project's testbench that compares each
+walk's stop with the place where the reader ends the same command, a scoreboard bench of the queue manager alone
+with random frames, a packer that decides a queue while it is read, abandoned walks and output stalls (500 seeds,
+45,919 codewords, every byte and pointer checked), rate cases written from the reference model, and 18 hand
+mutants of the new logic (run ``feed_3``). No fault of the RTL was found. The stop always equalled the reader's
+end, the pointer always followed the specification's rule, the reader lost at most one cycle on a link entry,
+and no case gave more than 1,013 cycles between consecutive codewords of 16,200 bits. The longest walk measured
+was 146 entries in 337 cycles, against a measured margin of at least 517 cycles to the end of the codeword ahead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - X-1
+     - Three hand mutants of the walker passed every case of the testbench: an open cell taken as whole, which
+       follows a stale link entry when its byte count matches; the frame-start flag taken from a head position
+       of 0; and a pointer set for an open cell that the walk cuts before. No case ended a codeword on a cell
+       boundary inside a frame, or started one inside a frame and cut it before an open frame.
+     - medium
+     - Rounds that reach the three situations were added to the testbench's cases. An assertion that the reader
+       ends each command at the queue's head was proposed and not added, since the cases reach the faults.
+     - testbench cases; the three mutants fail them (run ``feed_3``)
+   * - X-2
+     - A mutant that brings back the old eligibility passed the testbench, which measured no interval between
+       codewords of one queue with a backlog. Only ``make feed-rate`` failed it (1,116 cycles).
+     - medium
+     - The testbench fails when a case that arms the bound gives two codewords of 16,200 bits of one channel more
+       than 1,013 cycles apart, and a single-queue case arms it.
+     - testbench; the mutant fails it (run ``feed_3``)
+   * - X-3
+     - The walk's rank above the refill reads was not needed in the cases of the review, where the walk had
+       about 500 cycles to spare, and it empties the prefetch of free cells while cells are free, so ``in_ready``
+       fell in cycles that the interface did not list (128 cycles against 58 in one burst).
+     - low
+     - Kept. With the refill reads first, a burst of single-beat frames holds the walk for as long as it lasts,
+       two cycles a frame, and only the free cells bound it; once the reader hands cells back every 16 cells,
+       those include the cells freed during the walk, up to a codeword's worth. With the walk first, its worst
+       case has a bound of its own. The interface and the integration notes list the cause and give the rate
+       of single-beat frames during a walk.
+     - ``scripts/walk_bound.py`` (run ``feed_3``)
+   * - X-4
+     - The documents described the design before the change, REVISION among them.
+     - medium
+     - The specification, the interface, the integration notes, the README and this review were brought up to
+       date.
+     - reading
+   * - X-5
+     - A queue fed while enabled is decided while its previous codeword is read, so it can send frames-only
+       codewords until its backlog holds a full codeword at a decision.
+     - low
+     - The integration notes (Traffic manager) say so. The cells handed back every 16 cells keep the queue at
+       its CELL_LIMIT refilled.
+     - ``make feed-rate`` cases ``filled`` (run ``feed_3``)

@@ -312,7 +312,7 @@ lock lets only one leg at a time pass pulses, and each starts and stops on whole
 which takes 12 cycles of the slower PLL clock with ``clk_rst_n`` low. ``clk_rst_n`` must stay low for those 12
 cycles after both PLLs run. Release 1.1 had no lock, and both legs could pass pulses together in those cycles.
 
-Erratum for releases 2.2 to 2.5: earlier notes let ``core_rst_n`` and ``ctl_rst_n`` be released with
+Erratum for releases 2.2 to 2.6: earlier notes let ``core_rst_n`` and ``ctl_rst_n`` be released with
 ``clk_rst_n``. Where no clock leg ran while ``clk_rst_n`` was low, which the legs' power-up state decides, each
 reset synchronizer's second stage keeps its power-up value until the first edge of its clock after the release
 (specification, Resets). The handshake outputs can then open before the resets end: ``cw_valid``, ``ncp_valid``
@@ -320,8 +320,8 @@ and ``in_ready`` until clk_core restarts (up to 6 PLL cycles), and the AXI ready
 first clk_ctl edge (up to 14 PLL cycles), so an AXI access can be accepted and dropped, a response can come
 without an access, and the symbol mapper can take a word that was never sent. On 2.2 and 2.3 the self-test
 controller can also take a request (MBIST_STATUS reads refused after the start-up), and the credit counters can
-load unreset CREDIT_INIT values (CREDIT[c] differs from CREDIT_INIT[c] and STATUS.switch_ready stays 0); 2.4 and
-2.5 have neither. Releasing ``core_rst_n`` and ``ctl_rst_n`` 16 cycles of the selected PLL clock after
+load unreset CREDIT_INIT values (CREDIT[c] differs from CREDIT_INIT[c] and STATUS.switch_ready stays 0); 2.4,
+2.5 and 2.6 have neither. Releasing ``core_rst_n`` and ``ctl_rst_n`` 16 cycles of the selected PLL clock after
 ``clk_rst_n`` avoids all of them, since the clocks then clear both second stages while their reset inputs are
 low: the power-up simulations of 2.3 and 2.4 pass with that order (runs ``powerup_1`` and ``metal_2``). A 2.2 or
 2.3 block that was started with the three released together is brought to the documented state by pulsing
@@ -372,10 +372,13 @@ A run of 1-byte frames then carries 21 bytes of frame data in 1,013 cycles, abou
 sees it as ``in_room`` falling. Frames of 14 bytes or more are packed by the commit rule alone, except that a
 codeword can end before a frame that is still arriving.
 
-One queue that sends full codewords back to back needs more than 1,013 cycles for each when its frames are
-shorter than about 65 bytes (1,105 cycles for 18-byte frames), and a burst of single-beat frames to channels
-without credit can stretch one interval to about 1,176 cycles (specification, Feed limit). The rates that four
-192 MHz channels need are met in both cases.
+A single queue sends codewords of 16,200 bits back to back, one every 1,013 cycles, whatever its frame length
+and whatever the other channels send (specification, Feed limit). While the queue manager walks the cells of
+the next codeword, the walk takes the link RAM before the free list's refill reads, so a burst of frames of one
+or two beats can be taken more slowly, single-beat frames about one every 4 cycles instead of every 2, and
+``in_ready`` is then low for longer. A queue is decided again while its previous codeword is still being read,
+so a queue that is fed at about the rate it drains can send frames-only codewords, padded where the symbol has
+room, until its backlog holds a full codeword at a decision.
 
 Symbol mapper
 -------------
@@ -504,7 +507,7 @@ A tester leaves test mode as follows.
 
 The block then starts as after power-up. The control domain's start flop holds shift data at the release, which
 releases 2.2 and 2.3 can take as a self-test request if the core and control resets are released with
-``clk_rst_n``. Releases 2.4 and 2.5 take no request from it. The pulses of step 2 are needed because the reset
+``clk_rst_n``. Releases 2.4 to 2.6 take no request from it. The pulses of step 2 are needed because the reset
 synchronizers take a reset into their second stage only on a clock edge, and in test mode clk_core comes from
 clk_scan alone: without them the core would run from its test-mode state on the first edge of the functional leg,
 with ``in_ready`` at 1 from the release (the ``test_mode`` case of the testbench, run ``memtest_1``).
@@ -544,7 +547,7 @@ as a tester sees them, and fails on any captured bit that is unknown.
    * - chains
      - 8, chain k running from ``scan_in[k]`` to ``scan_out[k]``
    * - chain length
-     - 1,459 flops on chains 0 to 6 and 1,458 on chain 7
+     - 1,379 flops on chains 0 to 6 and 1,377 on chain 7
    * - chain order
      - Stitched by location after global placement. The clk_core flops are cut west to east into eight strips
        that fill the chains to equal length, each chain runs north through the west half of its strip and back
@@ -767,7 +770,7 @@ and its output. No point of the rows lies more than 24 um from a group, and the 
 and the packer have four times the groups of the rest.
 
 A fix that changes metal and vias only is made on the routed database as follows. The make targets named in
-the steps are those of commit ``8fde7cf``, and a later fix on the 2.5 database sets them up again.
+the steps are those of commit ``8fde7cf``, and a later fix on the 2.6 database sets them up again.
 
 1. Write the change in the RTL and synthesize it, so that the new netlist shows which terms, registers or
    stages differ from the routed netlist.
@@ -799,7 +802,7 @@ the steps are those of commit ``8fde7cf``, and a later fix on the 2.5 database s
 Releases 2.3 and 2.4 were made by this procedure. Release 2.3 added MBIST_FAIL[25] (shared) to the routed
 database of 2.2 from 29 gates, 2 flops and 2 tie-high cells, and remade M2 to M7 and V1 to V6. Release 2.4 added
 the self-test request rule, the credit load hold and REVISION to the 2.3 database from 21 gates, 2 flops and 2
-tie-high cells, routed on M2 to M4 and V1 to V3 only. Their logic is part of the RTL, and the 2.5 layout builds
+tie-high cells, routed on M2 to M4 and V1 to V3 only. Their logic is part of the RTL, and the 2.5 and 2.6 layouts build
 it from ordinary cells, with its four flops in the scan chains. The scripts and tables of those fixes stay in
 the tree outside the build and CI: ``flow/metal_fix.tcl`` with the connection tables ``flow/metal_fix_2_3.csv``
 and ``flow/metal_fix_2_4.csv``, ``flow/fix_paths.tcl``, ``scripts/spare_pick.py``, ``scripts/layer_diff.py``,
@@ -993,7 +996,7 @@ when the content of its inputs changes.
        edges from ``clk_rst_n`` to the other two resets (0), and ``SPARE_POINTS`` a spare flop that stands for a
        register of a metal fix, such as ``start_delayed=spare_NN_flop_M``. Four simulations of two threads run
        side by side (``POWERUP_JOBS``, ``POWERUP_THREADS``). It fails on 2.3 and 2.4 on the port gates (a listed
-       miss of the README), which 2.5 keeps as they are.
+       miss of the README), which 2.5 and 2.6 keep as they are.
    * - ``make powerup-order``
      - The same runs with ``core_rst_n`` and ``ctl_rst_n`` released 16 PLL cycles after ``clk_rst_n``, the order of
        Reset and start-up, into ``build/powerup_order``.
@@ -1005,12 +1008,20 @@ when the content of its inputs changes.
        netlist to the flops that hold it. ``NETLIST`` names another netlist, and ``LEVEL=rtl`` runs the RTL
        instead, without the trace.
    * - ``make feed-rate``
-     - The interval between the starts of consecutive full codewords at the egress, which must be at most 1,013
-       clk_core cycles (``FEED_RATE_BOUND``), on the RTL in the four-state simulator. Two cases are written from
-       the reference model into ``build/feed_rate``: one queue of 18-byte frames loaded while disabled
-       (``backlog``), and a queue of 1,500-byte frames whose walk meets a burst of single-beat frames to two
-       channels without credit (``starve``). ``FEED_RATE_CASES`` takes a subset, and ``RTL_DIR`` names the
-       ``rtl`` folder of another checkout. It fails on 2.5 (a listed miss of the README).
+     - The interval between the starts of consecutive codewords of 16,200 bits (full or padded) of one channel
+       at the egress, which must be at most 1,013 clk_core cycles (``FEED_RATE_BOUND``), on the RTL in the
+       four-state simulator. The cases are written from the reference model into ``build/feed_rate``: one queue
+       of 18-byte frames loaded while disabled (``backlog``), one queue kept at a CELL_LIMIT of 224 with
+       MAX_FRAME_CELLS at 1, each frame started as soon as ``in_room`` allows, with frames of 14, 16, 18, 20, 24,
+       30, 40, 50 and 64 bytes (``filled_14`` to ``filled_64``), and a queue of 1,500-byte frames whose walk
+       meets 110 single-beat frames to two channels without credit, sent 950 cycles after the enable
+       (``starve``) or 809 cycles after the queue's first word (``burst``), once 240 cells have passed through
+       the buffer so that the free list refills by link reads. Each case needs at least as many such codewords
+       as the model makes. Where the cut of a frames-only codeword depends on when it is decided (frames of 16
+       bytes or fewer), its words are checked for whole frames in order, length, record and the BCH and LDPC
+       syndromes instead of against the model. ``FEED_RATE_CASES`` takes a subset, ``FEED_RATE_JOBS`` sets the
+       simulations that run side by side (4), and ``RTL_DIR`` names the ``rtl`` folder of another checkout. It
+       fails on 2.5 (a listed miss of the README).
    * - ``make scan-enable``
      - The fan-out of ``scan_en``, which must reach the SE pin of every scan flop and register gate without
        inversion, with the clock unit's root gates on ``test_mode``.

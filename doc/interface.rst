@@ -280,8 +280,10 @@ on ``in_valid`` in the same cycle. Once the block offers a word or record, it ho
 transfer, unless a core reset cuts the transfer (see Resets).
 
 No port offers or accepts a transfer while the logic behind it is in reset. The stream ports also refuse
-transfers while ``switching`` is high during a clock switch. ``in_ready`` is further 0 when no free cell is
-left, in a cycle in which the packer reads the data bank that the next ingress word would be written to, for
+transfers while ``switching`` is high during a clock switch. ``in_ready`` is further 0 when none of the four
+free cells that the queue manager keeps ready is left (it refills them by link RAM reads that wait for the queue
+reader and the feed limit's walk, so a run of frames of one or two beats can use them up while other cells are
+free, and single-beat frames are then taken about one every 4 cycles while a walk runs), in a cycle in which the packer reads the data bank that the next ingress word would be written to, for
 one cycle after each beat that completes a cell (the eighth beat of a cell or the last beat of a frame), in the
 four cycles of a pending memory self-test request and throughout a self-test run. These are the only causes, so
 a long frame is taken at most 8 beats in 9 cycles, 58.3 Gb/s at 1,024 MHz against the 14.4 Gb/s of data that
@@ -308,7 +310,8 @@ The traffic manager must observe these rules.
 held include those of an open frame. A cell is counted in the clk_core cycle in which the beat that opens it is
 accepted, and ``in_room`` shows the new count one cycle later. No beat is accepted in the cycle after a frame's
 last beat, so ``in_room`` already counts every cell of the earlier frames when the next frame can start.
-``in_room`` also follows a MAX_FRAME_CELLS or CELL_LIMIT write made while the block is idle.
+A cell stops being held once the queue reader has read it: the reader hands cells back in groups of 16 while it
+reads a codeword, and the rest when the codeword's read ends. ``in_room`` also follows a MAX_FRAME_CELLS or CELL_LIMIT write made while the block is idle.
 
 The buffer has 256 cells, but every queue keeps one empty cell for the first word of its next frame. Only the
 queue that receives a frame fills its own, so at most 225 cells hold data. A beat is also accepted only while a
@@ -483,8 +486,8 @@ Register map
    * - 0x006C
      - REVISION
      - RO
-     - 0x00000002
-     - [3:0] revision number of the block: 2 in release 2.5 and 1 in release 2.4. Releases 2.2 and 2.3 have no
+     - 0x00000003
+     - [3:0] revision number of the block: 3 in release 2.6, 2 in release 2.5 and 1 in release 2.4. Releases 2.2 and 2.3 have no
        such register, and the address reads 0. A write has no effect and gets OKAY
    * - 0x2000 to 0x3FFC
      - RANGE
@@ -499,8 +502,8 @@ all credit counters equal to their CREDIT_INIT values. MBIST_STATUS and MBIST_FA
 self-test controller. They are cleared by a core or clock reset and by a request that the core takes, and a
 control reset leaves them as they are. MBIST_FAIL[25] reads 0 until one clk_core edge after the record is made,
 and in test_mode, so it is final once MBIST_STATUS.busy reads 0. The ID register is unchanged from release 2.2.
-REVISION reads 2 on release 2.5, 1 on release 2.4 and 0 on releases 2.2 and 2.3, where its address is unmapped,
-so software tells 2.5 from the earlier releases by it. A 2.2 block cannot be told from a 2.3 block by its
+REVISION reads 3 on release 2.6, 2 on release 2.5, 1 on release 2.4 and 0 on releases 2.2 and 2.3, where its
+address is unmapped, so software tells 2.6 from the earlier releases by it. A 2.2 block cannot be told from a 2.3 block by its
 registers (a 2.2 block reads MBIST_FAIL[25] as 0 where a 2.3 block may read 1). A range entry reads back whole as
 last written. The range tables have no reset, so the entries that a profile's walk reaches must be written before
 the profile is used.

@@ -50,9 +50,9 @@ Data moves from west to east through the units below. All units but the control 
 
 Ingress words are 64 bits wide and are written as 64-byte cells. Word k of a cell goes to data bank k, and
 all eight words of a cell share one bank address, so one address holds one cell. The link RAM entry at the same
-address holds the next-cell link, the byte count of the cell, the start- and end-of-frame flags and, in the
-first cell of a frame, the frame length. Each queue keeps its head, tail, byte count, complete-frame byte count
-and the remaining length of a partly read head frame in registers. The free list is linked through the link
+address holds the next-cell link, the byte count of the cell and the start- and end-of-frame flags. Each queue
+keeps its head (cell, byte position and whether a frame starts there), tail, byte count and complete-frame byte
+count in registers. The free list is linked through the link
 RAM, and a small prefetch of free cell indices is kept so that an arriving cell does not wait for a RAM read.
 
 The packer selects a queue, has the queue manager walk the link entries of the cells that the codeword would take
@@ -68,9 +68,8 @@ Throughput
 
 A full codeword is 16,200 bits. At 16 bits per cycle that is 1,012 words and one last word of 8 bits, so a full
 codeword takes 1,013 cycles. Codewords follow each other without a gap, so the sustained rate is one full
-codeword per 1,013 cycles of clk_core. The walk of the feed limit lengthens that interval where one queue sends
-full codewords of small frames back to back, or where a burst of single-beat frames holds the walk back (see
-Feed limit).
+codeword per 1,013 cycles of clk_core. This holds for a single queue and under any ingress traffic, because
+the walk of the feed limit runs while the codeword before it streams (see Feed limit).
 
 .. list-table::
    :header-rows: 1
@@ -140,19 +139,21 @@ The feed limit below can end a codeword before the point that these rules give.
 
 Every decision takes a snapshot of the queue. Bytes that arrive after the decision do not change the codeword,
 with one exception. The walk of the feed limit sees whether a cell is still being filled when it reads the
-cell's link entry, up to about 60 cycles after the decision and longer while the walk waits. A full codeword
-whose bytes reach into the first cell of a frame still arriving therefore ends before that frame when the
-ingress has not closed the cell by then, and stays full when it has. Both codewords are correct, and the NCP
+cell's link entry. It reads the entries in queue order from the decision on, the last one of the longest walk
+within about 630 cycles of the decision (see Feed limit). A full
+codeword whose bytes reach into the first cell of a frame still arriving therefore ends before that frame when
+the ingress has not closed the cell by the time the walk reaches it, and stays full when it has. Both codewords are correct, and the NCP
 record tells them apart.
 
 Feed limit
 ~~~~~~~~~~
 
-The BCH encoder takes 2 bytes a cycle once a codeword has started, and the queue reader can spend up to 5 + n
-clk_core cycles on a cell of n bank words: one for the link entry, up to three lost while ingress link writes
-take the link RAM first, one for the entry's read data, and one for each word. A cell of fewer than 14 bytes
-therefore brings less encoder time than the read of the cell after it takes, and a run of such cells would
-leave the encoder without data. A cell of 40 bytes or more leaves the queue at least 11 bytes ahead of the
+The BCH encoder takes 2 bytes a cycle once a codeword has started, and the queue reader can spend up to 3 + n
+clk_core cycles on a cell of n bank words: one for the link entry, up to one lost while an ingress link write
+takes the link RAM first (ingress link writes come at least two cycles apart), one for the entry's read data,
+and one for each word. The rule below is sized for 5 + n cycles, which leaves two cycles of margin on every
+link entry. At 5 + n cycles a cell of fewer than 14 bytes brings less encoder time than the read of the cell
+after it takes, and a run of such cells would leave the encoder without data. A cell of 40 bytes or more leaves the queue at least 11 bytes ahead of the
 encoder, even where the gearbox and the reader's queue are full, which covers one such cell after it, or the
 second read of the link entry that the reader makes when the ingress closes a cell that the reader is in.
 The gearbox and the reader's queue are too small to bank more lead than that.
@@ -177,54 +178,40 @@ Frames of 14 bytes or more never end a codeword early, except before a frame tha
 short last cell of a longer frame follows a whole cell. A run of shorter frames goes out in several
 codewords, for example 1-byte frames 21 to a codeword and 5-, 8- and 12-byte frames 8, 7 and 4 to a codeword.
 
-A cell of 14 bytes feeds the encoder for exactly the 7 cycles that the read of a following 2-word cell can
-take, so the rule has no margin. One more cycle lost on every link entry would let a run of 14-byte cells stall
-the encoder.
+A cell of 14 bytes feeds the encoder for 7 cycles, which is what the rule allows for the read of a following
+2-word cell, and 2 cycles more than that read can take.
 
-The walk reads one link entry every two cycles at the lowest priority of the link RAM. A full codeword of whole
-cells takes 28 or 29 reads, about 60 cycles. The walk of another queue's codeword runs while the current
-codeword streams. A queue is not decided while the reader reads it, so the walk of the next codeword of the
-same queue starts only after the reader has fetched the last word of the current one. It then falls in the
-cycles that the encoders spend on the parity, about 110, which hold a walk of about 55 reads, and each read
-beyond them adds 2 cycles to the interval between codewords. For a backlog of full codewords in one queue of
-equal frames (run ``feed_2``):
+The walk starts at the decision from the queue's head and stops where the codeword ends. Its stop (cell, byte
+position and whether a frame starts there) is where the reader will end the codeword, and it becomes the
+queue's head when the reader takes the command. The walk of a queue's next codeword therefore runs while the
+reader still reads the current one, and a queue is eligible while it is read. The walk also gives the NCP
+record's first-frame pointer.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 35 35
+On the link RAM the walk ranks below the ingress writes, the reader and the free list's joins of the cells that
+the reader hands back, and above the free list's refill reads. It reads one entry every two cycles when nothing
+else asks. Ingress link writes come at least two cycles apart, the reader's entry reads at least three, and the
+joins, one for every 16 cells read, at least 48. Once the 224 never-used cells after a core reset have been
+handed out, each new cell also needs a refill read, which waits for the walk. The worst timing of all the other
+requesters then holds a walk of 50, 100 and 150 entries to 212, 420 and 628 cycles from its first request, which
+comes two cycles after the decision (run ``feed_3``). The longest walk is about 150 entries: up to about 20 small
+cells in hand at the start, then cells of 14 bytes or more. With the capacity unit's answer, at most 95 cycles,
+the decision is made within about 730 cycles of its start.
 
-   * - Frame bytes
-     - Reads a codeword
-     - Cycles between codewords
-   * - 18
-     - 100
-     - 1,105
-   * - 20
-     - 90
-     - 1,083
-   * - 24
-     - 75
-     - 1,051
-   * - 30
-     - 60
-     - 1,023
-   * - 65
-     - 55
-     - 1,014
-   * - 70
-     - 51
-     - 1,013
-   * - 1,500
-     - 29 or 30
-     - 1,013
+The next decision starts about 22 cycles after the reader takes a codeword, and a codeword of 16,200 bits, full
+or padded, keeps the gearbox busy until about 890 cycles from then, so codewords of 16,200 bits follow each other
+without a gap whatever the queues and the ingress traffic. A shortened codeword streams for less than that, and
+the codeword after it can start later than its end. The reader hands the cells that it has read back to the
+free list every 16 cells, so the ingress can refill a queue held at its CELL_LIMIT while the queue is read, and
+the next decision of that queue finds it refilled up to the reader's last 16 cells.
 
-Ingress link writes and the free list's refill reads both take the link RAM before the walk. A burst of
-single-beat frames to channels without credit writes a link entry every other cycle, and the refill reads take
-the cycles between, so the walk waits until the burst ends. The wait is bounded, since every such cycle takes a
-free cell and the ingress stops when ``in_room`` or the free cells run out. A burst of 110 such frames during the
-walk of a queue of 1,500-byte frames gave 1,170 to 1,176 cycles between its codewords (run ``feed_2``). The
-needed rates of the Throughput table hold in these cases (14.1 Gb/s at 1,176 cycles in full mode), but the
-target of one full codeword per 1,013 cycles does not.
+Before the never-used cells are gone, the ingress needs no refill read, and the same worst case gives 817
+cycles for 150 entries, so that decision could come too late by about 30 cycles. That worst case has the reader
+read an entry every five cycles for the whole walk, which it cannot do on cells of 14 bytes or more, since it
+follows the encoder at one such cell every 7 cycles. It is argued here and not simulated.
+
+While a walk runs, the free list's refill reads take only the cycles that the walk leaves, so a burst of frames
+of one or two beats can be taken more slowly than without a walk, single-beat frames at about one every 4 cycles
+instead of every 2 (integration notes, Traffic manager).
 
 Codeword bits
 ~~~~~~~~~~~~~
@@ -284,11 +271,10 @@ field. When the queue head is at the first byte of a frame, the pointer is valid
 head frame is complete and its remaining bytes R are fewer than the bytes taken from the queue, the pointer is
 valid and equal to R. In all other cases it is not valid.
 
-The remaining length comes from the frame length, which the queue manager writes into the link entry of the
-first cell when the frame's last word arrives. A long frame can lose its first cell to a full codeword before
-its end arrives, so the length is written to the link RAM only while the first cell is still queued. The
-queue's remaining-length register carries it otherwise. The record can thus be built when the codeword is
-committed and leaves before the codeword's first word.
+The walk of the feed limit gives the pointer. It starts with the queue head's frame-start flag, and each cell
+that it takes whole passes its end-of-frame flag on to the next cell. The pointer is the offset of the first
+cell of the codeword that starts a frame, and it is valid when there is one. The record can thus be built when
+the codeword is committed and leaves before the codeword's first word.
 
 Capacity and position
 ---------------------
@@ -367,7 +353,7 @@ Memories
      - 1
      - 8.36 x 42
      - ``sram_256x32``
-     - link, byte count, flags and frame length of each cell
+     - link, byte count and frame flags of each cell
    * - range table
      - fakeram_256x128
      - 2
@@ -790,7 +776,7 @@ other unreset control flops. This has four effects:
   the second stage opens the handshake outputs from the release to the domain's first edge: ``cw_valid``,
   ``ncp_valid`` and ``in_ready`` until clk_core restarts, and the AXI ready and valid outputs until the first
   clk_ctl edge. An AXI access can then be accepted and dropped, a response can come without an access, and the
-  symbol mapper can take a word that was never sent. This holds for every release, 2.5 included.
+  symbol mapper can take a word that was never sent. This holds for every release, 2.6 included.
 * A four-state simulation cannot follow the power-up values through these paths and leaves the core reset and
   the outputs unknown.
 
@@ -799,7 +785,7 @@ In the block those are the synchronizers' first stages, and a reset synchronizer
 but its second stage, which sign-off's crossing check holds. The spare flops have no reset, so no metal-only
 fix can build it. A change of the RTL and the layout could give each synchronizer's second stage, or a third
 flop that gates the port, an asynchronous clear from the reset input, so that the port reset is asserted by the
-input at once and released two edges after it. The port gates are the same in every release, 2.5 included, so
+input at once and released two edges after it. The port gates are the same in every release, 2.6 included, so
 every release needs ``core_rst_n`` and ``ctl_rst_n`` to be released 16 cycles of the selected PLL clock after
 ``clk_rst_n``, so that both second stages are cleared by clock edges while their reset inputs are still low.
 The integration notes give the order.
@@ -893,7 +879,7 @@ pins and macro placement. Its placement starts at 54.28% with the spare groups a
 and its memory self-test and test-mode bypass start placement at 55.89% with the spare groups and 55.62% without
 them, which the plan check allows (within 2 points of 54%). Release 2.5 is placed again in the same outline,
 with the same pins, macro placement and spare groups, and starts placement at 56.00% (55.995%) with the spare
-groups.
+groups. Release 2.6, whose walk replaced the queue table's frame-length registers, starts at 54.86% there.
 
 Regions
 ~~~~~~~
@@ -1134,9 +1120,9 @@ tied apart from the design's flops. The spare map (``views/cwb_spare_map.csv``) 
 group, cell, place and free inputs, and is written from the routed block.
 
 Releases 2.3 and 2.4 were metal-only fixes built from these spares: 33 cells for the shared bit of the
-self-test record, and 25 more for the self-test request, the credit load and the REVISION register. Release 2.5
-is a new layout of the whole RTL, in which synthesis builds that logic from ordinary cells. None of its 720
-spares is used, and the spare map lists every one as unused. The integration notes give the procedure for a
+self-test record, and 25 more for the self-test request, the credit load and the REVISION register. Releases 2.5
+and 2.6 are new layouts of the whole RTL, in which synthesis builds that logic from ordinary cells. None of the
+720 spares is used, and the spare map lists every one as unused. The integration notes give the procedure for a
 metal-only fix.
 
 Decoupling capacitance

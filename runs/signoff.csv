@@ -4,20 +4,20 @@ cwb,bench_idle_end_ns,17941
 cwb,bench_idle_start_ns,15989
 cwb,bench_load_end_ns,13831
 cwb,bench_load_start_ns,1968
-cwb,cell_area_um2,9680.57
+cwb,cell_area_um2,9237.36
 cwb,core_area_um2,32034.2
 cwb,die_area_um2,33327.3
 cwb,excepted_endpoints,182
 cwb,exceptions,35
-cwb,hold_slack_ns,0.011969
+cwb,hold_slack_ns,0.012025
 cwb,max_delays_ns,18.0651
 cwb,multicycles,3
 cwb,period_ns,0.976562
-cwb,power_mw,66.8525
-cwb,setup_slack_ns,0.035868
-cwb,synth_cells,53787
-cwb,timed_endpoints,115066
-cwb,wire_length_um,465205
+cwb,power_mw,66.5794
+cwb,setup_slack_ns,0.048991
+cwb,synth_cells,51428
+cwb,timed_endpoints,108916
+cwb,wire_length_um,446697
 cwb_eco,bench_codeword_cycles,1013
 cwb_eco,bench_idle_end_ns,17871
 cwb_eco,bench_idle_start_ns,15919
