@@ -5,6 +5,55 @@ One Thornbill-CWB block serves one RF port, and the chip carries sixteen of them
 port's traffic manager on its west side and the port's symbol mapper on its east side, with its control port,
 clocks, resets and scan pins on the south side.
 
+Changes in 2.6
+--------------
+
+Release 2.6 is a new layout of the whole RTL, in the outline and with the pins, pin order, macro placement and
+spare groups of 2.2 and 2.5, so the LEF is unchanged while every mask is new. It mends the rate of a single
+queue: on 2.5 the walk of the feed limit for a queue's next codeword waited until the reader had fetched the
+current one, so one queue sending codewords back to back needed up to about 1,300 cycles for each. On 2.6 the
+walk's stop becomes the queue's head when the reader takes the command, a queue is decided while it is read,
+and codewords of 16,200 bits follow each other every 1,013 cycles (specification, Feed limit). The NCP record's
+pointer comes from the walk with the same rule as before. REVISION reads 3. The start-up order, the other
+registers and the self-test's run are as in 2.5. A test program of 2.5 needs patterns for the new scan chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - 2.5
+     - 2.6
+   * - codewords of one queue
+     - up to about 1,300 cycles apart when one queue sends them back to back (1,105 to 1,298 with frames of 14
+       to 40 bytes, 1,170 during a burst of single-beat frames)
+     - one every 1,013 cycles; a queue held at its CELL_LIMIT by short frames can get frames-only codewords
+       where 2.5 sent full ones later
+   * - cells handed back to the free list
+     - when a codeword's read ends
+     - every 16 cells read, and the rest when the read ends (``in_room`` rises earlier)
+   * - ``in_ready``
+     - falls for the causes of the interface
+     - also while a walk holds off the free list's refill reads: single-beat frames about one every 4 cycles
+       during a walk
+   * - registers
+     - REVISION reads 2
+     - REVISION reads 3
+   * - GDS, DEF, netlist, SPEF, Liberty and SDC views
+     - those of the 2.5 database
+     - rebuilt from the 2.6 database with the same pins, LEF unchanged
+   * - cells in the GDS and netlist
+     - 59,864 placed cells and 14,055 decaps; the 720 spares all unused
+     - 56,786 placed cells and 14,043 decaps; the 720 spares all unused (spare map)
+   * - scan
+     - 8 chains of 1,459 flops (1,458 in the last)
+     - 8 chains of 1,379 flops (1,377 in the last)
+   * - start-up
+     - ``core_rst_n`` and ``ctl_rst_n`` released 16 PLL cycles after ``clk_rst_n`` (erratum)
+     - the same order (erratum)
+
+Software tells 2.6 from the earlier releases by REVISION (3 on 2.6, 2 on 2.5, 1 on 2.4, 0 on 2.2 and 2.3).
+
 Changes in 2.5
 --------------
 

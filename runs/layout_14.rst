@@ -39,3 +39,26 @@ router violations              0                0
 =============================  ===============  ===============
 
 The eight chains hold 1,379 flops each, 1,377 in the last, with one lockup latch.
+
+Sign-off
+--------
+
+Run ``sign_12`` was a whole sign-off of this database (``signoff run signoff/cwb.toml -j 8``, 37 minutes) without
+the release bars. Twenty-nine checks passed. The record failed on the figures that the new RTL and layout moved,
+and the faults check could not run one fault because the direct call had not built the placed netlist that
+``make signoff`` builds first::
+
+    ERROR faults       12 of 13 items passed, 137 s
+            error spare_wired_in: the command fails without the fault: ... equiv: FAIL build/cwb/repair.v: no netlist
+    FAIL  record       17 of 21 items passed, 0 s
+            fail cell_area_um2: 9237.4, recorded as 9680.6 (within 194)
+            fail synth_cells: 51428, recorded as 53787 (within 1.08e+03)
+            fail timed_endpoints: 1.0892e+05, recorded as 1.1507e+05 (within 2.3e+03)
+            fail wire_length_um: 4.467e+05, recorded as 4.652e+05 (within 9.3e+03)
+    SIGNOFF FAIL cwb (not signed off): 29 passed; failed: faults, record; not applicable: frozen, antenna, levels
+
+``runs/signoff.csv`` now holds the run's figures: setup +49.0 ps (full, SS), +340.5 ps (reduced, SS), +2,902 ps
+(capture, SS) and +3,776 ps (shift, SS), hold +12.03 ps at FF in every mode, static IR drop 0.17% (1.21 mV),
+power 66.58 mW, 51,428 synthesized cells, 56,786 placed cells with the spares and 446,697 um of wire. The
+workload's figures are those of 2.5. ``make mbist-netlist`` passed 16 of 16 runs on this database with REVISION
+3 after power-up.

@@ -90,4 +90,7 @@ powerup_2   power-up, 2.5, FAIL    n/a    n/a    n/a    n/a       n/a    n/a    
 feed_2      review, feed limit     n/a    n/a    n/a    n/a       n/a    n/a         feed_2.rst
 ci_31       make ci, clean clone   n/a    n/a    n/a    n/a       n/a    n/a         release_14.rst
 release_14  clean clone, release   +35.9  0      +12.0  n/r       0      9,596       release_14.rst
+layout_14   GDS, 2.6               +49.0  0      +12.0  n/r       0      9,237       layout_14.rst
+sign_12     sign-off, FAIL         +49.0  0      +12.0  n/r       0      9,237       layout_14.rst
+feed_3      bench, queue rate      n/a    n/a    n/a    n/a       n/a    n/a         feed_3.rst
 ==========  =====================  =====  =====  =====  ========  =====  ==========  ================
