@@ -855,14 +855,15 @@ was 146 entries in 337 cycles, against a measured margin of at least 517 cycles 
      - medium
      - Rounds that reach the three situations were added to the testbench's cases. An assertion that the reader
        ends each command at the queue's head was proposed and not added, since the cases reach the faults.
-     - testbench cases; the three mutants fail them (run ``feed_3``)
+     - three rounds of case ``ncp_pointers``; each of the three mutants fails them
    * - X-2
      - A mutant that brings back the old eligibility passed the testbench, which measured no interval between
        codewords of one queue with a backlog. Only ``make feed-rate`` failed it (1,116 cycles).
      - medium
      - The testbench fails when a case that arms the bound gives two codewords of 16,200 bits of one channel more
        than 1,013 cycles apart, and a single-queue case arms it.
-     - testbench; the mutant fails it (run ``feed_3``)
+     - case ``queue_rate``, a backlog of 18-byte frames and a walk of 146 link entries; the mutant fails it at
+       1,116 cycles
    * - X-3
      - The walk's rank above the refill reads was not needed in the cases of the review, where the walk had
        about 500 cycles to spare, and it empties the prefetch of free cells while cells are free, so ``in_ready``

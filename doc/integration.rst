@@ -1070,7 +1070,7 @@ when the content of its inputs changes.
        bytes or fewer), its words are checked for whole frames in order, length, record and the BCH and LDPC
        syndromes instead of against the model. ``FEED_RATE_CASES`` takes a subset, ``FEED_RATE_JOBS`` sets the
        simulations that run side by side (4), and ``RTL_DIR`` names the ``rtl`` folder of another checkout. It
-       fails on 2.5 (a listed miss of the README).
+       passes on 2.6 and fails on 2.5 in every case but ``filled_50`` and ``filled_64``.
    * - ``make scan-enable``
      - The fan-out of ``scan_en``, which must reach the SE pin of every scan flop and register gate without
        inversion, with the clock unit's root gates on ``test_mode``.
