@@ -138,23 +138,23 @@ frames. A shortened codeword has D < 1,779, and the shortened flag of its NCP re
 The feed limit below can end a codeword before the point that these rules give.
 
 Every decision takes a snapshot of the queue. Bytes that arrive after the decision do not change the codeword,
-with one exception. The walk of the feed limit sees whether a cell is still being filled when it reads the
-cell's link entry. It reads the entries in queue order from the decision on, the last one of the longest walk
-within about 630 cycles of the decision (see Feed limit). A full
-codeword whose bytes reach into the first cell of a frame still arriving therefore ends before that frame when
-the ingress has not closed the cell by the time the walk reaches it, and stays full when it has. Both codewords are correct, and the NCP
-record tells them apart.
+with one exception. The walk of the feed limit sees whether a cell is still being filled when it reads the cell's
+link entry. It reads the entries in queue order from the decision on, the last one of the longest walk within
+about 630 cycles of the decision (see Feed limit). A full codeword whose bytes reach into the first cell of a
+frame still arriving therefore ends before that frame when the ingress has not closed the cell by the time the
+walk reaches it, and stays full when it has. Both codewords are correct, and the NCP record tells them apart.
 
 Feed limit
 ~~~~~~~~~~
 
 The BCH encoder takes 2 bytes a cycle once a codeword has started, and the queue reader can spend up to 3 + n
 clk_core cycles on a cell of n bank words: one for the link entry, up to one lost while an ingress link write
-takes the link RAM first (ingress link writes come at least two cycles apart), one for the entry's read data,
-and one for each word. The rule below is sized for 5 + n cycles, which leaves two cycles of margin on every
-link entry. At 5 + n cycles a cell of fewer than 14 bytes brings less encoder time than the read of the cell
-after it takes, and a run of such cells would leave the encoder without data. A cell of 40 bytes or more leaves the queue at least 11 bytes ahead of the
-encoder, even where the gearbox and the reader's queue are full, which covers one such cell after it, or the
+takes the link RAM first (ingress link writes come at least two cycles apart), one for the entry's read data, and
+one for each word. Every 16 cells it also spends one or two cycles handing the cells back to the free list. The
+rule below is sized for 5 + n cycles, which leaves two cycles of margin on every link entry. At 5 + n cycles a
+cell of fewer than 14 bytes brings less encoder time than the read of the cell after it takes, and a run of such
+cells would leave the encoder without data. A cell of 40 bytes or more leaves the queue at least 11 bytes ahead of
+the encoder, even where the gearbox and the reader's queue are full, which covers one such cell after it, or the
 second read of the link entry that the reader makes when the ingress closes a cell that the reader is in.
 The gearbox and the reader's queue are too small to bank more lead than that.
 
@@ -197,10 +197,10 @@ comes two cycles after the decision (run ``feed_3``). The longest walk is about 
 cells in hand at the start, then cells of 14 bytes or more. With the capacity unit's answer, at most 95 cycles,
 the decision is made within about 730 cycles of its start.
 
-The next decision starts about 22 cycles after the reader takes a codeword, and a codeword of 16,200 bits, full
-or padded, keeps the gearbox busy until about 890 cycles from then, so codewords of 16,200 bits follow each other
-without a gap whatever the queues and the ingress traffic. A shortened codeword streams for less than that, and
-the codeword after it can start later than its end. The reader hands the cells that it has read back to the
+The next decision starts about 22 cycles after the reader takes a codeword, and a codeword of 16,200 bits, full or
+padded, keeps the gearbox busy until about 890 cycles after that start, so codewords of 16,200 bits follow each
+other without a gap whatever the queues and the ingress traffic. A shortened codeword streams for less than that,
+and the codeword after it can start later than its end. The reader hands the cells that it has read back to the
 free list every 16 cells, so the ingress can refill a queue held at its CELL_LIMIT while the queue is read, and
 the next decision of that queue finds it refilled up to the reader's last 16 cells.
 
