@@ -93,4 +93,6 @@ release_14  clean clone, release   +35.9  0      +12.0  n/r       0      9,596  
 layout_14   GDS, 2.6               +49.0  0      +12.0  n/r       0      9,237       layout_14.rst
 sign_12     sign-off, FAIL         +49.0  0      +12.0  n/r       0      9,237       layout_14.rst
 feed_3      bench, queue rate      n/a    n/a    n/a    n/a       n/a    n/a         feed_3.rst
+ci_32       make ci, clean clone   n/a    n/a    n/a    n/a       n/a    n/a         release_15.rst
+release_15  clean clone, release   +49.0  0      +12.0  n/r       0      9,237       release_15.rst
 ==========  =====================  =====  =====  =====  ========  =====  ==========  ================
