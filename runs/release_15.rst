@@ -7,7 +7,7 @@ whole sign-off with the release bars, then every own check. The commit holds the
 queue's next head, cells handed back every 16 cells, REVISION 3), its layout (run ``layout_14``), the testbench
 cases of the review of the 2.6 walk, and ``make feed-rate`` with its twelve cases (run ``feed_3``). The routed DEF
 came out equal to that of the working run (``4290571a4518b4254b684975ac10bcbf``). Make ended with status 2 after
-5,989 s, because three own checks failed, all of them power-up checks, which ``signoff/pending`` lists. ``make
+5,988 s, because three own checks failed, all of them power-up checks, which ``signoff/pending`` lists. ``make
 ci`` passed on the same commit from a clean clone with an empty HOME in 9.4 minutes (``ci_32``).
 
 Sign-off
